@@ -1,0 +1,411 @@
+Stub-pair filter design plan
+============================
+
+The stub-pair filter reads the inner and outer pT modules of one double-stack
+layer. Every bunch crossing it pairs their stubs and forwards only
+curvature-consistent pairs to the uplink. It is one flat sky130hd block,
+``stub_pair_filter``, with eight 256 x 32 SRAM banks, closed at 80 MHz at the
+ss corner (1.60 V, 100 C). Revision B adds a displaced-track window in the same
+outline.
+
+What is visible at the ports and registers is specified in the interface
+document (Interface of stub_pair_filter). This plan gives the structure, the
+cycle table, the derived sizes, the floorplan and the clocking.
+
+Data flow
+---------
+
+Stubs arrive on eight lanes at the west edge, one lane per phi quarter and
+module. Each lane feeds a write combiner, which packs two stubs per 32-bit word
+into its bank. A bank is a ring of 128 crossings with four stub slots each (two
+words). A sequencer reads one crossing every two cycles from all eight banks.
+The four inner banks load the pairing rows, and the four outer banks stream
+their stubs past the rows on a broadcast bus. The match flags go to the
+selector, which moves up to two pairs per cycle toward the arithmetic lane. The
+lane turns each pair into a 48-bit word, which leaves at the east edge on
+valid/ready.
+
+The array follows the block-matching array of "A low power ASIC Design of a
+FSBM Motion Estimator For H.264 AVC" (section 2) in three points. The inner stub
+is stationary in its row, the outer stubs stream past, and registers that hold
+no stub for the crossing at hand have their clock gated.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - unit
+     - instances
+     - function
+   * - ``lane_input``
+     - 8
+     - pin register and carry register of one lane
+   * - ``write_combiner``
+     - 8
+     - judges age and count, keeps the 128-entry count table, writes the bank
+   * - ``stub_bank``
+     - 8
+     - ``sram_256x32`` with the read register at its pins
+   * - ``crossing_sequencer``
+     - 1
+     - crossing counter and alignment, read schedule, occupancy fetch, ring emptying
+   * - ``pairing_row``
+     - 16
+     - one inner stub, its window in four outer frames, eight compares per cycle
+   * - ``match_selector``
+     - 1
+     - flag gather, first two picks, truncation count, record stage
+   * - ``pair_queue``
+     - 1
+     - priority slot, 16-entry queue, issue on credit, 5-entry output buffer
+   * - ``pair_arithmetic``
+     - 1
+     - crude pT and phi in two stages
+   * - ``axi_lite_registers``
+     - 1
+     - AXI4-Lite slave, configuration, status, counters
+   * - ``reset_synchronizer``, ``clock_gate``, ``sram_256x32``
+     - 
+     - wrappers of flip-flops, the kit's ``sdlclkp`` cell and the SRAM macro
+
+``NUM_ROWS`` is 16. The rows are the largest unit, so the cell count was set by
+them at the first synthesis (see Sizes).
+
+The ring
+--------
+
+Each bank is a ``sky130_sram_1kbyte_1rw1r_32x256_8`` macro. Port 0 writes and
+port 1 reads. A crossing ``b`` owns words ``2b`` and ``2b + 1``, and slot ``s``
+lies in word ``s div 2``, half ``s mod 2`` (selected by the byte mask). An SRAM
+word has no spare bit to mark an empty slot, so each combiner keeps a 3-bit
+count for every crossing. The count picks the slot, and the read side clears it
+when the crossing is read.
+
+The sequencer's counter stands for the crossing of the port cycle two cycles
+earlier, which is when a stub reaches the combiner after its pin and carry
+registers. A stub is judged and its count updated in that cycle. Its SRAM write
+command is registered and is at the SRAM pins one cycle later, and the SRAM
+writes it at the falling edge of the cycle after. The read side fetches the
+count of crossing ``c`` one crossing ahead, in phase 1 of internal crossing
+``c + R - 1``, and addresses word 0 in cycle 0, phase 0 of internal crossing
+``c + R``. The outer banks are read two cycles later.
+
+Acceptance window
+~~~~~~~~~~~~~~~~~
+
+We want every count update to land before its fetch, and every SRAM write to
+land before port 1 reads the word. In internal crossings (``n``, phase):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event for crossing ``c``
+     - internal cycle
+   * - last stub accepted (age ``R - 2``) is judged
+     - ``(c + R - 2, 1)``
+   * - its count is visible
+     - ``(c + R - 1, 0)``
+   * - its write command is at the SRAM pins
+     - ``(c + R - 1, 0)``
+   * - the SRAM writes it (falling edge)
+     - ``(c + R - 1, 1)``
+   * - the count of ``c`` is fetched
+     - ``(c + R - 1, 1)``
+   * - inner words read (cycles 0 and 1)
+     - ``(c + R, 0)`` and ``(c + R, 1)``
+   * - outer words read (cycles 2 and 3)
+     - ``(c + R + 1, 0)`` and ``(c + R + 1, 1)``
+   * - first write of the next turn
+     - ``(c + 128, 0)`` judged, SRAM write at ``(c + 128, 1)`` or later
+
+A stub of age ``R - 1`` would be judged in ``(c + R - 1, 1)``, the cycle of the
+fetch, so its count would be missed and its write would come after the read.
+The window is therefore age ``0`` to ``R - 2``. The offset must be at least 2
+so that a stub of the present crossing is accepted, and at most 126 so that the
+outer read in ``(c + R + 1, 1)`` comes before the next turn's first write. The
+legal range is 2 to 126, and ``CONTROL`` refuses any other value.
+
+Changing the offset while the ring is read would leave crossings unread and
+their counts uncleared, so the offset can be written only while pairing is
+disabled, and enabling pairing empties the ring.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the inner banks are addressed for a crossing's
+word 0. An entry is captured at the rising edge that ends the cycle. The SRAM
+gives its data after the falling edge, and it is registered at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 30 28
+
+   * - cycle
+     - inner banks and rows
+     - outer banks and broadcast
+     - selector and output
+   * - 0
+     - word 0 address
+     - 
+     - 
+   * - 1
+     - word 0 read register
+     - 
+     - 
+   * - 2
+     - word 1 read register, word 0 projection
+     - word 0 address
+     - 
+   * - 3
+     - word 1 projection, slot 0 and 1 next windows
+     - word 0 read register
+     - 
+   * - 4
+     - slot 2 and 3 active windows, slot 0 and 1 next to active
+     - word 1 read register, word 0 broadcast
+     - 
+   * - 5
+     - flags of word 0
+     - word 1 broadcast
+     - 
+   * - 6
+     - flags of word 1
+     - 
+     - word 0 flags gathered
+   * - 7
+     - 
+     - 
+     - word 0 picks, word 1 gathered
+   * - 8
+     - 
+     - 
+     - word 0 records, word 1 picks
+   * - 9
+     - 
+     - 
+     - word 0 issue and lane stage 1, word 1 records
+   * - 10
+     - 
+     - 
+     - lane stage 2 into the output buffer head
+   * - 11
+     - 
+     - 
+     - first word 0 pair on the port
+   * - 12
+     - 
+     - 
+     - first word 1 pair on the port
+
+Rows of slots 0 and 1 get their inner stub from word 0 and finish their windows
+in cycle 3, while the rows are still comparing the previous crossing's word 1.
+They keep a next set of window registers that moves to the active set at the
+crossing boundary. Rows of slots 2 and 3 get their stub from word 1 and load
+the active set directly in cycle 4. Each register group has a clock gate
+enabled by the occupancy of the crossing that it is loading, and a row whose
+slot is empty clears its flags instead of holding them.
+
+Latency is counted from cycle 0 of the read to the first cycle in which the
+crossing's first pair is on the port with ``pair_valid`` high, with
+``pair_ready`` high. The planned figure is 12 cycles on the word-1 path, and
+13 when the output gives its turn to the queue first. The limit is 14. The two
+spare cycles are kept for wire stages that placement may ask for (the flag
+gather and the broadcast are the likely ones).
+
+Pair output
+-----------
+
+The output side is sized by a credit loop. The lane issues one record per cycle
+while it holds a credit, and a credit returns when the output buffer pops. The
+loop from issue through the two lane stages to a pop and back is the lane's
+depth plus two cycles, so a buffer of four entries is the least that sustains
+one pair per cycle. We use five, which the stall bound in the interface
+document assumes. The buffer's head register drives ``pair_data`` and
+``pair_valid``. The late ``pair_ready`` (8.1 ns of 12.5 ns taken outside) only
+advances the read pointer and reloads the head register.
+
+The first record of each crossing goes to the priority slot, so a backlog in
+the queue delays it by one issue at most. A first record that finds the slot
+taken joins the queue in order. While both hold records the lane alternates
+between them. With strict priority for the slot, a formatter that is ready
+every second cycle would let only first records through and leave the queue
+waiting forever.
+
+The pair word's crossing number has 7 bits. A record waiting in the queue
+would become ambiguous after 128 crossings, so records of 64 crossings or
+older are dropped at the head of the queue or in the slot. A stale head is
+dropped without a credit, so no record behind it ever grows older than the
+head. The integration notes bound a ``pair_ready`` stall to 16 cycles, and the
+buffer then adds at most 85 cycles, so a pair leaves within 107 crossings of
+its read.
+
+Arithmetic lane
+---------------
+
+Stage 1 takes the magnitude of the position difference, finds its leading one,
+normalizes it to six fraction bits and forms the piecewise-linear reciprocal
+(two segments, ``128 - f - f/2`` below one half and ``96 - f/2`` above, in
+units of 1/128). Stage 2 multiplies by ``PT_SCALE``, shifts by ``e + 7``,
+saturates to 255 and applies the sign. The reciprocal is within 6.3% of
+``1/(1 + x)`` over the whole range. Phi is the quarter's origin plus the inner
+position times the pitch, in stage 1. No lookup table is used.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 40
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk``
+     - 12.5 ns
+     - port
+     - everything but the register side
+   * - ``axi_clk``
+     - 25 ns
+     - port, a divide-by-two of ``clk`` made outside
+     - AXI slave, configuration, counter readback
+
+The SDC defines ``axi_clk`` with its rising edges on every other rising edge of
+``clk``. Paths between the two clocks are timed as synchronous and need no
+synchronizer, so both trees are built to the same insertion delay. The skew
+between the two clock ports is bounded in the integration notes and is added
+to the inter-clock uncertainty.
+
+``rst_n`` and ``axi_rst_n`` each pass a two-flop synchronizer of their own
+domain, which asserts and releases the reset on a clock edge. Each reset is
+therefore a timed signal in the other domain, and neither changes state
+between the other clock's edges. ``test_mode`` bypasses both synchronizers.
+Only control state is reset. Datapath registers are qualified by valid bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - mode
+     - clocks
+     - settings
+   * - ``func``
+     - ``clk`` 12.5 ns, ``axi_clk`` 25 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` and ``axi_clk`` 40 ns (25 MHz)
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Scan is full, with eight chains stitched by location after the first global
+placement. Seven chains are on ``clk`` and one on ``axi_clk``, so no chain
+crosses a clock, and no chain ends on a synchronizer's first stage. The clock
+gates are the kit's ``sdlclkp`` behind ``clock_gate``, with the test enable on
+``scan_en``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - ports
+     - budget
+     - against
+   * - ``stub_valid``, ``stub_data``, ``stub_bx``, ``bx_zero``
+     - 5.6 ns input
+     - ``clk``
+   * - ``pair_ready``
+     - 8.1 ns input
+     - ``clk``
+   * - ``pair_data``, ``pair_valid``
+     - 8.1 ns output
+     - ``clk``
+   * - ``s_axi_*``
+     - 12.5 ns in and out
+     - ``axi_clk``
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 10 ns in and out
+     - the chain's clock
+   * - ``rst_n``, ``axi_rst_n``
+     - 10 ns maximum delay
+     - asynchronous, into the synchronizers
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs carry 10 fF. The
+setup uncertainty is 375 ps and the hold uncertainty 50 ps on both clocks, with
+5% on-chip variation on cells and nets and 10% on the SRAM, whose view is
+typical only. Budgets count from the mean clock arrival at the registers.
+
+The SRAM's read data arrives about 6.8 ns after the rising edge, so the read
+register at its pins has about 5 ns of margin. The pair output has about
+4.0 ns from the clock to the pin, so the head register sits beside the east
+pins, and ``pair_ready`` has about 4.0 ns from the pin to the pointer and head
+register enables.
+
+Floorplan
+---------
+
+The core is a rectangle of aspect 1.6:1 sized for 44% utilization, where
+utilization is the standard-cell area (scan flip-flops included, taps and fill
+excluded) over the core area less the macros' area.
+
+* The banks are turned a quarter turn (397.5 um wide, 479.8 um tall), because
+  four unturned banks in a row need 1.92 mm and leave no channels.
+* They stand in four columns, one per quarter, with the inner bank in the north
+  row and the outer bank in the south row. A band runs west to east between the
+  rows.
+* Columns 0 and 1 face their read ports into channel A, columns 2 and 3 into
+  channel C. Columns 1 and 2 face their write ports into channel B, column 0
+  into the west margin and column 3 into the east margin.
+* Channel B is the widest, because it holds four combiners with their count
+  tables. Channels A and C hold the read registers. The margins hold the
+  combiners of columns 0 and 3.
+* The rows of quarters 0 and 1 sit in the band at the mouth of channel A, and
+  those of quarters 2 and 3 at channel C. The selector and the register block
+  sit in the band under channel B, and the queue, the lane and the output
+  buffer at the east end.
+* Each macro row is set in from the core edge by a routing strip for the write
+  address pins, with a hard placement blockage.
+
+The widths are derived by the floorplan script from the synthesized area and
+checked at global route, where the congestion map decides. The figures of the
+first synthesis are in Sizes.
+
+Signals use met1 to met4. Power uses met4 straps (sparse in the band) and met5
+straps over everything. A turned bank's met4 supply stripes run parallel to
+met5, so the macro grid lays met5 straps exactly over each bank's stripes, with
+one pattern per orientation. The static drop limit is 3% per rail with 6 mW
+per bank.
+
+Pins: the stub lanes on the west edge, the pair output on the east edge, and
+the AXI port, clocks, resets, ``bx_zero`` and scan on the south edge, each bus
+in bit order.
+
+Revision B
+----------
+
+Revision B is the base RTL with a patch that adds the wide window (interface
+document, Revision B). Each compare gains one bound check and a second flag,
+so the flag gather doubles. It adds about 3,000 cells, mostly in the rows,
+which takes utilization to about 48% in the same outline. Pins, pin order and
+outline stay as in the base, and macros, placement and the clock tree may be
+rebuilt.
+
+Verification
+------------
+
+The reference model is a SystemVerilog package of classes, written from the
+interface document before the RTL. The top-level testbench drives only the
+ports and checks every pair, counter and response against the model. Its runs
+are listed with the testbench. The workload run gives
+the throughput and the activity for power, and the latency run the worst
+first-pair latency.
+
+Sizes
+-----
+
+To be filled from the first synthesis.
