@@ -99,7 +99,10 @@ to crossing ``k mod 128`` in phase ``p``. We call it the crossing of that cycle.
 * A ``bx_zero`` that falls on phase 0 of crossing 0 of the present alignment
   changes nothing.
 * A ``bx_zero`` anywhere else is a misalignment. The block takes the new
-  alignment, empties the ring, and adds one to ``MISALIGN_COUNT``.
+  alignment, empties the ring, and adds one to ``MISALIGN_COUNT``. A crossing
+  whose read has started but whose records are not yet formed (cycle 0 less
+  than 8 cycles before the pulse, or up to 3 cycles after it) gives some of
+  its pairs or none. Records already formed leave as usual.
 
 A stub in the same cycle as a ``bx_zero`` is judged against the alignment that
 the ``bx_zero`` sets.
@@ -155,8 +158,9 @@ ring, and slots of an earlier turn of the ring are never read.
 Pairing
 -------
 
-Row ``r`` (0 to 15) holds the inner stub of quarter ``q = r mod 4`` and slot
-``s = r div 4``. Its window comes from the stub's position ``x``, its bend
+The block has ``NUM_ROWS`` pairing rows, 12 as built. Row ``r`` holds the
+inner stub of quarter ``q = r mod 4`` and slot ``s = r div 4``, so slots 0 to 2
+of every quarter have a row. Its window comes from the stub's position ``x``, its bend
 ``d`` (signed) and the configuration, in exact integer arithmetic:
 
 .. code-block:: text
@@ -176,17 +180,18 @@ these hold:
 The outer stubs of crossing ``c`` are taken in two words. Word ``w`` holds
 outer slots ``2w`` and ``2w + 1`` of every outer quarter. Within a word, outer
 lane ``j = 2o + k`` is slot ``2w + k`` of quarter ``o``. Row ``r`` and lane
-``j`` form flag ``f = 8r + j`` (0 to 127).
+``j`` form flag ``f = 8r + j`` (0 to ``8 NUM_ROWS - 1``, which is 95).
 
 For each word, the selector takes at most two matches. It scans the flags
-starting at ``f0 = 8 (c mod 16)`` in rising order, wrapping from 127 to 0, and
-takes the first two that are set. The rest of that word's matches are counted
-in ``TRUNCATED_COUNT``. A crossing therefore gives at most four pairs, in this
-order: the word 0 picks in scan order, then the word 1 picks.
+starting at ``f0 = 8 (c mod NUM_ROWS)`` in rising order, wrapping from the
+last flag to 0, and takes the first two that are set. The rest of that word's
+matches are counted in ``TRUNCATED_COUNT``. A crossing therefore gives at most
+four pairs, in this order: the word 0 picks in scan order, then the word 1
+picks.
 
-With fewer than 16 rows (a build option), slot 3 has no row. Its inner stubs
-are counted in ``UNSERVED_COUNT`` when their crossing is read, and the scan
-covers ``8 * NUM_ROWS`` flags from ``f0 = 8 (c mod NUM_ROWS)``.
+An inner stub in a slot without a row (slot 3 with 12 rows) is never paired.
+It is counted in ``UNSERVED_COUNT`` when its crossing is read. With 16 rows
+every slot has a row and that counter stays 0.
 
 Pair word
 ---------
@@ -259,8 +264,9 @@ Records wait for the output in two places. The first record of each crossing
 goes to a priority slot, or to the pair queue (16 entries) when the slot is
 taken. Every other record goes to the queue. A record that finds the queue full
 is dropped and counted in ``QUEUE_DROP_COUNT``. When two records of one cycle
-find a single free entry, the first in scan order takes it. An entry that is
-freed in a cycle can be taken only from the next cycle on.
+find a single free entry, the first in scan order takes it. A queue entry that
+is freed in a cycle can be taken only from the next cycle on. The slot counts
+as free in the cycle in which its record leaves.
 
 While both the slot and the queue hold records, the output takes them in turn.
 A record whose crossing is 64 or more crossings behind the crossing being read
@@ -270,6 +276,8 @@ waiting for the output, and counted in ``STALE_DROP_COUNT``.
 With ``pair_ready`` held high, the output takes one pair per cycle while
 records wait. The first pair of a crossing is on the port (``pair_valid``
 high) at most 14 cycles after cycle 0 of its read, whatever the queue holds.
+The arithmetic lane reads ``PT_SCALE``, ``PHI_PITCH`` and ``PHI_ORIGIN`` as
+each record passes it, so these should be changed only while no records wait.
 The planned figures are 11 cycles when the first pick is in word 0 and 12 when
 it is in word 1.
 
@@ -393,7 +401,7 @@ The AXI4-Lite slave decodes ``awaddr[7:2]`` and ``araddr[7:2]``. Address bits
      - ``UNSERVED_COUNT``
      - RO, W clears
      - 0
-     - [15:0], always 0 with 16 rows
+     - [15:0], inner stubs in slots without a row
 
 ``CONTROL`` and ``NEIGHBORS`` are reset by the register-side reset. The
 constants marked "none" have no reset. They must be written before pairing is
@@ -421,13 +429,18 @@ nothing and gets OKAY, unless the address alone calls for SLVERR.
 Handshake
 ~~~~~~~~~
 
-* The slave takes a write when ``awvalid`` and ``wvalid`` are both high and no
-  write response is waiting. It raises ``awready`` and ``wready`` together in
-  that cycle, the register changes at its end, and ``bvalid`` rises in the next
-  cycle and stays high until ``bready``.
-* The slave takes a read when ``arvalid`` is high and no read response is
-  waiting, with ``arready`` in that cycle. ``rvalid``, ``rdata`` and ``rresp``
-  follow in the next cycle and stay until ``rready``.
+* The slave holds one write address and one write data word. ``awready`` is
+  high while it holds no address, and ``wready`` while it holds no data, so
+  the address and the data can come in either order or together. Neither
+  ready depends on a valid input.
+* The write is made at the first edge at which the slave has both the
+  address and the data (taken at that edge or held) and no write response is
+  waiting. ``bvalid`` rises in the next cycle and stays high until ``bready``.
+  An address or data word that arrives while a response waits is held until
+  the response has been taken.
+* ``arready`` is high while no read response is waiting. The slave takes a
+  read at an edge where ``arvalid`` and ``arready`` are both high. ``rvalid``,
+  ``rdata`` and ``rresp`` follow in the next cycle and stay until ``rready``.
 * A read and a write taken in the same cycle are independent. If they meet on
   one register, the read returns the value from before the write.
 * While the register side is in reset, every ready and valid output is low.
@@ -460,8 +473,9 @@ leaves reset at the second edge of that clock after the pin changes. If
 ``rst_n`` is first seen high at ``clk`` edge ``k``, the core leaves reset at
 edge ``k + 1``, and a stub or ``bx_zero`` in the cycle that ends at edge
 ``k + 2`` is the first one taken. The same holds for ``axi_rst_n`` on
-``axi_clk``, so ``awready`` and ``arready`` can first be high in the cycle that
-ends at edge ``k + 2``. With ``test_mode`` high both pins act directly.
+``axi_clk``, except that the slave sets its readies one edge later, so
+``awready``, ``wready`` and ``arready`` are first high in the cycle that ends
+at edge ``k + 3``. With ``test_mode`` high both pins act directly.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+TOP := stub_pair_filter
+
+# SOURCES
+RTL_FILES ?= rtl/spf_pkg.sv $(filter-out rtl/spf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE := constraints/flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT_DIR := $(PDK_ROOT)/sky130A/libs.ref
+LIB_SLOW := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(KIT_DIR)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEF := $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_LIB := $(KIT_DIR)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+
+# BUILD
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF ?= build/pnr/3_place.def
+PLACED_NETLIST ?= build/pnr/3_place.v
+
+include $(sort $(wildcard tools/*.mk))
+
+# SIGN-OFF
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_EARLY_DIR := build/signoff-early
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff-bench signoff-early check-placed check
+
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_EARLY_DIR)/bench
+
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_EARLY_DIR)/placed
+
+# Macros legal and every supply pin connected, which the constraint checks
+# and the floorplan check leave out.
+check-placed: $(PLACED_DEF)
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(PLACED_DEF) \
+	  openroad -no_splash -no_init -exit -threads 4 scripts/check_placed.tcl
+
+# The landing check: the testbench, the flow through global placement, the
+# floorplan rules, macros and supplies, equivalence of the placed netlist and
+# the constraints on the placed design, in that order.
+check:
+	$(MAKE) signoff-bench
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-placed
+	$(MAKE) equivalence
+	$(MAKE) signoff-early

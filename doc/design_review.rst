@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through
+it. A second round, on the plan and the requirements alone, added DR-14 to
+DR-18. Each finding below was a case that failed on the plan as it then stood.
+The fix is in the interface document or the design plan, and the last column
+names the testbench run (``+test=NAME``) or the layout step that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Offset 8, read pointer 40, counter 47. A stub for crossing 40 was
+       accepted after its count had been fetched, so it was never paired, its
+       SRAM write met the read of the same word, and a late increment after
+       the clear left a stale slot for crossing 168.
+     - high
+     - Stubs are accepted only up to age ``R - 2``, judged at the count
+       update. Legal offsets 2 to 126, derived in the plan (The ring).
+     - ``ring`` (ages ``R - 2`` and ``R - 1``, offsets 2 and 126)
+   * - DR-02
+     - A row with an empty slot in crossing ``n`` had its clock gated in the
+       cycles in which it loads the windows of crossing ``n + 1``, so
+       ``n + 1`` compared against stale windows.
+     - high
+     - Each register group is gated by the occupancy of the crossing it is
+       loading, and an empty row clears its flags.
+     - ``slots``
+   * - DR-03
+     - An output buffer of the lane's depth plus one gave a credit loop of
+       five cycles and 4/5 of a pair per cycle.
+     - medium
+     - Buffer of five entries for a two-stage lane.
+     - ``workload`` (``FIGURE pairs_per_cycle``)
+   * - DR-04
+     - A crossing whose only match is in word 1 reached the port in cycle 13,
+       and one behind a backlog in cycle 16 or later, against a claim of 12.
+     - medium
+     - Budget on the word-1 path, record stage with the position difference,
+       two lane stages, priority slot for each crossing's first record.
+     - ``latency`` (``FIGURE latency_cycles``)
+   * - DR-05
+     - Rows of slots 2 and 3 computed their windows in the cycle of the
+       active/next swap, so half the rows compared crossing ``n``'s outer
+       stubs with crossing ``n - 1``'s windows.
+     - medium
+     - Slots 0 and 1 keep a next set, slots 2 and 3 load the active set
+       directly. Cycle table re-derived in the plan (Pipeline).
+     - ``slots`` (distinct windows in consecutive crossings)
+   * - DR-06
+     - Core reset at counter 90 with stubs 3 to 10 crossings late. The counter
+       restarted at 0 and every stub was judged late from then on.
+     - high
+     - ``bx_zero`` input aligns count and phase. After a core reset nothing is
+       stored until it comes. A misaligned pulse empties the ring and is
+       counted.
+     - ``resets``, ``bx_zero``
+   * - DR-07
+     - ``axi_rst_n`` falling between ``clk`` edges changed the offset and the
+       enable under hundreds of timed endpoints, and a core reset cleared
+       counters while a read was answered OKAY.
+     - high
+     - Each reset is synchronized on both edges in its own domain. A register
+       reset clears only the slave, ``CONTROL`` and ``NEIGHBORS``. Counter
+       accesses during a core reset get SLVERR.
+     - ``resets``
+   * - DR-08
+     - The offset changed from 100 to 10 while pairing ran. Crossings were
+       never read or cleared and mixed stale stubs into later turns.
+     - medium
+     - The offset is writable only with pairing disabled, and enabling
+       empties the ring.
+     - ``ring``, ``registers``
+   * - DR-09
+     - Channel B at 120 um held four count tables, four combiners and the AXI
+       block at 87% density, while channels A and C held only read registers.
+     - high
+     - Channel widths set from the synthesized area, the register block moved
+       into the band beside the selector.
+     - first global route, congestion map
+   * - DR-10
+     - The banks' met4 supply stripes, turned a quarter, run parallel to met5,
+       so a stock macro grid made no vias and all eight banks floated.
+     - high
+     - A macro grid per orientation lays met5 straps over each bank's stripes.
+     - floorplan check, sign-off ``macros``, ``grid`` and ``ir``
+   * - DR-11
+     - The count table was costed at 800 cells per bank. Its floor is about
+       1,300, which took utilization in the planned core to 51%.
+     - medium
+     - Costed at 1,300 cells, outline sized from the first synthesis.
+     - synthesis report (plan, Sizes)
+   * - DR-12
+     - The SRAM's address pins carry a 0.04 ns slew limit that only the
+       largest inverters meet at the ss corner.
+     - low
+     - Read address register at the bank's band-side corner, pins listed as
+       macro pins with a slew limit in the SDC.
+     - sign-off ``electrical``
+   * - DR-13
+     - The broadcast also needs the outer slots' occupancy (136 bits), and
+       revision B needs a second flag per compare.
+     - low
+     - Both in the plan. Room left for the second gather.
+     - revision B floorplan
+   * - DR-14
+     - Every crossing with two or more matches and ``pair_ready`` high every
+       second cycle. Strict slot priority took every credit, the queue never
+       moved, and after 128 crossings old pairs left with a crossing number
+       that the formatter read as a newer one.
+     - high
+     - The output alternates between slot and queue. Records 64 crossings old
+       are dropped as stale, and the formatter's stall is bounded to 16
+       cycles, so every pair leaves within 107 crossings.
+     - ``output``
+   * - DR-15
+     - With the buffer full, crossing 20's first record waits in the slot and
+       crossing 21's first record arrives. The plan had no rule for it.
+     - medium
+     - It joins the queue in order and is dropped and counted only when the
+       queue is full too.
+     - ``output``
+   * - DR-16
+     - A divider that makes ``axi_clk`` 0.4 ns late lets the read-back of a
+       counter capture a mix of old and new bits, although the block passed
+       hold with 50 ps of uncertainty.
+     - medium
+     - A 0.25 ns bound on port skew in the integration notes, added to the
+       inter-clock uncertainty for setup and hold in both directions.
+     - sign-off ``slack`` with the SDC's inter-clock uncertainty
+   * - DR-17
+     - The orbit marker wired to ``bx_zero``. 3,564 crossings is not a
+       multiple of 128, so every orbit emptied the ring.
+     - medium
+     - ``stub_bx`` and ``bx_zero`` are one continuous modulo-128 count, and
+       ``bx_zero`` pulses are a multiple of 128 crossings apart.
+     - ``bx_zero`` (repeated every 128 crossings)
+   * - DR-18
+     - Revision B's shared inner edge was undefined for negative bend, where
+       the two readings accept different outer stubs.
+     - medium
+     - Defined by formula for both signs, with zero taken as positive. Still
+       to be approved by the trigger group.
+     - revision B bench (not built yet)
