@@ -53,7 +53,7 @@ Units
      - 1
      - crossing counter and alignment, read schedule, occupancy fetch, ring emptying
    * - ``pairing_row``
-     - 16
+     - 12
      - one inner stub, its window in four outer frames, eight compares per cycle
    * - ``match_selector``
      - 1
@@ -71,8 +71,9 @@ Units
      - 
      - wrappers of flip-flops, the kit's ``sdlclkp`` cell and the SRAM macro
 
-``NUM_ROWS`` is 16. The rows are the largest unit, so the cell count was set by
-them at the first synthesis (see Sizes).
+``NUM_ROWS`` is 12, set from the first synthesis (see Sizes). Row ``r``
+serves inner quarter ``r mod 4`` and slot ``r div 4``, so slot 3 of every
+quarter has no row and its stubs are counted as unserved.
 
 The ring
 --------
@@ -408,4 +409,65 @@ first-pair latency.
 Sizes
 -----
 
-To be filled from the first synthesis.
+The brief plans about 38,000 cells and accepts 12 to 16 rows. The first
+synthesis at the ss corner, flat, with registers kept, gave 41,488 cells with
+16 rows. Each row costs about 900 cells, so 12 rows come nearest the plan.
+With 12 rows synthesis gives 39,833 cells (8,625 registers) and 0.402 mm2 of
+standard cells, 4.8% over the plan. We neither pad nor cut the design to close
+that gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 16 28
+
+   * - unit
+     - instances
+     - cells
+     - area (um2)
+     - plan (cells)
+   * - ``write_combiner``
+     - 8
+     - 14,182
+     - 141,107
+     - 10,400 (count tables)
+   * - ``pairing_row``
+     - 12
+     - 10,798
+     - 110,701
+     - 12,000 (16 rows)
+   * - ``pair_queue`` with the lane
+     - 1
+     - 5,632
+     - 54,457
+     - 4,500
+   * - ``match_selector``
+     - 1
+     - 3,189
+     - 35,624
+     - 2,500
+   * - ``stub_bank`` (less the macro)
+     - 8
+     - 3,135
+     - 27,996
+     - 
+   * - ``axi_lite_registers``
+     - 1
+     - 1,867
+     - 17,658
+     - 3,000
+   * - ``lane_input``
+     - 8
+     - 384
+     - 7,814
+     - 2,900 (with combiners)
+   * - ``crossing_sequencer``, top, wrappers
+     - 
+     - 638
+     - 6,296
+     - 1,000
+
+Figures from ``make synth`` at commit "Build 12 pairing rows" (the unit
+report of synthesis, which credits shared logic to the first unit that it
+feeds). The combiners are the largest item: each count table has 384
+flip-flops and two 128-way read ports, and the write side adds the age and
+count judgement.

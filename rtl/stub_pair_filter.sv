@@ -2,7 +2,7 @@
 module stub_pair_filter
   import spf_pkg::*;
 #(
-  parameter int NUM_ROWS = 16
+  parameter int NUM_ROWS = 12
 ) (
   // CLOCKS, RESETS, CROSSING ALIGNMENT
   input  logic          clk,
