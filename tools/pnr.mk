@@ -1,0 +1,106 @@
+# LAYOUT
+# Each stage runs laypnr on its script in flow/ and saves a database. A stage
+# reruns only when the content of its inputs changes: every stage keeps the
+# hashes of its inputs and the settings passed to it in a .inputs file, which
+# is rewritten only when they differ, and the database depends on that file.
+
+PNR_DIR      ?= build/pnr
+PNR_THREADS  ?= 8
+PNR_SDC      ?= $(SDC_FILE)
+PNR_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
+PNR_TOOL     ?= laypnr
+PICTURE_TOOL ?= openroad
+PNR_SRAM     ?= sky130_sram_1kbyte_1rw1r_32x256_8
+PNR_SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+PNR_LOGS    := $(PNR_DIR)/logs
+PNR_REPORTS := $(PNR_DIR)/reports
+PNR_ENV := PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
+  NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_NAME=$(TOP)
+
+PNR_COMMON := flow/setup.tcl flow/settings/common.tcl flow/query.tcl
+PNR_SDC_FILES := $(wildcard $(dir $(PNR_SDC))*.sdc)
+PNR_MACROS := $(PNR_DIR)/macros/$(PNR_SRAM).lef $(PNR_DIR)/macros/$(PNR_SRAM)_slow.lib \
+  $(PNR_DIR)/macros/$(PNR_SRAM)_fast.lib
+
+# Inputs of each stage, besides the previous stage's database.
+PNR_INPUTS_macros      := flow/macro_views.tcl $(PNR_SRAM_DIR)/lef/$(PNR_SRAM).lef \
+  $(PNR_SRAM_DIR)/lib/$(PNR_SRAM)_TT_1p8V_25C.lib
+PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_MACROS) $(SYNTH_NETLIST) flow/floorplan.tcl \
+  flow/guides.tcl flow/scan.tcl flow/settings/floorplan.tcl
+PNR_INPUTS_2_pdn       := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl \
+  flow/settings/floorplan.tcl flow/settings/power.tcl
+PNR_INPUTS_3_place     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/2_pdn.odb flow/place.tcl \
+  flow/guides.tcl flow/scan.tcl flow/settings/floorplan.tcl flow/settings/place.tcl
+PNR_INPUTS_4_cts       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/3_place.odb flow/cts.tcl \
+  flow/settings/place.tcl flow/settings/cts.tcl
+PNR_INPUTS_5_route     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/4_cts.odb flow/route.tcl \
+  flow/settings/place.tcl flow/settings/route.tcl
+PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb flow/final.tcl
+
+.PHONY: floorplan pdn place cts route final gds picture check-floorplan pnr-clean FORCE
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn:       $(PNR_DIR)/2_pdn.odb
+place:     $(PNR_DIR)/3_place.odb
+cts:       $(PNR_DIR)/4_cts.odb
+route:     $(PNR_DIR)/5_route.odb
+final:     $(PNR_DIR)/6_final.odb
+gds:       $(PNR_DIR)/6_final.gds
+picture:   $(PNR_DIR)/place.png
+
+# INPUT HASHES
+$(PNR_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(PNR_INPUTS_$*); echo "$(PNR_ENV) $(PNR_TOOL)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $* changed"; fi
+
+$(PNR_DIR)/2_pdn.inputs:   $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/3_place.inputs: $(PNR_DIR)/2_pdn.odb
+$(PNR_DIR)/4_cts.inputs:   $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/5_route.inputs: $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/6_final.inputs: $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/1_floorplan.inputs: $(PNR_MACROS) $(SYNTH_NETLIST)
+
+# STAGES
+$(PNR_MACROS) &: $(PNR_DIR)/macros.inputs
+	tclsh flow/macro_views.tcl $(PNR_SRAM_DIR) $(PNR_SRAM) $(PNR_DIR)/macros "slow fast"
+
+$(PNR_DIR)/%.odb: $(PNR_DIR)/%.inputs
+	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
+	$(PNR_ENV) $(PNR_TOOL) -exit flow/$(PNR_SCRIPT_$*) > $(PNR_LOGS)/$*.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/$*.log; exit 1; }
+	@grep -h "^floorplan:\|^guide:\|^power:\|^place:\|^scan:\|^route:\|^clock:" $(PNR_LOGS)/$*.log || true
+
+PNR_SCRIPT_1_floorplan := floorplan.tcl
+PNR_SCRIPT_2_pdn       := pdn.tcl
+PNR_SCRIPT_3_place     := place.tcl
+PNR_SCRIPT_4_cts       := cts.tcl
+PNR_SCRIPT_5_route     := route.tcl
+PNR_SCRIPT_6_final     := final.tcl
+
+$(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/merge_gds.py
+	$(PNR_ENV) PNR_SRAM_GDS=$(PNR_SRAM_DIR)/gds/$(PNR_SRAM).gds \
+	  klayout -zz -r scripts/merge_gds.py -rd def=$< -rd gds=$@ > $(PNR_LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/6_gds.log; exit 1; }
+
+# PICTURE
+$(PNR_DIR)/place.png: $(PNR_DIR)/3_place.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=1600 PICTURE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/picture.log; exit 1; }
+
+# FLOORPLAN CHECK
+check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/3_place.def \
+	  CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+	  CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+pnr-clean:
+	rm -rf $(PNR_DIR)
