@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/query.tcl
+source $flow_dir/guides.tcl
+source $flow_dir/scan.tcl
+
+load_stage 2_pdn
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+
+# FIRST PLACEMENT
+# Wire length only, to give the chains a location to be stitched by. Guided
+# units are then moved into their boxes, keeping their own arrangement, and
+# the placement goes on from there with every cell free to move.
+set start [clock seconds]
+global_placement -density $place_density -skip_io
+if {$unit_placement eq "guide"} {
+  move_into_guides [unit_guides]
+  global_placement -density $place_density -skip_io -incremental
+}
+puts "place: first placement [expr {[clock seconds] - $start}] s"
+
+# SCAN CHAINS
+stitch_scan_chains $results_dir/scan_chains.txt
+build_scan_enable_tree $scan_enable_buffer $scan_enable_fanout
+
+# TIMING-DRIVEN PLACEMENT
+# The placer's own repairs are not kept, because those made while the cells
+# are still heaped up buffer wires that end up short.
+set start [clock seconds]
+global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
+puts "place: timing-driven placement [expr {[clock seconds] - $start}] s"
+
+# REPAIR AND LEGALIZE
+# The buffers that repair adds land where the band is already full, so the
+# placement is spread again around them before it is legalized.
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation $tie_padding $tie_master/LO
+repair_tie_fanout -separation $tie_padding $tie_master/HI
+set start [clock seconds]
+global_placement -density $place_density -incremental
+puts "place: spreading after repair [expr {[clock seconds] - $start}] s"
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+set start [clock seconds]
+repair_timing -setup -setup_margin $setup_margin
+puts "place: timing repair [expr {[clock seconds] - $start}] s"
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -corner $report_corner -group_path_count $report_paths \
+  -fields {slew capacitance fanout} -format full > $reports_dir/3_place_setup.rpt
+report_checks -path_delay max -corner $report_corner -group_path_count 1 -format full
+
+connect_supplies
+save_stage 3_place def verilog

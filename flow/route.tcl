@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/route.tcl
+
+set ::clock_tree_built 1
+load_stage 4_cts
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+
+# GLOBAL ROUTE
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set start [clock seconds]
+global_route -congestion_report_file $reports_dir/5_congestion.rpt
+puts "route: global route [expr {[clock seconds] - $start}] s"
+
+# REPAIR
+# The repairs run inside an incremental session, so the routes follow the
+# cells that they add and move.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas $diode_master -ratio_margin $antenna_margin
+check_placement
+
+# DETAILED ROUTE
+set start [clock seconds]
+detailed_route -output_drc $reports_dir/5_route_drc.rpt \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+puts "route: detailed route [expr {[clock seconds] - $start}] s"
+check_antennas -report_file $reports_dir/5_antennas.rpt
+
+connect_supplies
+save_stage 5_route def

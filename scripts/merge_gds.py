@@ -1,0 +1,57 @@
+import os
+import sys
+
+import pya
+
+platform = os.path.abspath(os.environ["PLATFORM_DIR"])
+results = os.path.abspath(os.environ["RESULTS_DIR"])
+sram_gds = os.path.abspath(os.environ["PNR_SRAM_GDS"])
+sram = os.path.splitext(os.path.basename(sram_gds))[0]
+
+# TECHNOLOGY
+# The LEF paths are given in full, because the reader counts them from the
+# DEF's folder and drops the signal vias when they are not found.
+tech = pya.Technology()
+tech.load(os.path.join(platform, "sky130hd.lyt"))
+options = tech.load_layout_options
+options.lefdef_config.lef_files = [
+    os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
+    os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
+    os.path.join(results, "macros", sram + ".lef"),
+]
+options.lefdef_config.macro_resolution_mode = 1
+
+layout = pya.Layout()
+layout.read(def_file := globals()["def"], options)
+top = layout.top_cell()
+
+# CELL VIEWS
+# The abstracts from the LEF are replaced by the drawn cells of the kit.
+views = pya.LoadLayoutOptions()
+views.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for view in [os.path.join(platform, "gds", "sky130_fd_sc_hd.gds"), sram_gds]:
+    layout.read(view, views)
+
+missing = []
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if cell.is_empty() or cell.is_ghost_cell():
+        missing.append(cell.name)
+if missing:
+    print("merge_gds: no drawn view for " + ", ".join(sorted(missing)[:10]))
+    sys.exit(1)
+
+# PINS
+# Pin shapes are copied from the pin datatype to the drawing datatype, so a
+# parent's wires that end on them connect.
+for metal in range(68, 73):
+    pins = layout.find_layer(metal, 16)
+    if pins is not None:
+        top.shapes(layout.layer(metal, 20)).insert(top.shapes(pins))
+
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
+        cell.prune_cell()
+
+layout.write(gds)
+print("merge_gds: wrote %s, %d cells" % (gds, layout.cells()))
