@@ -1,0 +1,75 @@
+Runs
+====
+
+One row for each run that decided something. Stage is the last stage
+reached. Timing is at the ss corner in ``func`` (setup) and the ff corner
+(hold), from the flow's own reports unless the row says sign-off. Area is
+the standard-cell area without the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 9 9 9 12 8 10 9
+
+   * - run
+     - commit
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - before ba7c8a7 (16 rows)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 432,223
+     - `sizing`_
+   * - S2
+     - 1ed81e7
+     - synthesis
+     - +0.09 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 401,653
+     - `sizing`_
+   * - P1
+     - before ba7c8a7 (16 rows)
+     - GDS
+     - -0.34
+     - 
+     - +0.08
+     - 0
+     - 0
+     - 
+     - `band crossings`_
+   * - P2
+     - 055d39f
+     - global route
+     - +0.20 (placed)
+     - 0
+     - 
+     - 338% peak
+     - 
+     - 455,629
+     - `band crossings`_
+   * - B1
+     - before 9d29b15
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pairs per cycle 1.00, latency 12
+
+.. _sizing: sizing.rst
+.. _band crossings: band_crossings.rst
