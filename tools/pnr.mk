@@ -10,13 +10,15 @@ PNR_SDC      ?= $(SDC_FILE)
 PNR_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
 PNR_TOOL     ?= laypnr
 PICTURE_TOOL ?= openroad
+PNR_ROUTED_REPAIR ?= tools/pnr_routed_repair.tcl
 PNR_SRAM     ?= sky130_sram_1kbyte_1rw1r_32x256_8
 PNR_SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 PNR_LOGS    := $(PNR_DIR)/logs
 PNR_REPORTS := $(PNR_DIR)/reports
 PNR_ENV := PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
-  NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_NAME=$(TOP)
+  NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_NAME=$(TOP) \
+  PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR)
 
 PNR_COMMON := flow/setup.tcl flow/settings/common.tcl flow/query.tcl
 PNR_SDC_FILES := $(wildcard $(dir $(PNR_SDC))*.sdc)
@@ -26,19 +28,22 @@ PNR_MACROS := $(PNR_DIR)/macros/$(PNR_SRAM).lef $(PNR_DIR)/macros/$(PNR_SRAM)_sl
 # Inputs of each stage, besides the previous stage's database.
 PNR_INPUTS_macros      := flow/macro_views.tcl $(PNR_SRAM_DIR)/lef/$(PNR_SRAM).lef \
   $(PNR_SRAM_DIR)/lib/$(PNR_SRAM)_TT_1p8V_25C.lib
-PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_MACROS) $(SYNTH_NETLIST) flow/floorplan.tcl \
-  flow/guides.tcl flow/scan.tcl flow/settings/floorplan.tcl
+PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_MACROS) $(SYNTH_NETLIST) flow/floorplan.tcl flow/lanes.tcl \
+  flow/scan.tcl flow/settings/floorplan.tcl
 PNR_INPUTS_2_pdn       := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl \
   flow/settings/floorplan.tcl flow/settings/power.tcl
 PNR_INPUTS_3_place     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/2_pdn.odb flow/place.tcl \
-  flow/guides.tcl flow/scan.tcl flow/settings/floorplan.tcl flow/settings/place.tcl
+  flow/scan.tcl flow/settings/floorplan.tcl flow/settings/place.tcl
 PNR_INPUTS_4_cts       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/3_place.odb flow/cts.tcl \
   flow/settings/place.tcl flow/settings/cts.tcl
 PNR_INPUTS_5_route     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/4_cts.odb flow/route.tcl \
-  flow/settings/place.tcl flow/settings/route.tcl
+  flow/settings/place.tcl flow/settings/route.tcl $(PNR_ROUTED_REPAIR)
 PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb flow/final.tcl
+PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb flow/eco.tcl \
+  flow/settings/place.tcl flow/settings/route.tcl
 
-.PHONY: floorplan pdn place cts route final gds picture check-floorplan pnr-clean FORCE
+.PHONY: floorplan pdn place cts route final gds eco picture final-picture check-floorplan \
+  check-sram-slew crossings pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb
@@ -47,7 +52,9 @@ cts:       $(PNR_DIR)/4_cts.odb
 route:     $(PNR_DIR)/5_route.odb
 final:     $(PNR_DIR)/6_final.odb
 gds:       $(PNR_DIR)/6_final.gds
+eco:       $(PNR_DIR)/7_eco.gds
 picture:   $(PNR_DIR)/place.png
+final-picture: $(PNR_DIR)/final.png
 
 # INPUT HASHES
 $(PNR_DIR)/%.inputs: FORCE
@@ -60,6 +67,7 @@ $(PNR_DIR)/3_place.inputs: $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/4_cts.inputs:   $(PNR_DIR)/3_place.odb
 $(PNR_DIR)/5_route.inputs: $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/6_final.inputs: $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/7_eco.inputs:   $(PNR_DIR)/6_final.odb
 $(PNR_DIR)/1_floorplan.inputs: $(PNR_MACROS) $(SYNTH_NETLIST)
 
 # STAGES
@@ -78,15 +86,23 @@ PNR_SCRIPT_3_place     := place.tcl
 PNR_SCRIPT_4_cts       := cts.tcl
 PNR_SCRIPT_5_route     := route.tcl
 PNR_SCRIPT_6_final     := final.tcl
+PNR_SCRIPT_7_eco       := eco.tcl
 
+# The stage writes these beside its database. The recipe makes make read
+# their new times, so the GDS and pictures follow a rerun stage.
 $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
+	@test -f $@
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
-$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
+	@test -f $@
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+	@test -f $@
+$(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.v $(PNR_DIR)/7_eco.spef: $(PNR_DIR)/7_eco.odb
+	@test -f $@
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/merge_gds.py
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.def scripts/merge_gds.py
 	$(PNR_ENV) PNR_SRAM_GDS=$(PNR_SRAM_DIR)/gds/$(PNR_SRAM).gds \
-	  klayout -zz -r scripts/merge_gds.py -rd def=$< -rd gds=$@ > $(PNR_LOGS)/6_gds.log 2>&1 \
-	  || { tail -20 $(PNR_LOGS)/6_gds.log; exit 1; }
+	  klayout -zz -r scripts/merge_gds.py -rd def=$< -rd gds=$@ > $(PNR_LOGS)/$*_gds.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/$*_gds.log; exit 1; }
 
 # PICTURE
 $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.def scripts/layout_picture.tcl
@@ -94,6 +110,23 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.def scripts/layout_picture.tcl
 	  PICTURE_WIDTH=1600 PICTURE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/picture.log; exit 1; }
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=1600 PICTURE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/layout_picture.tcl > $(PNR_LOGS)/final_picture.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/final_picture.log; exit 1; }
+
+# SRAM INPUT SLEW
+check-sram-slew: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(PNR_SDC) \
+	  CHECK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef \
+	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/check_sram_slew.tcl
+
+# BAND CROSSINGS
+crossings: $(PNR_DIR)/3_place.def
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CROSSING_DEF=$< \
+	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/band_crossings.tcl > $(PNR_REPORTS)/3_place_crossings.rpt
 
 # FLOORPLAN CHECK
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
