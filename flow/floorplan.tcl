@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/query.tcl
-source $flow_dir/guides.tcl
+source $flow_dir/lanes.tcl
 
 load_netlist
 set block [ord::get_db_block]
@@ -10,6 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SCAN FLOPS
 replace_scan_flops
+
+# LANE COPIES
+copy_shared_lane_gates
 
 # OUTLINE
 set site [find_site $site_name]
@@ -107,46 +110,26 @@ foreach column_left $column_x {
 tapcell -tapcell_master $tap_master -distance 14 \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
-# UNIT PLACEMENT
-# The placer keeps every cell of a region inside it and every other cell out,
-# so regions are laid only when the settings ask for fences. Guides are
-# otherwise given at placement, as start positions.
-if {$unit_placement eq "fence"} {
-  dict for {name guide} [unit_guides] {
-    make_region $name [dict get $guide box] [dict get $guide members]
-  }
-}
-
-# CHANNEL MOUTHS
-# Every wire between the band and a channel or margin passes its mouth, so
-# the cells there are thinned out by a soft blockage on each side.
-if {$mouth_depth > 0} {
-  set edges [list $core_x0]
-  foreach column_left $column_x {
-    lappend edges [expr {$column_left - $macro_halo}] [expr {$column_left + $bank_width + $macro_halo}]
-  }
-  lappend edges $core_x1
-  foreach {x0 x1} $edges {
-    create_blockage -soft -region [list $x0 [expr {$band_y1 - $macro_halo}] $x1 [expr {$band_y1 + $mouth_depth}]]
-    create_blockage -soft -region [list $x0 [expr {$band_y0 - $mouth_depth}] $x1 [expr {$band_y0 + $macro_halo}]]
-  }
-}
-
 # PINS
-# Lanes run north to south in lane order, each bus in bit order, so lane 0
-# and lane 7 land beside the west margin's combiners.
-set west_pins {}
+# Lanes run north to south in lane order, each bus in bit order. Lane 0
+# enters the north-west margin beside its combiner, and lanes 1 to 7 enter the
+# band, from which every other combiner is one channel mouth away.
+set lane_pins {}
 for {set lane 0} {$lane < 8} {incr lane} {
-  lappend west_pins "stub_valid\[$lane\]"
+  set pins "stub_valid\[$lane\]"
   for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
-    lappend west_pins "stub_data\[$bit\]"
+    lappend pins "stub_data\[$bit\]"
   }
   for {set bit [expr {7 * $lane}]} {$bit < 7 * $lane + 7} {incr bit} {
-    lappend west_pins "stub_bx\[$bit\]"
+    lappend pins "stub_bx\[$bit\]"
   }
+  lappend lane_pins $pins
 }
-place_edge_pins west $west_layer [lreverse $west_pins] \
-  [expr {$core_y0 + $row_height}] [expr {$core_y1 - $row_height}]
+set margin_pins [lindex $lane_pins $margin_lane]
+set band_pins [concat {*}[lrange $lane_pins [expr {$margin_lane + 1}] end]]
+place_edge_pins west $west_layer [lreverse $margin_pins] $north_y [expr {$core_y1 - $row_height}]
+place_edge_pins west $west_layer [lreverse $band_pins] \
+  [expr {$band_y0 + $macro_halo}] [expr {$band_y1 - $macro_halo}]
 
 set east_pins [list pair_valid pair_ready]
 for {set bit 47} {$bit >= 0} {incr bit -1} {

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/query.tcl
-source $flow_dir/guides.tcl
 source $flow_dir/scan.tcl
 
 load_stage 2_pdn
@@ -10,15 +9,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 
 # FIRST PLACEMENT
-# Wire length only, to give the chains a location to be stitched by. Guided
-# units are then moved into their boxes, keeping their own arrangement, and
-# the placement goes on from there with every cell free to move.
+# Wire length only, to give the chains a location to be stitched by.
 set start [clock seconds]
 global_placement -density $place_density -skip_io
-if {$unit_placement eq "guide"} {
-  move_into_guides [unit_guides]
-  global_placement -density $place_density -skip_io -incremental
-}
 puts "place: first placement [expr {[clock seconds] - $start}] s"
 
 # SCAN CHAINS

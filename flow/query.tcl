@@ -45,97 +45,6 @@ proc is_register {inst} {
   expr {[$master isSequential] || [string match *dlclkp* [$master getName]]}
 }
 
-# Registers of a unit keep their path in the netlist, while its gates do not.
-# A unit is therefore its registers plus the gates in their fan-in cones,
-# back to the next register or port. A gate shared by two cones goes to the
-# unit that reaches it first.
-proc find_unit_insts {spec claimed_name} {
-  upvar $claimed_name claimed
-  set kind [lindex $spec 0]
-  set keys [lrange $spec 1 end]
-  set seeds {}
-  set seen [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK" || ![is_register $inst]} {
-      continue
-    }
-    set name [plain_name $inst]
-    if {$kind eq "rows"} {
-      if {[regexp $::row_pattern $name -> row] && ($row % 4) in $keys} {
-        lappend seeds $inst
-        dict set seen $row 1
-      }
-    } elseif {$kind eq "lane"} {
-      if {[regexp $::combiner_pattern $name -> lane] && $lane in $keys} {
-        lappend seeds $inst
-        dict set seen $lane 1
-      }
-    } else {
-      foreach key $keys {
-        if {[regexp [dict get $::unit_patterns $key] $name]} {
-          lappend seeds $inst
-          dict set seen $key 1
-          break
-        }
-      }
-    }
-  }
-  if {$kind eq "rows"} {
-    if {[dict size $seen] == 0} {
-      error "floorplan: no pairing row of quarters $keys matches $::row_pattern"
-    }
-  } elseif {$kind eq "lane"} {
-    if {[dict size $seen] != [llength $keys]} {
-      error "floorplan: no combiner of lane $keys matches $::combiner_pattern"
-    }
-  } else {
-    foreach key $keys {
-      if {![dict exists $seen $key]} {
-        error "floorplan: unit $key matches nothing ([dict get $::unit_patterns $key])"
-      }
-    }
-  }
-
-  set found {}
-  set queue {}
-  foreach inst $seeds {
-    if {![info exists claimed($inst)]} {
-      set claimed($inst) 1
-      lappend found $inst
-      lappend queue $inst
-    }
-  }
-  while {[llength $queue] > 0} {
-    set next {}
-    foreach inst $queue {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach driver [$net getITerms] {
-          if {![$driver isOutputSignal]} {
-            continue
-          }
-          set source [$driver getInst]
-          if {[info exists claimed($source)] || [is_register $source]
-              || [[$source getMaster] getType] eq "BLOCK"} {
-            continue
-          }
-          set claimed($source) 1
-          lappend found $source
-          lappend next $source
-        }
-      }
-    }
-    set queue $next
-  }
-  return $found
-}
-
 # AREAS
 
 proc master_area {master} {
@@ -220,39 +129,6 @@ proc cut_rows {x0 y0 x1 y1} {
       odb::dbRow_create $block ${name}_e $site $east_x $y $orient HORIZONTAL $east_sites $width
     }
   }
-}
-
-# REGIONS
-
-proc check_apart {boxes} {
-  set names [dict keys $boxes]
-  foreach a $names {
-    foreach b $names {
-      if {[string compare $a $b] >= 0} {
-        continue
-      }
-      lassign [dict get $boxes $a] ax0 ay0 ax1 ay1
-      lassign [dict get $boxes $b] bx0 by0 bx1 by1
-      if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
-        error "floorplan: regions $a and $b overlap"
-      }
-    }
-  }
-}
-
-proc make_region {name box insts} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-  puts [format "floorplan: region %s %.1f %.1f %.1f %.1f, %d cells" $name $x0 $y0 $x1 $y1 [llength $insts]]
 }
 
 # PINS
@@ -352,8 +228,8 @@ proc bank_geometry {master} {
     lappend xs [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
     lappend south [expr {[$box yMin] / $dbu}]
     lappend north [expr {[$box yMax] / $dbu}]
-    set width [expr {[$box dx] / $dbu}]
-    set height [expr {[$box dy] / $dbu}]
+    set width [expr {[$box getDX] / $dbu}]
+    set height [expr {[$box getDY] / $dbu}]
   }
   set columns [lsort -unique -real -index 0 $xs]
   if {[llength $columns] != 4} {

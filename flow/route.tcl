@@ -21,6 +21,7 @@ puts "route: global route [expr {[clock seconds] - $start}] s"
 # cells that they add and move.
 global_route -start_incremental
 estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
@@ -35,6 +36,16 @@ set start [clock seconds]
 detailed_route -output_drc $reports_dir/5_route_drc.rpt \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
 puts "route: detailed route [expr {[clock seconds] - $start}] s"
+
+# ROUTED REPAIR
+# Extraction reads long nets well above the global routes' estimate, so the
+# routed design is repaired on its own parasitics where the router provides a
+# step for that.
+if {[info exists ::env(PNR_ROUTED_REPAIR)] && $::env(PNR_ROUTED_REPAIR) ne ""} {
+  set start [clock seconds]
+  source $::env(PNR_ROUTED_REPAIR)
+  puts "route: repair on extracted parasitics [expr {[clock seconds] - $start}] s"
+}
 check_antennas -report_file $reports_dir/5_antennas.rpt
 
 connect_supplies

@@ -52,3 +52,18 @@ proc connect_supplies {} {
   add_global_connection -net $::ground_net -pin_pattern {^VGND$|^VNB$|^vssd1$} -ground
   global_connect
 }
+
+# REPORTS
+# Worst slack among the paths of a report_checks file.
+proc worst_slack_in {report} {
+  set in [open $report]
+  set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \(} [read $in]]
+  close $in
+  set worst {}
+  foreach {- slack} $slacks {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

@@ -20,35 +20,8 @@ set bank_orient {
   south {0 MXR90 1 R90 2 MXR90 3 R90}
 }
 
-# UNITS
-# Regular expressions on instance paths, brackets unescaped. The first group
-# of the row pattern is the row number, that of the combiner pattern the lane.
-set row_pattern {^(?:[a-z]+_)?rows?(?:\[|_)([0-9]+)\]?\.}
-set combiner_pattern {^u_combiner_([0-9]+)\.}
-set unit_patterns {
-  selector  {^u_selector\.}
-  registers {^u_registers\.}
-  queue     {^u_queue\.}
-}
-set region_units {
-  array_west {rows 0 1}
-  array_east {rows 2 3}
-  control    {units selector registers}
-  output     {units queue}
-}
-
-# Units are guided (moved into their boxes after a first placement), fenced
-# (regions that hold them and shut out all other cells) or free. Guided units
-# cost 12 to 25% more wire and left global routing overfull, so the placer
-# arranges them itself.
-set unit_placement free
-set guided_units   {array_west array_east control output combiner_*}
-set region_density 0.62       ;# of a guide's rows, for its width
-set region_gap     20.0       ;# least gap between neighbouring guides
-
-# Soft blockages into each channel and margin from the band. At 30 um they
-# pushed the cells aside into worse crowding, so none are laid.
-set mouth_depth    0.0
+# LANE PINS
+set margin_lane 0             ;# the one lane whose pins face the north-west margin
 
 # PINS
 set pin_pitch_tracks 2

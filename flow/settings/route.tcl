@@ -10,9 +10,16 @@ set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # REPAIR
-set route_setup_margin 0.0
+# Extraction after routing read long nets up to 1.8 times the slew that the
+# global routes gave, so slew and load are repaired here with room to spare.
+set route_slew_margin  30     ;# percent
+set route_cap_margin   30     ;# percent
+set route_setup_margin 0.1
 set route_hold_margin  0.05
 
 # DETAILED ROUTE
 set route_bottom_layer met1
 set route_top_layer    met4
+
+# ECO
+set eco_slew_margin 10        ;# percent of each slew limit kept in hand

@@ -1,0 +1,111 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/route.tcl
+
+set ::clock_tree_built 1
+load_stage 6_final
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+
+# PARASITICS
+# A sign-off run's own extraction is read where one is given, one file for
+# each corner, since the repairs then aim at the figures that sign-off judges.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# SNAPSHOT
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before($inst) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+
+# Only new and resized cells may move, so every other cell is locked while
+# the placement is legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists before($inst)] && [lindex $before($inst) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# CHANGED NETS
+set changed {}
+foreach inst [$block getInsts] {
+  if {[info exists before($inst)]
+      && $before($inst) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  lappend changed $inst
+}
+array set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      set touched($net) 1
+    }
+  }
+}
+foreach net [array names touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells added, resized or moved, [array size touched] nets to route again"
+global_route -end_incremental
+
+# ROUTE
+# The router runs only where something changed, because a run on an
+# unchanged database costs minutes and changes nothing.
+if {[array size touched] > 0} {
+  repair_antennas $diode_master -ratio_margin $antenna_margin
+  detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+  check_antennas -report_file $reports_dir/7_eco_antennas.rpt
+}
+
+# FILL
+filler_placement $fill_masters
+connect_supplies
+check_placement
+save_stage 7_eco def verilog
+
+# REPORTS
+# Extraction drops the router's patches, so it follows the save.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/7_eco.spef
+report_design_area
+foreach corner [dict keys $corners] {
+  foreach {check delay} {setup max hold min} {
+    set report $reports_dir/7_eco_${check}_$corner.rpt
+    report_checks -path_delay $delay -corner $corner -group_path_count 10 \
+      -fields {slew capacitance fanout} > $report
+    puts "eco: $check slack at $corner [worst_slack_in $report] ns"
+  }
+}
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
