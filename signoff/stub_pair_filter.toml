@@ -4,10 +4,15 @@ design = "design.json"
 # axi_clk is clk divided by two outside the block, with a fixed phase.
 related_clocks = [["clk", "axi_clk"]]
 
+# The layout's build folder, so that a copy of a finished layout can be judged
+# while the flow goes on (-D layout=build/pnr-copy).
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/stub_pair_filter.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout/7_eco.def"
+gds = "$layout/7_eco.gds"
 
 # MODES
 
@@ -75,11 +80,23 @@ input_ns = [0.0, 10.0]
 # pin, so that antenna repair protects the nets into the banks.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/pnr/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$layout/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "The view limits these SRAM pins to 0.04 ns, which no cell of the kit meets at ss. They are held to the 0.5 ns that the SDC sets, the limit that the same view gives the macro's other inputs."
+reason = "The view limits these SRAM pins to 0.04 ns, which no cell of the kit meets at ss. Sign-off holds them to the SDC's 1.5 ns; the flow holds every SRAM input to 0.5 ns, the view's limit on its other inputs, and a script of the project checks that figure after layout."
+
+# UNREAD INPUTS
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "The registers are word-aligned, and the interface ignores address bits 1 and 0."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "No register has a field above bit 28, so these write data bits are ignored."
 
 # RESETS
 
