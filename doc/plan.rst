@@ -373,8 +373,41 @@ excluded) over the core area less the macros' area.
   address pins, with a hard placement blockage.
 
 The widths are derived by the floorplan script from the synthesized area and
-checked at global route, where the congestion map decides. The figures of the
-first synthesis are in Sizes.
+checked at global route, where the congestion map decides. For 0.45 mm2 of
+cells after scan insertion the script gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - size
+   * - die
+     - 2051.60 x 1281.12 um (1.60:1)
+   * - margins, west and east
+     - 88 um each
+   * - channels A and C
+     - 44 um each
+   * - channel B
+     - 176 um
+   * - band between the macro rows
+     - 257 um
+   * - routing strip at the north and south edges
+     - 21.76 um (eight rows), hard blockage
+
+The space left beside the four 397.5 um columns is split 80:40:160:40:80
+between the margins and channels, the ratio of the logic that each holds.
+
+The unit positions above are what the data flow asks for, but the placer is
+not fenced to them. With fences for the combiners and the rows the crossings
+of the band's edges fell from about 1,400 to about 550 nets per edge, yet the
+band, 257 um tall, then ran out of horizontal tracks. What made the block
+routable was removing demand instead. Synthesis had built one fetch and clear
+decoder for each group of four combiners, so about 128 lines fanned from one
+place to four channels. The flow gives each lane its own copy of those gates,
+and with free placement global routing then has no overflow. Lane 0's pins sit
+on the west edge beside the north-west margin and lanes 1 to 7 beside the
+band, each bus in bit order.
 
 Signals use met1 to met4. Power uses met4 straps (sparse in the band) and met5
 straps over everything. A turned bank's met4 supply stripes run parallel to
@@ -412,8 +445,10 @@ Sizes
 The brief plans about 38,000 cells and accepts 12 to 16 rows. The first
 synthesis at the ss corner, flat, with registers kept, gave 41,488 cells with
 16 rows. Each row costs about 900 cells, so 12 rows come nearest the plan.
-With 12 rows synthesis gives 39,833 cells (8,625 registers) and 0.402 mm2 of
-standard cells, 4.8% over the plan. We neither pad nor cut the design to close
+With 12 rows synthesis gave 39,833 cells (8,625 registers) and 0.402 mm2 of
+standard cells, 4.8% over the plan. Once the design-wide slew limit became the
+library's 1.5 ns (the SRAM inputs keep 0.5 ns in the flow), synthesis gives
+38,383 cells, 1.0% over the plan. We neither pad nor cut the design to close
 that gap.
 
 .. list-table::
