@@ -60,6 +60,26 @@ the standard-cell area without the SRAM macros.
      - 
      - 455,629
      - `band crossings`_
+   * - P3
+     - d4b9bc7
+     - ECO
+     - -0.19
+     - -0.99
+     - +0.12
+     - 0
+     - 0
+     - 516,973
+     - `band crossings`_
+   * - R1
+     - d4b9bc7
+     - sign-off of P3
+     - -0.195
+     - -1.144
+     - +0.109
+     - 0
+     - 0
+     - 516,973
+     - `sign-off R1`_
    * - B1
      - before 9d29b15
      - testbench
@@ -73,3 +93,4 @@ the standard-cell area without the SRAM macros.
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
+.. _sign-off R1: signoff_r1.rst
