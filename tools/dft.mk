@@ -9,10 +9,10 @@ DFT_THREADS ?= 3
 
 # Layout files are read as they stand and never rebuilt from here, because a
 # check should not start a layout stage.
-DFT_LAYOUT_NETLIST := $(if $(wildcard $(PNR_DIR)/6_final.v),$(PNR_DIR)/6_final.v,$(PNR_DIR)/3_place.v)
+DFT_LAYOUT_NETLIST := $(firstword $(wildcard $(PNR_DIR)/7_eco.v $(PNR_DIR)/6_final.v) $(PNR_DIR)/3_place.v)
 DFT_NETLIST  ?= $(DFT_LAYOUT_NETLIST)
 DFT_CHAINS   ?= $(PNR_DIR)/scan_chains.txt
-CLOCK_LAYOUT ?= $(if $(wildcard $(PNR_DIR)/6_final.odb),$(PNR_DIR)/6_final.odb,$(PNR_DIR)/4_cts.odb)
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(PNR_DIR)/7_eco.odb $(PNR_DIR)/6_final.odb) $(PNR_DIR)/4_cts.odb)
 CLOCK_SDC    ?= constraints/func.sdc
 
 # KIT MODELS
