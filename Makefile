@@ -37,7 +37,7 @@ SIGNOFF_CORES ?= 4
 .PHONY: signoff-bench signoff-early check-placed check
 
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_EARLY_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_EARLY_DIR)/bench
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_EARLY_DIR)/placed
@@ -58,3 +58,21 @@ check:
 	$(MAKE) check-placed
 	$(MAKE) equivalence
 	$(MAKE) signoff-early
+
+# The full sign-off: every result from a clean checkout, the project's own
+# checks of what the command does not judge, then the command itself.
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) final gds eco picture final-picture
+	$(MAKE) check-floorplan check-placed check-sram-slew
+	$(MAKE) scan-shift xprop clock-report
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# The README's picture, drawn from the final layout (make doc-picture
+# PNR_DIR=... for a copy of it).
+.PHONY: doc-picture
+doc-picture:
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/7_eco.def PICTURE_PNG=doc/layout.png \
+	  PICTURE_WIDTH=800 PICTURE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/layout_picture.tcl > build/doc_picture.log 2>&1

@@ -80,6 +80,16 @@ the standard-cell area without the SRAM macros.
      - 0
      - 516,973
      - `sign-off R1`_
+   * - E1
+     - d4b9bc7 with changes
+     - ECO, three tries
+     - -0.57 best
+     - -3.28 best
+     - +0.10
+     - 
+     - 0
+     - 
+     - `ECO attempts`_
    * - B1
      - before 9d29b15
      - testbench
@@ -94,3 +104,4 @@ the standard-cell area without the SRAM macros.
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
 .. _sign-off R1: signoff_r1.rst
+.. _ECO attempts: eco_attempts.rst
