@@ -80,6 +80,16 @@ the standard-cell area without the SRAM macros.
      - 0
      - 516,973
      - `sign-off R1`_
+   * - R2
+     - d4b9bc7 (layout), 38bd297 (configuration)
+     - sign-off of P3, recorded
+     - -0.195
+     - -1.144
+     - +0.109
+     - 0
+     - 0
+     - 516,973
+     - `sign-off R1`_
    * - E1
      - d4b9bc7 with changes
      - ECO, three tries
