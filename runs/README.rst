@@ -100,6 +100,16 @@ the standard-cell area without the SRAM macros.
      - 0
      - 
      - `ECO attempts`_
+   * - Q1
+     - 5b98395
+     - equivalence of P3's placed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `equivalence`_
    * - B1
      - before 9d29b15
      - testbench
@@ -115,3 +125,4 @@ the standard-cell area without the SRAM macros.
 .. _band crossings: band_crossings.rst
 .. _sign-off R1: signoff_r1.rst
 .. _ECO attempts: eco_attempts.rst
+.. _equivalence: equivalence.rst
