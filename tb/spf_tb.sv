@@ -1197,7 +1197,7 @@ module spf_tb;
     excess_percent = 2;
   endtask
 
-  // PLAN HELPERS
+  // PLAN FUNCTIONS
   function automatic spf_crossing_stubs empty_plan();
     spf_crossing_stubs plan;
     plan = new();
