@@ -2,7 +2,7 @@
 
 `stub_pair_filter` is the stub-pair tracklet prefilter of a double-stack pT-module test chip, a flat sky130hd block for an 80 MHz clock. Every bunch crossing it pairs the stubs of the inner and outer module, keeps the pairs whose position difference fits a bend-scaled window, and sends one 48-bit pair per cycle with crude pT and phi to the link formatter. Stubs arrive on eight lanes and wait in eight 256 x 32 SRAM banks, each a 128-crossing ring. Twelve pairing rows compare the inner stubs of a crossing with its outer stubs, and an AXI4-Lite port holds the geometry, the windows, the ring offset and the counters.
 
-**The design is not signed off.** The last full sign-off run (R1) passes 26 checks, DRC, LVS, routing, antennas, the static drop, gate-level simulation, equivalence, crossings, coverage and mutants among them, and fails on setup at ss by 0.195 ns, on slew, capacitance and port buffers, and on the run record. Every miss stands in `signoff/pending` with its figure and cause. Among them, the placed netlist is not yet proved equal to the RTL by the project's own equivalence run (it ends without a proof), while sign-off's equivalence checks of the final netlist pass. The RTL is not frozen yet, because the setup miss may still call for a pipeline stage.
+**The design is not signed off.** The last full sign-off run (R2, on the same layout as R1) passes 27 checks, DRC, LVS, routing, antennas, the static drop, gate-level simulation, equivalence, crossings, coverage and mutants among them, and fails on setup at ss by 0.195 ns and on slew, capacitance and port buffers. Every miss stands in `signoff/pending` with its figure and cause. Among them, the placed netlist is not yet proved equal to the RTL by the project's own equivalence run (it ends without a proof), while sign-off's equivalence checks of the final netlist pass. The RTL is not frozen yet, because the setup miss may still call for a pipeline stage.
 
 ![routed layout, R1](doc/layout.png)
 
@@ -28,7 +28,7 @@ The picture is drawn by `make doc-picture` from the ECO database of layout P3.
 | throughput with the queue backlogged | at least 0.98 pair per cycle | 1.00 | R1 |
 | power, workload at tt | | 126.8 mW (72.7 mW in the SRAMs) | R1 |
 
-R1 is `signoff run signoff/stub_pair_filter.toml` on the layout that the flow of commit d4b9bc7 builds. Runs and their records are listed in `runs/README.rst`. Flat timing across a hierarchy does not apply, because the block is one flat level.
+R1 and R2 are `signoff run signoff/stub_pair_filter.toml` on the layout that the flow of commit d4b9bc7 builds; their figures are equal, and R2's are recorded in `runs/signoff.csv`. Runs and their records are listed in `runs/README.rst`. Flat timing across a hierarchy does not apply, because the block is one flat level.
 
 ## Layout of the repository
 
