@@ -44,7 +44,7 @@ scan-shift: tests/scan_shift_tb.sv scripts/scan_chain_table.tcl
 # The RTL runs with the clock gate's model cut from the kit, the netlist with
 # the whole cell library.
 XPROP_RTL_DIR ?= rtl
-XPROP_RTL := $(XPROP_RTL_DIR)/spf_pkg.sv $(filter-out %/spf_pkg.sv,$(sort $(wildcard $(XPROP_RTL_DIR)/*.sv)))
+XPROP_RTL := $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(RTL_FILES))
 
 xprop: tests/xprop_tb.sv $(DFT_CLOCK_GATE)
 	@mkdir -p $(DFT_DIR)

@@ -4,7 +4,7 @@ SIM_PERIOD ?= 12.5
 SIM_JOBS   ?= 3
 
 # SOURCES
-SIM_RTL    := rtl/spf_pkg.sv $(filter-out rtl/spf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL    := $(RTL_FILES)
 SIM_BENCH  := model/spf_model_pkg.sv tb/spf_tb_pkg.sv tb/spf_tb.sv
 SIM_SRAM   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 SIM_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
