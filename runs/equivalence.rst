@@ -21,20 +21,20 @@ We then tried four jobs on the same inputs, three threads each:
      - result
    * - A
      - both resets named and held for 4 cycles, compared after reset
-     - no verdict after 480 s (still running when this was written)
+     - no verdict after 960 s, stopped
    * - B
      - no hints from the synthesis stages
      - INCONCLUSIVE after about 600 s, as above
    * - C
      - A and B together
-     - no verdict after 480 s (still running)
+     - no verdict after 960 s, stopped
    * - D
      - the synthesized netlist in place of the placed one
-     - no verdict after 480 s (still running)
+     - INCONCLUSIVE after about 480 s, as above
 
-D shows that the difficulty is not the layout's edits alone, since the
-synthesized netlist, which sign-off's ``equiv`` check matches to the final
-netlist, is not proved quickly either. Sign-off's ``equiv`` (final netlist
+D shows that the difficulty is not the layout's edits: the synthesized
+netlist, which sign-off's ``equiv`` check matches to the final netlist,
+ends without a proof in the same way. Sign-off's ``equiv`` (final netlist
 against the synthesized one) and ``rtl`` (final netlist against the RTL)
 checks pass in R1 and R2, the latter by proof with random cycles where the
 proof is incomplete.
