@@ -20,7 +20,8 @@ PNR_ENV := PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR
   NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_NAME=$(TOP) \
   PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR)
 
-PNR_COMMON := flow/setup.tcl flow/settings/common.tcl flow/query.tcl
+PNR_COMMON := flow/setup.tcl flow/settings/common.tcl flow/query.tcl \
+  $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 PNR_SDC_FILES := $(wildcard $(dir $(PNR_SDC))*.sdc)
 PNR_MACROS := $(PNR_DIR)/macros/$(PNR_SRAM).lef $(PNR_DIR)/macros/$(PNR_SRAM)_slow.lib \
   $(PNR_DIR)/macros/$(PNR_SRAM)_fast.lib

@@ -26,6 +26,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Synthesis aims at a share of the period, because routed long nets and the
+# sign-off derates took some 0.5 ns more than the layout estimate gave.
+set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+
 # Every constant output gets a tie cell of its own, so that scan insertion can
 # take scan_out from the tie cells bit by bit.
 set_tie_cells -per_port
