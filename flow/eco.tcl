@@ -16,76 +16,85 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
   }
 } else {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
 }
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# SNAPSHOT
+# VIOLATIONS
+# The routed database is repaired only where it breaks a limit, because every
+# rerouted net may take a longer way than before.
+set violations [expr {([sta::worst_slack -max] < 0.0) + ([sta::worst_slack -min] < 0.0)
+  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+  + [sta::max_fanout_violation_count]}]
+puts "eco: $violations kinds of violation and pins over a limit"
 set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-  set before($inst) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# REPAIR
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
-
-# Only new and resized cells may move, so every other cell is locked while
-# the placement is legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[info exists before($inst)] && [lindex $before($inst) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {$violations > 0} {
+  # SNAPSHOT
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before($inst) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# CHANGED NETS
-set changed {}
-foreach inst [$block getInsts] {
-  if {[info exists before($inst)]
-      && $before($inst) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  lappend changed $inst
-}
-array set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      set touched($net) 1
+  # REPAIR
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
+
+  # Only new and resized cells may move, so every other cell is locked while
+  # the placement is legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[info exists before($inst)] && [lindex $before($inst) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net [array names touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: [llength $changed] cells added, resized or moved, [array size touched] nets to route again"
-global_route -end_incremental
 
-# ROUTE
-# The router runs only where something changed, because a run on an
-# unchanged database costs minutes and changes nothing.
-if {[array size touched] > 0} {
-  repair_antennas $diode_master -ratio_margin $antenna_margin
-  detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
-  check_antennas -report_file $reports_dir/7_eco_antennas.rpt
+  # CHANGED NETS
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[info exists before($inst)]
+        && $before($inst) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    lappend changed $inst
+  }
+  array set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        set touched($net) 1
+      }
+    }
+  }
+  foreach net [array names touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $changed] cells added, resized or moved, [array size touched] nets to route again"
+  global_route -end_incremental
+
+  # ROUTE
+  # The router runs only where something changed, because a run on an
+  # unchanged database costs minutes and changes nothing.
+  if {[array size touched] > 0} {
+    repair_antennas $diode_master -ratio_margin $antenna_margin
+    detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
+      -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+    check_antennas -report_file $reports_dir/7_eco_antennas.rpt
+  }
 }
 
 # FILL
@@ -96,7 +105,7 @@ save_stage 7_eco def verilog
 
 # REPORTS
 # Extraction drops the router's patches, so it follows the save.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 write_spef $results_dir/7_eco.spef
 report_design_area
 foreach corner [dict keys $corners] {

@@ -13,7 +13,7 @@ save_stage 6_final def verilog
 
 # PARASITICS
 # Extraction drops the router's patches, so it follows the save.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 write_spef $results_dir/6_final.spef
 
 # REPORTS

@@ -25,6 +25,18 @@ set start [clock seconds]
 global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
 puts "place: timing-driven placement [expr {[clock seconds] - $start}] s"
 
+# PORT BUFFERS
+# Every port that switches meets one buffer first. The repairs skip ports
+# under case analysis, so those get theirs by name.
+buffer_ports -inputs -outputs
+foreach port $case_ports {
+  insert_buffer -buffer_cell $case_port_buffer -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# The repairs may not rebuild the scan output gates into other logic.
+set_dont_touch [get_cells scan_out_gate_*]
+
 # REPAIR AND LEGALIZE
 # The buffers that repair adds land where the band is already full, so the
 # placement is spread again around them before it is legalized.

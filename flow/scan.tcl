@@ -253,6 +253,26 @@ proc drive_port {name net} {
   $bterm connect $net
 }
 
+# Each scan output is the chain's last flop ANDed with the scan enable, so
+# that outside shift it is low, and known from reset on even where the last
+# flop has no reset. The gate stands beside that flop.
+proc gate_scan_output {index data enable last} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_out_gate]
+  if {$master eq "NULL"} {
+    error "scan: no cell $::scan_out_gate"
+  }
+  set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
+  set net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $data
+  [$gate findITerm B] connect $enable
+  [$gate findITerm X] connect $net
+  lassign [inst_center $last] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $net
+}
+
 proc stitch_scan_chains {chain_file} {
   set block [ord::get_db_block]
   set flops {}
@@ -318,7 +338,7 @@ proc stitch_scan_chains {chain_file} {
       [$inst findITerm SCE] connect $scan_en
       set previous [output_net $inst]
     }
-    drive_port $::scan_out_port\[$index\] $previous
+    drive_port $::scan_out_port\[$index\] [gate_scan_output $index $previous $scan_en [lindex $order end]]
 
     puts $out "chain $index $root [llength $order] $::scan_in_port\[$index\] $::scan_out_port\[$index\]"
     foreach inst $order {

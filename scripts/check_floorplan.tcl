@@ -249,8 +249,14 @@ if {$disordered == 0} {
 }
 
 # SCAN CHAINS
+# Buffers and inverters, and the AND gate that holds a scan output low
+# outside shift, pass a chain on.
 proc is_follower {inst} {
-  regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^scan_out_gate_[0-9]+$} [$inst getName]] && [regexp {__and2_[0-9]+$} $master]} {
+    return 1
+  }
+  regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} $master
 }
 
 proc output_iterm {inst} {

@@ -12,6 +12,11 @@ set corners {
   fast sky130_fd_sc_hd__ff_n40C_1v95.lib
 }
 
+# EXTRACTION
+# The kit's rules for maximum wire RC, the ones that sign-off reads at the slow
+# corner. The platform's own rules read long nets faster than sign-off does.
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 # MACROS
 set bank_master sky130_sram_1kbyte_1rw1r_32x256_8
 set bank_lef    $::env(RESULTS_DIR)/macros/$bank_master.lef

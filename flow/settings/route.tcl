@@ -14,6 +14,7 @@ set antenna_margin 30
 # global routes gave, so slew and load are repaired here with room to spare.
 set route_slew_margin  30     ;# percent
 set route_cap_margin   30     ;# percent
+set routed_limit_margin 15    ;# percent, on the routed design's own extraction
 set route_setup_margin 0.1
 set route_hold_margin  0.05
 
