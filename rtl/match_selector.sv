@@ -392,8 +392,18 @@ module match_selector
   end
 
   // RECORDS
+  // pick_row has no reset, so the inner positions are read from a table of
+  // all 16 row numbers, in which rows past the last read zero.
   logic                    record_clk;
   spf_record_t [1:0]       next_record;
+  logic [15:0][POS_W-1:0]  inner_by_row;
+
+  always_comb begin
+    inner_by_row = '0;
+    for (int row = 0; row < NUM_ROWS; row++) begin
+      inner_by_row[row] = inner_position[row];
+    end
+  end
 
   always_comb begin
     for (int pick = 0; pick < 2; pick++) begin
@@ -401,7 +411,7 @@ module match_selector
       logic [POS_W-1:0] outer;
       logic [1:0]       inner_quarter;
       logic [1:0]       outer_quarter;
-      inner = inner_position[pick_row[pick]];
+      inner = inner_by_row[pick_row[pick]];
       outer = outer_stage_2[pick_lane[pick]];
       inner_quarter = pick_row[pick][1:0];
       outer_quarter = pick_lane[pick][2:1];
