@@ -11,6 +11,7 @@ PNR_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
 PNR_TOOL     ?= laypnr
 PICTURE_TOOL ?= openroad
 PNR_ROUTED_REPAIR ?= tools/pnr_routed_repair.tcl
+PNR_NET_LAYERS ?= tools/pnr_net_layers.tcl
 PNR_SRAM     ?= sky130_sram_1kbyte_1rw1r_32x256_8
 PNR_SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
@@ -18,7 +19,7 @@ PNR_LOGS    := $(PNR_DIR)/logs
 PNR_REPORTS := $(PNR_DIR)/reports
 PNR_ENV := PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
   NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_NAME=$(TOP) \
-  PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR)
+  PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) PNR_NET_LAYERS=$(PNR_NET_LAYERS)
 
 PNR_COMMON := flow/setup.tcl flow/settings/common.tcl flow/query.tcl \
   $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -38,7 +39,7 @@ PNR_INPUTS_3_place     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/2_pdn.odb fl
 PNR_INPUTS_4_cts       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/3_place.odb flow/cts.tcl \
   flow/settings/place.tcl flow/settings/cts.tcl
 PNR_INPUTS_5_route     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/4_cts.odb flow/route.tcl \
-  flow/settings/place.tcl flow/settings/route.tcl $(PNR_ROUTED_REPAIR)
+  flow/settings/place.tcl flow/settings/route.tcl $(PNR_ROUTED_REPAIR) $(PNR_NET_LAYERS)
 PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb flow/final.tcl
 PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb flow/eco.tcl \
   flow/settings/place.tcl flow/settings/route.tcl

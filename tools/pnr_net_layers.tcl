@@ -1,0 +1,16 @@
+# SRAM INPUT NETS
+set sram_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $::bank_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend sram_nets [$net getName]
+    }
+  }
+}
+set sram_nets [lsort -unique $sram_nets]
+set_net_routing -layers $::sram_net_layers [get_nets $sram_nets]
+puts "route: [llength $sram_nets] nets into SRAM inputs kept to $::sram_net_layers"
