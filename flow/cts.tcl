@@ -9,7 +9,8 @@ set_placement_padding -masters $tie_master -left $tie_padding -right $tie_paddin
 # CLOCK TREE
 set start [clock seconds]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 puts "clock: tree [expr {[clock seconds] - $start}] s"
 

@@ -8,6 +8,15 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 
+# SRAM INPUT NETS
+# Sign-off's antenna check credits no diffusion to the wire on an SRAM input
+# pin, so all met4 of such a net counts against the pin's gate alone. These
+# nets keep below met4 but for the way into the pin, where the router offers a
+# way to ask for that.
+if {[info exists ::env(PNR_NET_LAYERS)] && $::env(PNR_NET_LAYERS) ne ""} {
+  source $::env(PNR_NET_LAYERS)
+}
+
 # GLOBAL ROUTE
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -40,7 +49,9 @@ puts "route: detailed route [expr {[clock seconds] - $start}] s"
 # ROUTED REPAIR
 # Extraction reads long nets well above the global routes' estimate, so the
 # routed design is repaired on its own parasitics where the router provides a
-# step for that.
+# step for that. Sign-off's extraction read up to 9% more slew on a long net
+# than the flow's, so this repair works to a tighter slew limit.
+set_max_transition $routed_max_slew [current_design]
 if {[info exists ::env(PNR_ROUTED_REPAIR)] && $::env(PNR_ROUTED_REPAIR) ne ""} {
   set start [clock seconds]
   source $::env(PNR_ROUTED_REPAIR)

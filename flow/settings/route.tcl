@@ -6,8 +6,11 @@ set layer_adjustments {
   met3 0.15
   met4 0.15
 }
+
+# ANTENNAS
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+set sram_net_layers met1-met3   ;# nets into SRAM inputs, whose pins are on met4
 
 # REPAIR
 # Extraction after routing read long nets up to 1.8 times the slew that the
@@ -15,6 +18,7 @@ set antenna_margin 30
 set route_slew_margin  30     ;# percent
 set route_cap_margin   30     ;# percent
 set routed_limit_margin 15    ;# percent, on the routed design's own extraction
+set routed_max_slew   1.30    ;# ns, where the constraints allow 1.5
 set route_setup_margin 0.1
 set route_hold_margin  0.05
 
