@@ -45,7 +45,7 @@ PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb 
   flow/settings/place.tcl flow/settings/route.tcl
 
 .PHONY: floorplan pdn place cts route final gds eco picture final-picture check-floorplan \
-  check-sram-slew crossings pnr-clean FORCE
+  check-sram-slew check-final crossings pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb
@@ -133,6 +133,13 @@ crossings: $(PNR_DIR)/3_place.def
 # FLOORPLAN CHECK
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
 	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/3_place.def \
+	  CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
+	  CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+# The same rules on the final layout, which also gives its utilization.
+check-final: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_eco.def $(PNR_DIR)/scan_chains.txt
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/7_eco.def \
 	  CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
 	  CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
 	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/check_floorplan.tcl
