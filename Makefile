@@ -67,7 +67,7 @@ check:
 signoff:
 	$(MAKE) synth
 	$(MAKE) final gds eco picture final-picture
-	$(MAKE) check-floorplan check-placed check-sram-slew
+	$(MAKE) check-floorplan check-placed check-sram-slew check-final
 	$(MAKE) scan-shift xprop clock-report
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 

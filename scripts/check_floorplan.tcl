@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
     lappend placed $inst
   }
 }
-puts [format "      utilization %.1f%% as placed, %d cells" [expr {100 * [inst_area $placed] / $free_area}] \
+puts [format "      utilization %.1f%% in [file tail $::env(CHECK_DEF)], %d cells" [expr {100 * [inst_area $placed] / $free_area}] \
   [llength $placed]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - $outline_aspect) <= 0.01} {
