@@ -79,8 +79,9 @@ Ports
      - scan chains 0 to 6 on ``clk``, chain 7 on ``axi_clk``
 
 Every input is registered next to its pin, and every output comes from a
-register next to its pin. ``scan_out`` is low in the RTL and is wired to the
-chains when scan is inserted.
+register next to its pin. ``scan_out`` is low in the RTL. When scan is
+inserted, each bit becomes its chain's last flop ANDed with ``scan_en``, so it
+stays low outside shift.
 
 Crossings and alignment
 -----------------------

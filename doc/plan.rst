@@ -373,7 +373,7 @@ excluded) over the core area less the macros' area.
   address pins, with a hard placement blockage.
 
 The widths are derived by the floorplan script from the synthesized area and
-checked at global route, where the congestion map decides. For 0.45 mm2 of
+checked at global route, where the congestion map decides. For 0.46 mm2 of
 cells after scan insertion the script gives:
 
 .. list-table::
@@ -383,15 +383,15 @@ cells after scan insertion the script gives:
    * - item
      - size
    * - die
-     - 2051.60 x 1281.12 um (1.60:1)
+     - 2054.36 x 1283.84 um (1.60:1)
    * - margins, west and east
-     - 88 um each
+     - 89 um each
    * - channels A and C
      - 44 um each
    * - channel B
-     - 176 um
+     - 177 um
    * - band between the macro rows
-     - 257 um
+     - 260 um
    * - routing strip at the north and south edges
      - 21.76 um (eight rows), hard blockage
 
@@ -450,6 +450,14 @@ standard cells, 4.8% over the plan. Once the design-wide slew limit became the
 library's 1.5 ns (the SRAM inputs keep 0.5 ns in the flow), synthesis gives
 38,383 cells, 1.0% over the plan. We neither pad nor cut the design to close
 that gap.
+
+Routed long nets and the sign-off derates then took 0.3 to 0.5 ns more than
+the synthesis estimate, and setup failed by 0.195 ns at ss (run R2). Synthesis
+now aims at 92% of the period, which keeps 1.0 ns in hand and gave 38,834
+cells, 1.2% more, and setup then passed with 0.245 ns to spare (run R3). The
+frozen RTL, whose selector reads its inner positions from a 16-entry table,
+gives 39,040 cells (8,625 registers, 0.388 mm2 of standard cells), 2.7% over
+the plan.
 
 .. list-table::
    :header-rows: 1

@@ -149,9 +149,10 @@ within 64 ``axi_clk`` cycles or gets the wrong response, and when no pair
 leaves the block. It prints, for each output, the number of cycles in which
 it was unknown and the first and last of them.
 
-In the netlist each ``scan_out`` bit is the output of its chain's last flop,
-so a chain that ends on a register without reset leaves that bit unknown in
-function until the register is loaded. The check fails on it.
+In the netlist each ``scan_out`` bit is its chain's last flop ANDed with
+``scan_en``, so it is low outside shift even where that flop has no reset.
+Before the gate was added, chains 4 and 7 ended on registers without reset
+and the check failed on ``scan_out[4]`` and ``scan_out[7]``.
 
 Clock tree report
 -----------------

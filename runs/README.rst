@@ -110,6 +110,66 @@ the standard-cell area without the SRAM macros.
      - 
      - 
      - `equivalence`_
+   * - P4
+     - 0726597
+     - ECO (no change needed)
+     - +0.12
+     - 0
+     - +0.05
+     - 0
+     - 0
+     - 515,018
+     - `sign-off R3`_
+   * - R3
+     - 0726597
+     - sign-off of P4, recorded
+     - +0.245
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 515,018
+     - `sign-off R3`_
+   * - R4
+     - a5664c0 and b42fc41 less the routed slew limit, netlist of 0726597
+     - sign-off of slack, electrical, antenna and clocks
+     - +0.328
+     - 0
+     - +0.080
+     - 0
+     - 
+     - 
+     - `sign-off R3`_
+   * - Q2
+     - 3367f02
+     - equivalence of the synthesized and the placed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `equivalence`_
+   * - P5
+     - 8921f22
+     - ECO (no change needed)
+     - +0.12
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 512,821
+     - `sign-off R5`_
+   * - R5
+     - 8921f22
+     - sign-off of P5, recorded, SIGNOFF PASS
+     - +0.121
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 512,821
+     - `sign-off R5`_
    * - B1
      - before 9d29b15
      - testbench
@@ -124,5 +184,7 @@ the standard-cell area without the SRAM macros.
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
 .. _sign-off R1: signoff_r1.rst
+.. _sign-off R3: signoff_r3.rst
+.. _sign-off R5: signoff_r5.rst
 .. _ECO attempts: eco_attempts.rst
 .. _equivalence: equivalence.rst

@@ -6,16 +6,16 @@ stub_pair_filter,bench_latency_word1_cycles,12
 stub_pair_filter,bench_pairs_per_cycle,1
 stub_pair_filter,bench_workload_pairs,2415
 stub_pair_filter,bench_workload_queue_drops,2385
-stub_pair_filter,cell_area_um2,516973
-stub_pair_filter,core_area_um2,2.5559e+06
-stub_pair_filter,die_area_um2,2.62835e+06
-stub_pair_filter,excepted_endpoints,1596
+stub_pair_filter,cell_area_um2,512821
+stub_pair_filter,core_area_um2,2.5649e+06
+stub_pair_filter,die_area_um2,2.63747e+06
+stub_pair_filter,excepted_endpoints,1282
 stub_pair_filter,exceptions,6
-stub_pair_filter,hold_slack_ns,0.109179
+stub_pair_filter,hold_slack_ns,0.09028
 stub_pair_filter,max_delays_ns,10
 stub_pair_filter,period_ns,12.5
-stub_pair_filter,power_mw,126.795
-stub_pair_filter,setup_slack_ns,-0.195186
-stub_pair_filter,synth_cells,38375
-stub_pair_filter,timed_endpoints,36844
-stub_pair_filter,wire_length_um,3.13465e+06
+stub_pair_filter,power_mw,127.014
+stub_pair_filter,setup_slack_ns,0.121476
+stub_pair_filter,synth_cells,39032
+stub_pair_filter,timed_endpoints,36837
+stub_pair_filter,wire_length_um,3.14334e+06

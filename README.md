@@ -2,33 +2,48 @@
 
 `stub_pair_filter` is the stub-pair tracklet prefilter of a double-stack pT-module test chip, a flat sky130hd block for an 80 MHz clock. Every bunch crossing it pairs the stubs of the inner and outer module, keeps the pairs whose position difference fits a bend-scaled window, and sends one 48-bit pair per cycle with crude pT and phi to the link formatter. Stubs arrive on eight lanes and wait in eight 256 x 32 SRAM banks, each a 128-crossing ring. Twelve pairing rows compare the inner stubs of a crossing with its outer stubs, and an AXI4-Lite port holds the geometry, the windows, the ring offset and the counters.
 
-**The design is not signed off.** The last full sign-off run (R2, on the same layout as R1) passes 27 checks, DRC, LVS, routing, antennas, the static drop, gate-level simulation, equivalence, crossings, coverage and mutants among them, and fails on setup at ss by 0.195 ns and on slew, capacitance and port buffers. Every miss stands in `signoff/pending` with its figure and cause. Among them, the placed netlist is not yet proved equal to the RTL by the project's own equivalence run (it ends without a proof), while sign-off's equivalence checks of the final netlist pass. The RTL is not frozen yet, because the setup miss may still call for a pipeline stage.
+**Sign-off passes.** The full sign-off run R5 judged the layout that the flow of commit 8921f22 builds (P5) and ended with SIGNOFF PASS: 29 checks passed, DRC, LVS, antennas, routing, slack, electrical, clocks, the static drop, gate-level simulation, equivalence with the synthesized netlist and the RTL, crossings, coverage and mutants among them. Its figures are recorded in `runs/signoff.csv`. One item stays open in `signoff/pending`: the locked limits plan twice the specification's cell count (see below).
 
-![routed layout, R1](doc/layout.png)
+**RTL freeze.** The RTL is frozen at commit 3367f02. From there on an RTL change needs a reason from a report, a review finding or a failing test. The frozen design measures:
 
-The picture is drawn by `make doc-picture` from the ECO database of layout P3.
+| figure | value | source |
+|---|---|---|
+| die | 2054.36 x 1283.84 um, 2.637 mm2 | R5 |
+| core | 2032.28 x 1262.08 um, 2.565 mm2 | R5 |
+| utilization (standard cells over the core less the macros, taps and fill excluded) | 44.0% at the floorplan, 49.3% in the final layout | `make check-final` on P5 |
+| cells | 39,032 at synthesis, 48,584 placed | R5 |
+
+![routed layout, P5](doc/layout.png)
+
+The picture is drawn by `make doc-picture` from the final database of layout P5.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | 12.5 ns, setup slack >= 0 | -0.195 ns, 11 endpoints | R1 |
-| hold at ff, 50 ps uncertainty | >= 0 | +0.109 ns | R1 |
-| register clock 40 MHz, scan shift 25 MHz | setup and hold >= 0 | func as above; shift +2.548 ns setup, +0.109 ns hold | R1 |
-| port budgets (5.6, 8.1, 12.5 ns) | as specified | sdc and constrained checks pass | R1 |
-| modes | func and shift | both timed at ss, tt and ff | R1 |
-| cells | about 38,000 (12 to 16 rows) | 38,351 logic cells with 12 rows | R1 |
-| outline | rectangle, 1.6:1 | die 2051.60 x 1281.12 um (1.60:1), core 2029.52 x 1259.36 um | R1 |
-| starting utilization | 44% | 44.1% at the floorplan | P3 |
-| pins | lanes west, pair output east, AXI, clocks and scan south | floorplan check passes | P3 |
-| layers | met1 to met4 for signals, met4 and met5 for power | no signal wire on met5 | R1 |
-| static IR drop, 6 mW per SRAM | 3% per rail | 0.76% (13.7 mV) | R1 |
-| DRC, LVS | clean | 0 markers, LVS passes | R1 |
-| first-pair latency, `pair_ready` high | at most 14 cycles | 12 cycles | R1 |
-| throughput with the queue backlogged | at least 0.98 pair per cycle | 1.00 | R1 |
-| power, workload at tt | | 126.8 mW (72.7 mW in the SRAMs) | R1 |
+| core clock at ss 1.60 V 100 C, 5% OCV, 375 ps uncertainty | 12.5 ns, setup slack >= 0 | +0.121 ns | R5 |
+| hold at ff, 50 ps uncertainty | >= 0 | +0.090 ns | R5 |
+| register clock 40 MHz, scan shift 25 MHz | setup and hold >= 0 | func as above; shift +1.627 ns setup, +0.090 ns hold | R5 |
+| port budgets (5.6, 8.1, 12.5 ns) | as specified | sdc and constrained checks pass | R5 |
+| modes | func and shift | both timed at ss, tt and ff | R5 |
+| slew, load, port buffers | library and SDC limits, a buffer at every port | electrical check passes | R5 |
+| clock trees | clock-pin slew at tt <= 150 ps, port registers near the mean arrival | 135 ps, port skew 0.115 ns, clocks check passes | R5 |
+| cells | about 38,000 (12 to 16 rows) | 39,032 with 12 rows (38,906 logic cells) | R5 |
+| outline | rectangle, 1.6:1 | die 2054.36 x 1283.84 um (1.60:1) | R5 |
+| starting utilization | 44% | 44.0% at the floorplan | P5 |
+| pins | lanes west, pair output east, AXI, clocks and scan south | floorplan check passes on the final layout | P5 |
+| layers | met1 to met4 for signals, met4 and met5 for power | no signal wire on met5 | R5 |
+| static IR drop, 6 mW per SRAM | 3% per rail | 0.76% (13.7 mV) | R5 |
+| DRC, LVS, antennas | clean | 0 markers, LVS passes, no antenna violation | R5 |
+| first-pair latency, `pair_ready` high | at most 14 cycles | 12 cycles | R5 |
+| throughput with the queue backlogged | at least 0.98 pair per cycle | 1.00 | R5 |
+| power, workload at tt | | 127.0 mW (72.7 mW in the SRAMs) | R5 |
+| scan | eight chains flush, outputs known after reset | `make scan-shift` and `make xprop` pass on P5 | P5 |
+| equivalence, placed netlist against the RTL | proved | EQUIVALENT | Q2 |
 
-R1 and R2 are `signoff run signoff/stub_pair_filter.toml` on the layout that the flow of commit d4b9bc7 builds; their figures are equal, and R2's are recorded in `runs/signoff.csv`. Runs and their records are listed in `runs/README.rst`. Flat timing across a hierarchy does not apply, because the block is one flat level.
+R5 is `signoff run signoff/stub_pair_filter.toml --record` on P5. The clock trees' insertion delay and skew over all registers come from `make clock-report` on P5: `clk` 3.415 ns mean with 0.156 ns skew and `axi_clk` 3.361 ns with 0.013 ns at ss, 0.053 ns apart. Runs and their records are listed in `runs/README.rst`. Flat timing across a hierarchy does not apply, because the block is one flat level.
+
+The locked limits plan 76,000 cells, twice the specification's "about 38,000", so sign-off's size check admits up to 114,000 cells. The design is held to the specification's figure instead (design plan, Sizes), and the item is listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -52,7 +67,7 @@ The project needs the sky130A PDK with its SRAM macros under `$PDK_ROOT`, the to
 |---|---|
 | `make synth` | netlist and unit report in `build/synth` |
 | `make place` | floorplan, power grid, scan and global placement in `build/pnr` |
-| `make final gds` | clock tree, routing, final database and GDS |
+| `make eco` | clock tree, routing, the final and ECO databases, and the GDS that sign-off reads |
 | `make sim` | every testbench run in both simulators |
 | `make check` | the landing check that CI runs |
 | `make signoff` | every result from a clean checkout, the project's own checks, and the full sign-off run |
