@@ -170,6 +170,16 @@ the standard-cell area without the SRAM macros.
      - 0
      - 512,821
      - `sign-off R5`_
+   * - R6
+     - 25ab9d1
+     - ``make check``, then ``make signoff``, in a clean clone
+     - +0.121
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 512,821
+     - figures equal R5's, record passes, SIGNOFF PASS
    * - B1
      - before 9d29b15
      - testbench

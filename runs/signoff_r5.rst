@@ -83,3 +83,14 @@ Sign-off's own lines:
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    figures: ... synth_cells=39032 die_area_um2=2.6375e+06 core_area_um2=2.5649e+06 cell_area_um2=5.1282e+05 wire_length_um=3.1433e+06 power_mw=127.01 period_ns=12.5 setup_slack_ns=0.12148 hold_slack_ns=0.09028
    SIGNOFF PASS stub_pair_filter: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Repeat from a clean checkout
+----------------------------
+
+Run R6 cloned commit 25ab9d1 into an empty folder and ran the landing check
+(``make check``, 11 minutes) and then ``make signoff`` (35 minutes more),
+which rebuilt the layout from the synthesized netlist, ran the project's own
+checks and sign-off. Every figure equalled R5's, so ``record`` passed against
+``runs/signoff.csv``, and the verdict was SIGNOFF PASS. In the clone there is
+no locked-limits folder beside the project, so ``lock`` had nothing to
+compare there.
