@@ -205,3 +205,73 @@ writes the copies into ``build/dft/faults``, and the comments of
    * - ``axi_clk`` defined on the ``bx_zero`` port
      - ``clock-report``
      - ``axi_clk`` reaches no register and the report fails
+
+Mutant draws
+------------
+
+Sign-off draws its mutants from the text of each expression, and the
+default draw is caught in full (30 of 30, and 20 of 20 in control logic). We
+also ran two other draws (``--seed 3`` and ``--seed 5``) with
+``--only bench,coverage,mutants``. They found two gaps in the testbench, which
+now has a check for each:
+
+* With ``pair_ready`` high, a later pair of a crossing must leave in the cycle
+  after the one before it, unless a pair of another crossing comes between. A
+  mutant that sent such records through the queue put a one-cycle gap
+  between them. The scoreboard now checks the spacing, except after a stall,
+  after a dropped pair, in an uncertain window, and within 64 cycles of a
+  stall longer than 16 cycles, where stale drops leave gaps.
+* The ``slots`` run has a sweep of about 170 crossings whose flag patterns
+  reach each node of the selector's scan count, because random traffic did
+  not place single flags on rows 5 and 6 below a scan start of 8 to 11 with a
+  third flagged row.
+
+The ``--seed 3`` draw still catches 25 of 30, one short of its bar. The five
+survivors cannot change any output, and sign-off's prover gave up on each
+within its time limit. A side-by-side simulation of each with the RTL over
+all twelve runs showed no output difference in any cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no output shows it
+   * - ``pairing_row.sv:120``, row 9, bit 7 of ``frame_high[1]`` stuck at 0
+       in ``frame_high >= 0``
+     - a signed compare with 0 reads only the sign bit
+   * - ``pairing_row.sv:119``, row 5, bit 4 of ``frame_low[1]`` inverted in
+       ``frame_low <= FRAME_MAX``
+     - a 15-bit compare with 2047 reads only bits 14 to 11
+   * - ``sram_256x32.sv:22``, bank 0, write enable stuck on
+     - the write command registers load only when a stub is accepted, so
+       the extra writes rewrite the last stub in place, and every slot is
+       written by a real command before its count marks it occupied
+   * - ``match_selector.sv:105``, ``high_full`` without reset
+     - a stale value clears within two phase-1 cycles of the reset release
+       and only clocks data registers that every crossing reloads before
+       its records form
+   * - ``stub_bank.sv:45``, bank 7, ``start`` stuck at 1 in the fetch count
+     - it differs only after a cycle with no fetch or with ``ring_clear``
+       high, and the clear has emptied every row before the spurious word
+       is broadcast
+
+Known gaps
+----------
+
+* Branches in ``pair_queue`` at lines 164 and 176 are never reached. They
+  take a crossing's first record when it arrives as the second record of a
+  cycle.
+* ``QUEUE_DROP_COUNT`` and ``STALE_DROP_COUNT`` are checked only as a sum.
+* First-pair latency after a 16-cycle stall reaches 15 cycles. The bench
+  prints it and does not check it, because the 14-cycle limit is stated with
+  ``pair_ready`` high.
+* The selector's scan count has nodes 16 positions apart that no input can
+  exercise, since flagged rows always lie within 12 positions. Mutants drawn
+  there will survive in the same way.
+* After a stall longer than the permitted 16 cycles, the queue drops a stale
+  record at its head in a cycle in which it sends nothing, so the output
+  idles one cycle for each stale record while valid records wait. The
+  interface document asks that stale records be dropped without waiting for
+  the output. This is outside the permitted stall, and the RTL, frozen, is
+  unchanged.

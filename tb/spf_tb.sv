@@ -187,8 +187,9 @@ module spf_tb;
     end
     if (board.latency_after_stall_max >= 0)
       $display("FIGURE latency_after_stall_cycles %0d", board.latency_after_stall_max);
-    $display("stubs %0d, pairs expected %0d, received %0d, first pairs %0d, latency measured %0d times, oldest pair %0d cycles",
-             stubs_driven, board.pairs_expected, board.pairs_received, board.first_received, board.latency_count, board.age_max);
+    $display("stubs %0d, pairs expected %0d, received %0d, first pairs %0d, latency measured %0d times, later pairs in step %0d, oldest pair %0d cycles",
+             stubs_driven, board.pairs_expected, board.pairs_received, board.first_received, board.latency_count,
+             board.step_count, board.age_max);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -339,8 +340,11 @@ module spf_tb;
     string problem;
     ready = choose_ready();
     pair_ready = ready;
-    if (ready)
+    if (ready) begin
+      if (low_run > STALL_LIMIT)
+        board.long_stall_end = cycle;
       low_run = 0;
+    end
     else begin
       low_run++;
       if (low_run > low_run_max)
@@ -1605,6 +1609,11 @@ module spf_tb;
     configure_scan(0, 32'h0000_0000, 32'h0000_0001, 1'b0, ~mask & 32'h0000_FFFF);
     scan_phase(40, 3);
     scan_check();
+
+    // SCAN ORDER SWEEP
+    configure_scan(2048, 32'h0000_0000, 32'h0000_0002, 1'b0, 32'h0000_FFFF);
+    scan_sweep();
+    scan_check();
     lossless = 1'b0;
 
     // Back to back under random back-pressure, with core resets that catch the selector at work and
@@ -1691,6 +1700,133 @@ module spf_tb;
         tick();
     end
     while (absolute_now() < absolute + settle)
+      tick();
+  endtask
+
+  // SCAN ORDER SWEEP
+  // The selector counts flagged rows over 24 scan positions (the rows from the first row on, then the
+  // rows below it) in a prefix network whose node (p, d) joins positions p - 2d + 1 to p - d with
+  // p - d + 1 to p. A pattern flags p - d and p once each, or one of them twice, and p + 1, so a lost
+  // term shows as a wrong second pick. Flagged rows always lie within 12 consecutive positions, so the
+  // nodes of distance 16 cannot be reached.
+  typedef struct {
+    int position[3];
+    int flags[3];      // flags of each position's row, 0 for an unused entry
+  } scan_pattern_t;
+
+  function automatic int pattern_row(int position);
+    return position % NUM_ROWS;
+  endfunction
+
+  // A low position is a row at or after the first row, a high one a row below it
+  function automatic bit pattern_fits(scan_pattern_t pattern, int first_row);
+    foreach (pattern.position[index]) begin
+      if (pattern.flags[index] == 0)
+        continue;
+      if (pattern.position[index] < NUM_ROWS ? pattern.position[index] < first_row
+                                             : pattern.position[index] - NUM_ROWS >= first_row)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Each outer quarter has two lanes per word, which limits a quarter to two flags
+  function automatic bit pattern_usable(scan_pattern_t pattern);
+    int per_quarter[4];
+    bit fits_somewhere;
+    per_quarter = '{0, 0, 0, 0};
+    foreach (pattern.position[index]) begin
+      int quarter;
+      quarter = pattern_row(pattern.position[index]) % 4;
+      per_quarter[quarter] += pattern.flags[index];
+    end
+    foreach (per_quarter[quarter])
+      if (per_quarter[quarter] > 2)
+        return 1'b0;
+    fits_somewhere = 1'b0;
+    for (int first_row = 0; first_row < NUM_ROWS; first_row++)
+      fits_somewhere |= pattern_fits(pattern, first_row);
+    return fits_somewhere;
+  endfunction
+
+  function automatic void scan_patterns(ref scan_pattern_t patterns[$]);
+    scan_pattern_t pattern;
+    for (int distance = 1; distance < 2 * NUM_ROWS; distance *= 2) begin
+      for (int p = distance; p + 1 < 2 * NUM_ROWS; p++) begin
+        for (int form = 0; form < 3; form++) begin
+          pattern.position = '{p - distance, p, p + 1};
+          case (form)
+            0: pattern.flags = '{1, 1, 1};
+            1: pattern.flags = '{2, 0, 1};
+            default: pattern.flags = '{0, 2, 1};
+          endcase
+          if (form == 2 && distance > 1)
+            continue;
+          if (pattern_usable(pattern))
+            patterns.push_back(pattern);
+        end
+      end
+    end
+  endfunction
+
+  // Every row holds an inner stub, and each flag is an outer stub of the row's quarter in one word
+  function automatic spf_crossing_stubs pattern_plan(scan_pattern_t pattern);
+    spf_crossing_stubs plan;
+    int word;
+    int targets[4][$];
+    plan = new();
+    for (int quarter = 0; quarter < 4; quarter++)
+      for (int slot = 0; slot < ROW_SLOTS; slot++)
+        add_inner(plan, quarter, 100 + 600 * slot + random.range(0, 200), 0);
+    foreach (pattern.position[index]) begin
+      int row;
+      row = pattern_row(pattern.position[index]);
+      repeat (pattern.flags[index])
+        targets[row % 4].push_back(row / 4);
+    end
+    word = random.range(0, 1);
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (targets[quarter].size() == 0 && random.chance(50))
+        continue;
+      if (targets[quarter].size() == 2 && random.chance(50))
+        targets[quarter].reverse();
+      if (word == 1) begin
+        add_outer(plan, quarter, random.range(1800, 2047));
+        add_outer(plan, quarter, random.range(1800, 2047));
+      end
+      for (int lane = 0; lane < 2; lane++)
+        if (lane < targets[quarter].size())
+          add_outer(plan, quarter, stub_position(plan.inner[quarter][targets[quarter][lane]]) + random.range(-2, 2));
+        else
+          add_outer(plan, quarter, random.range(1800, 2047));
+    end
+    return plan;
+  endfunction
+
+  // Each crossing takes the first pattern that fits its first row
+  task automatic scan_sweep();
+    scan_pattern_t patterns[$];
+    longint absolute;
+    int first_row;
+    int chosen;
+    scan_patterns(patterns);
+    absolute = absolute_now() + 2;
+    while (patterns.size() > 0) begin
+      first_row = int'(absolute % RING_DEPTH) % NUM_ROWS;
+      chosen = -1;
+      for (int index = 0; index < patterns.size() && chosen < 0; index++)
+        if (pattern_fits(patterns[index], first_row))
+          chosen = index;
+      if (chosen >= 0) begin
+        push_plan(pattern_plan(patterns[chosen]), absolute, crossing_start(absolute));
+        patterns.delete(chosen);
+        absolute++;
+      end
+      absolute++;
+      while (absolute_now() < absolute - 6)
+        tick();
+    end
+    while (absolute_now() < absolute + 20)
       tick();
   endtask
 

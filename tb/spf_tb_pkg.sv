@@ -4,6 +4,7 @@ package spf_tb_pkg;
 
   localparam int MAX_PAIR_AGE   = 254;   // cycles, so the 7-bit crossing number stays unambiguous
   localparam int LATENCY_LIMIT  = 14;
+  localparam int STALE_SETTLE   = 64;    // cycles after a long stall in which stale records may still leave
 
   // RANDOM NUMBERS
   // A generator of our own keeps the stimulus the same whatever the simulator seeds $urandom with.
@@ -103,6 +104,8 @@ package spf_tb_pkg;
     bit      closed;
     bit      overdue;
     longint  first_seen;
+    longint  last_seen;     // port cycle of the last pair taken
+    longint  last_order;    // transfer number of that pair
 
     function new(spf_read predicted, bit uncertain);
       read = predicted;
@@ -112,6 +115,8 @@ package spf_tb_pkg;
       closed = 1'b0;
       overdue = 1'b0;
       first_seen = -1;
+      last_seen = -1;
+      last_order = -1;
     endfunction
   endclass
 
@@ -138,6 +143,9 @@ package spf_tb_pkg;
     int          age_max;
     int          backlog;             // fluid estimate of records waiting, two leave per crossing
     int          backlog_max;
+    longint      transfer_order;      // pairs taken so far
+    longint      long_stall_end;      // last cycle of a stall beyond the permitted length
+    int          step_count;          // later pairs held to the one-per-cycle rule
 
     function new();
       allow_old = 1'b0;
@@ -158,6 +166,9 @@ package spf_tb_pkg;
       age_max = 0;
       backlog = 0;
       backlog_max = 0;
+      transfer_order = 0;
+      long_stall_end = -1;
+      step_count = 0;
     endfunction
 
     function bit uncertain(longint cycle0);
@@ -279,9 +290,12 @@ package spf_tb_pkg;
     function string take(bit [47:0] word, longint appear, longint now);
       int crossing;
       crossing = int'(word[6:0]);
+      transfer_order++;
       for (int index = 0; index < open[crossing].size(); index++) begin
         spf_expected entry;
+        string       step_problem;
         entry = open[crossing][index];
+        step_problem = "";
         if (entry.read.cycle0 >= appear)
           continue;
         for (int position = entry.next; position < entry.read.pairs.size(); position++) begin
@@ -289,6 +303,19 @@ package spf_tb_pkg;
             continue;
           if (position < entry.next)
             break;
+
+          // With pair_ready high the next pair of a read follows in the next cycle, unless a pair of
+          // another read comes between. Stale drops leave gaps, so reads just after a long stall are skipped.
+          if (position > 0 && position == entry.next && !entry.optional && last_stall < entry.read.cycle0
+              && (long_stall_end < 0 || entry.read.cycle0 > long_stall_end + STALE_SETTLE)
+              && entry.last_order == transfer_order - 1) begin
+            step_count++;
+            if (appear - entry.last_seen > 1)
+              step_problem = $sformatf("pair %0d of crossing %0d (cycle 0 at %0d) on the port %0d cycles after pair %0d, with pair_ready high and no other pair between",
+                                       position, crossing, entry.read.cycle0, appear - entry.last_seen, position - 1);
+          end
+          entry.last_seen = appear;
+          entry.last_order = transfer_order;
           entry.next = position + 1;
           entry.received++;
           pairs_received++;
@@ -328,7 +355,7 @@ package spf_tb_pkg;
             account(entry);
             open[crossing].delete(index);
           end
-          return "";
+          return step_problem;
         end
       end
       return $sformatf("pair %012h (crossing %0d, inner %0d.%0d, outer %0d.%0d) is no predicted pair, or out of order",
