@@ -180,6 +180,16 @@ the standard-cell area without the SRAM macros.
      - 0
      - 512,821
      - figures equal R5's, record passes, SIGNOFF PASS
+   * - T1
+     - 3cd1b92
+     - sign-off of lock, design, bench, coverage, mutants, record and gatesim on P5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass, 100% lines, 99.1% branches, mutants 30 of 30 and 20 of 20
    * - B1
      - before 9d29b15
      - testbench
