@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/route.tcl
+source $flow_dir/query.tcl
 
 set ::clock_tree_built 1
 load_stage 4_cts
