@@ -131,17 +131,13 @@ crossings: $(PNR_DIR)/3_place.def
 	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/band_crossings.tcl > $(PNR_REPORTS)/3_place_crossings.rpt
 
 # FLOORPLAN CHECK
+# The same rules on the placed and on the final layout, which is the second
+# prerequisite. On the final layout they also give its utilization.
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
-	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/3_place.def \
-	  CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
-	  CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
-	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/check_floorplan.tcl
-
-# The same rules on the final layout, which also gives its utilization.
 check-final: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_eco.def $(PNR_DIR)/scan_chains.txt
-	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/7_eco.def \
-	  CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
-	  CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt \
+check-floorplan check-final:
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(word 2,$^) \
+	  CHECK_FLOORPLAN_DEF=$< CHECK_CHAINS=$(lastword $^) \
 	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 pnr-clean:

@@ -1,9 +1,6 @@
 # SRAM INPUT NETS
 set sram_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $::bank_master} {
-    continue
-  }
+foreach inst [dict values [find_banks $::bank_master]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
