@@ -8,6 +8,14 @@ nothing because nothing broke a limit). It ran ``signoff run
 signoff/stub_pair_filter.toml --record``, both modes at ss, tt and ff, in
 30 minutes, most of it in the DRC deck (1,767 s).
 
+Two choices were judged before R3. Synthesis at 86% of the period gave 40,995
+cells (+7%) and met that aim only by 1.54 ns of 1.75 ns, so 92% (38,834 cells,
+1.0 ns in hand) was taken. The first build of P4 ran the ECO stage with its
+old margins although no limit was broken. It changed 384 cells and rerouted
+711 nets, and sign-off's slack and electrical checks then found a new slew
+violation of 1.746 ns, where the unchanged routed database had none. That is
+why the ECO stage now acts only on a broken limit.
+
 Result: 27 checks passed and 2 failed. Setup, slew, capacitance and port
 buffers, which failed in R2, now pass.
 
