@@ -456,8 +456,8 @@ the synthesis estimate, and setup failed by 0.195 ns at ss (run R2). Synthesis
 now aims at 92% of the period, which keeps 1.0 ns in hand and gave 38,834
 cells, 1.2% more, and setup then passed with 0.245 ns to spare (run R3). The
 frozen RTL, whose selector reads its inner positions from a 16-entry table,
-gives 39,040 cells (8,625 registers, 0.388 mm2 of standard cells), 2.7% over
-the plan.
+gives 39,040 cells with the eight banks (8,625 registers, 0.388 mm2 of
+standard cells), 2.7% over the plan. Sign-off counts 39,032, without the banks.
 
 .. list-table::
    :header-rows: 1
