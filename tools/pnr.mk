@@ -1,10 +1,11 @@
 # LAYOUT
-# Each stage runs laypnr on its script in flow/ and saves a database. A stage
+# Each stage runs laypnr on its script in $(PNR_FLOW) and saves a database. A stage
 # reruns only when the content of its inputs changes: every stage keeps the
 # hashes of its inputs and the settings passed to it in a .inputs file, which
 # is rewritten only when they differ, and the database depends on that file.
 
 PNR_DIR      ?= build/pnr
+PNR_FLOW     ?= flow
 PNR_THREADS  ?= 8
 PNR_SDC      ?= $(SDC_FILE)
 PNR_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
@@ -21,28 +22,28 @@ PNR_ENV := PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR
   NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_NAME=$(TOP) \
   PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) PNR_NET_LAYERS=$(PNR_NET_LAYERS)
 
-PNR_COMMON := flow/setup.tcl flow/settings/common.tcl flow/query.tcl \
+PNR_COMMON := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/query.tcl \
   $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 PNR_SDC_FILES := $(wildcard $(dir $(PNR_SDC))*.sdc)
 PNR_MACROS := $(PNR_DIR)/macros/$(PNR_SRAM).lef $(PNR_DIR)/macros/$(PNR_SRAM)_slow.lib \
   $(PNR_DIR)/macros/$(PNR_SRAM)_fast.lib
 
 # Inputs of each stage, besides the previous stage's database.
-PNR_INPUTS_macros      := flow/macro_views.tcl $(PNR_SRAM_DIR)/lef/$(PNR_SRAM).lef \
+PNR_INPUTS_macros      := $(PNR_FLOW)/macro_views.tcl $(PNR_SRAM_DIR)/lef/$(PNR_SRAM).lef \
   $(PNR_SRAM_DIR)/lib/$(PNR_SRAM)_TT_1p8V_25C.lib
-PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_MACROS) $(SYNTH_NETLIST) flow/floorplan.tcl flow/lanes.tcl \
-  flow/scan.tcl flow/settings/floorplan.tcl
-PNR_INPUTS_2_pdn       := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl \
-  flow/settings/floorplan.tcl flow/settings/power.tcl
-PNR_INPUTS_3_place     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/2_pdn.odb flow/place.tcl \
-  flow/scan.tcl flow/settings/floorplan.tcl flow/settings/place.tcl
-PNR_INPUTS_4_cts       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/3_place.odb flow/cts.tcl \
-  flow/settings/place.tcl flow/settings/cts.tcl
-PNR_INPUTS_5_route     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/4_cts.odb flow/route.tcl \
-  flow/settings/place.tcl flow/settings/route.tcl $(PNR_ROUTED_REPAIR) $(PNR_NET_LAYERS)
-PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb flow/final.tcl
-PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb flow/eco.tcl \
-  flow/settings/place.tcl flow/settings/route.tcl
+PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_MACROS) $(SYNTH_NETLIST) $(PNR_FLOW)/floorplan.tcl $(PNR_FLOW)/lanes.tcl \
+  $(PNR_FLOW)/scan.tcl $(PNR_FLOW)/settings/floorplan.tcl
+PNR_INPUTS_2_pdn       := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb $(PNR_FLOW)/pdn.tcl \
+  $(PNR_FLOW)/settings/floorplan.tcl $(PNR_FLOW)/settings/power.tcl
+PNR_INPUTS_3_place     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/2_pdn.odb $(PNR_FLOW)/place.tcl \
+  $(PNR_FLOW)/scan.tcl $(PNR_FLOW)/settings/floorplan.tcl $(PNR_FLOW)/settings/place.tcl
+PNR_INPUTS_4_cts       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/3_place.odb $(PNR_FLOW)/cts.tcl \
+  $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/cts.tcl
+PNR_INPUTS_5_route     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/4_cts.odb $(PNR_FLOW)/route.tcl \
+  $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl $(PNR_ROUTED_REPAIR) $(PNR_NET_LAYERS)
+PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb $(PNR_FLOW)/final.tcl
+PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb $(PNR_FLOW)/eco.tcl \
+  $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl
 
 .PHONY: floorplan pdn place cts route final gds eco picture final-picture check-floorplan \
   check-sram-slew check-final crossings pnr-clean FORCE
@@ -74,11 +75,11 @@ $(PNR_DIR)/1_floorplan.inputs: $(PNR_MACROS) $(SYNTH_NETLIST)
 
 # STAGES
 $(PNR_MACROS) &: $(PNR_DIR)/macros.inputs
-	tclsh flow/macro_views.tcl $(PNR_SRAM_DIR) $(PNR_SRAM) $(PNR_DIR)/macros "slow fast"
+	tclsh $(PNR_FLOW)/macro_views.tcl $(PNR_SRAM_DIR) $(PNR_SRAM) $(PNR_DIR)/macros "slow fast"
 
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.inputs
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
-	$(PNR_ENV) $(PNR_TOOL) -exit flow/$(PNR_SCRIPT_$*) > $(PNR_LOGS)/$*.log 2>&1 \
+	$(PNR_ENV) $(PNR_TOOL) -exit $(PNR_FLOW)/$(PNR_SCRIPT_$*) > $(PNR_LOGS)/$*.log 2>&1 \
 	  || { tail -20 $(PNR_LOGS)/$*.log; exit 1; }
 	@grep -h "^floorplan:\|^guide:\|^power:\|^place:\|^scan:\|^route:\|^clock:" $(PNR_LOGS)/$*.log || true
 
