@@ -62,7 +62,8 @@ check:
 	$(MAKE) signoff-early
 
 # The full sign-off: every result from a clean checkout, the project's own
-# checks of what the command does not judge, then the command itself.
+# checks of what the command does not judge, the command itself, and the
+# hand-off views.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
@@ -70,6 +71,7 @@ signoff:
 	$(MAKE) check-floorplan check-placed check-sram-slew check-final
 	$(MAKE) scan-shift xprop clock-report
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) handoff
 
 # The README's picture, drawn from the final layout (make doc-picture
 # PNR_DIR=... for a copy of it).
@@ -78,3 +80,39 @@ doc-picture:
 	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/7_eco.def PICTURE_PNG=doc/layout.png \
 	  PICTURE_WIDTH=800 PICTURE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/layout_picture.tcl > build/doc_picture.log 2>&1
+
+# HAND-OFF VIEWS
+# Timing views and parasitics for each corner, each corner in a session of its
+# own, and the SDC of each mode, the abstract, netlist and GDS of the final
+# layout.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_FILES   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+  $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v
+HANDOFF_ENV = $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.lib: HANDOFF_VIEWS := timing sdc abstract
+$(HANDOFF_DIR)/$(TOP)_%.lib: HANDOFF_VIEWS ?= timing
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/7_eco.odb $(PNR_FLOW)/handoff.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=constraints/func.sdc HANDOFF_VIEWS="$(HANDOFF_VIEWS)" \
+	  $(PNR_TOOL) -exit $(PNR_FLOW)/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	@grep -h "^worst slack" $(HANDOFF_DIR)/$*.log || true
+
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(PNR_DIR)/7_eco.odb $(PNR_FLOW)/handoff.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(HANDOFF_ENV) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=shift HANDOFF_SDC=constraints/shift.sdc HANDOFF_VIEWS=sdc \
+	  $(PNR_TOOL) -exit $(PNR_FLOW)/handoff.tcl > $(HANDOFF_DIR)/shift.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/shift.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/7_eco.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/7_eco.v
+	@mkdir -p $(@D)
+	cp $< $@

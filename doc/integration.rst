@@ -139,3 +139,38 @@ chain 7 is on ``axi_clk``. In shift, ``scan_en`` and ``test_mode`` are high and
 both clocks run at 25 MHz. ``scan_en`` is also the test enable of every clock
 gate, so the gated registers shift. The chain order is written by the layout
 flow with the routed database.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into ``build/handoff``.
+The timing views and parasitics are written for each corner in a session that
+loads that corner alone, because with several corners loaded the fast view
+would take the slow delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - file
+     - contents
+   * - ``stub_pair_filter.gds``
+     - the merged layout, SRAM macros included
+   * - ``stub_pair_filter.lef``
+     - abstract with every pin, its antenna figures, and each used layer
+       blocked over the die
+   * - ``stub_pair_filter.v``
+     - the final netlist, without tap and fill cells
+   * - ``stub_pair_filter_<corner>.lib``
+     - timing model in the functional mode for ``ss_100C_1v60``,
+       ``tt_025C_1v80`` and ``ff_n40C_1v95``
+   * - ``stub_pair_filter_<corner>.spef``
+     - parasitics extracted with the kit's maximum, nominal and minimum RC
+       rules, in that order of the corners
+   * - ``stub_pair_filter_func.sdc``, ``stub_pair_filter_shift.sdc``
+     - the block's constraints of each mode, written flat from the final
+       layout, with the port delays referred to its clock tree
+
+The SRAM macros have a typical view only, so the timing through them at the
+slow and fast corners is an estimate, with the derate of the block's own
+constraints (10% on their delays).

@@ -70,6 +70,7 @@ The project needs the sky130A PDK with its SRAM macros under `$PDK_ROOT`, the to
 | `make eco` | clock tree, routing, the final and ECO databases, and the GDS that sign-off reads |
 | `make sim` | every testbench run in both simulators |
 | `make check` | the landing check that CI runs |
-| `make signoff` | every result from a clean checkout, the project's own checks, and the full sign-off run |
+| `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF for each corner, and the SDC of each mode, in `build/handoff` (doc/integration.rst, Hand-off views) |
+| `make signoff` | every result from a clean checkout, the project's own checks, the full sign-off run and the hand-off views |
 
 `make check` is the test command. It runs the testbench, coverage and mutants under sign-off, the flow through global placement, the floorplan and placement checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design. An equivalence miss lets it go on only while `signoff/pending` lists it.
