@@ -137,7 +137,7 @@ crossings: $(PNR_DIR)/3_place.def
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt
 check-final: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_eco.def $(PNR_DIR)/scan_chains.txt
 check-floorplan check-final:
-	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(word 2,$^) \
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_FLOW=$(PNR_FLOW) CHECK_DEF=$(word 2,$^) \
 	  CHECK_FLOORPLAN_DEF=$< CHECK_CHAINS=$(lastword $^) \
 	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/check_floorplan.tcl
 
