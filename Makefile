@@ -61,11 +61,15 @@ check:
 	$(MAKE) equivalence || grep -q '^equivalence ' signoff/pending
 	$(MAKE) signoff-early
 
-# The full sign-off: every result from a clean checkout, the project's own
-# checks of what the command does not judge, the command itself, and the
-# hand-off views.
-.PHONY: signoff
+# The full sign-off of both revisions: every result from a clean checkout, the
+# project's own checks of what the command does not judge, the command itself,
+# and the hand-off views.
+.PHONY: signoff signoff-level
 signoff:
+	$(MAKE) signoff-level
+	$(MAKE) revb-signoff-level
+
+signoff-level:
 	$(MAKE) synth
 	$(MAKE) final gds eco picture final-picture
 	$(MAKE) check-floorplan check-placed check-sram-slew check-final
@@ -116,3 +120,36 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/7_eco.gds
 $(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/7_eco.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# REVISION B
+# The base files stay as they are. Revision B is a copy of the RTL, the model,
+# the testbench and the flow with the patches in eco/ applied, built in a
+# folder of its own (make revb-synth, revb-eco, revb-sim, revb-handoff and so
+# on). A copied file keeps its time while its content is unchanged, so a
+# stage reruns only where a patch or a base file changed it.
+REVB_DIR     := build/revb
+REVB_SRC     := $(REVB_DIR)/src
+REVB_PATCHES := $(sort $(wildcard eco/revb_*.patch))
+REVB_BASE    := $(RTL_FILES) $(SIM_BENCH) $(wildcard flow/*.tcl flow/settings/*.tcl)
+REVB_VARS = RTL_FILES="$(addprefix $(REVB_SRC)/,$(RTL_FILES))" SIM_BENCH="$(addprefix $(REVB_SRC)/,$(SIM_BENCH))" \
+  SIM_RUNS="$(SIM_RUNS) wide" SYNTH_DIR=$(REVB_DIR)/synth PNR_DIR=$(REVB_DIR)/pnr PNR_FLOW=$(REVB_SRC)/flow \
+  PLACED_DEF=$(REVB_DIR)/pnr/3_place.def PLACED_NETLIST=$(REVB_DIR)/pnr/3_place.v SIM_DIR=$(REVB_DIR)/sim \
+  DFT_DIR=$(REVB_DIR)/dft XPROP_RTL_DIR=$(REVB_SRC)/rtl EQCHECK_DIR=$(REVB_DIR)/eqcheck \
+  SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml SIGNOFF_EARLY_DIR=$(REVB_DIR)/signoff-early HANDOFF_DIR=$(REVB_DIR)/handoff
+
+$(REVB_DIR)/src.applied: $(REVB_PATCHES) $(REVB_BASE)
+	rm -rf $(REVB_DIR)/patching
+	mkdir -p $(REVB_DIR)/patching $(REVB_SRC)
+	cp -r rtl model tb flow $(REVB_DIR)/patching/
+	for patch in $(REVB_PATCHES); do patch -p1 -s -d $(REVB_DIR)/patching < $$patch; done
+	cd $(REVB_DIR)/patching && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; \
+	done
+	cd $(REVB_SRC) && find . -type f | while read -r file; do \
+	  test -f "../patching/$$file" || rm "$$file"; \
+	done
+	rm -rf $(REVB_DIR)/patching
+	touch $@
+
+revb-%: $(REVB_DIR)/src.applied
+	$(MAKE) $(REVB_VARS) $*

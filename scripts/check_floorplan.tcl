@@ -1,4 +1,8 @@
+# The settings of the flow that built the layout, which a revision may patch.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+if {[info exists ::env(CHECK_FLOW)]} {
+  set flow_dir [file normalize $::env(CHECK_FLOW)]
+}
 source $flow_dir/settings/common.tcl
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
