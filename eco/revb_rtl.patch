@@ -1,0 +1,455 @@
+diff -ruN a/rtl/axi_lite_registers.sv b/rtl/axi_lite_registers.sv
+--- a/rtl/axi_lite_registers.sv
++++ b/rtl/axi_lite_registers.sv
+@@ -53,10 +53,12 @@
+   localparam logic [5:0] PHI_PITCH_INDEX     = 6'h09;
+   localparam logic [5:0] PHI_ORIGIN_01_INDEX = 6'h0A;
+   localparam logic [5:0] PHI_ORIGIN_23_INDEX = 6'h0B;
++  localparam logic [5:0] WIDE_WINDOW_INDEX   = 6'h0C;
++  localparam logic [5:0] WIDE_CONTROL_INDEX  = 6'h0D;
+   localparam logic [5:0] COUNTER_INDEX       = 6'h10;  // first of seven counters
+ 
+   localparam int          NUM_COUNTERS    = 7;
+-  localparam logic [31:0] ID_VALUE        = 32'h5350_4600;
++  localparam logic [31:0] ID_VALUE        = 32'h5350_4601;
+   localparam logic [6:0]  OFFSET_RESET    = 7'h40;
+   localparam logic [15:0] NEIGHBORS_RESET = 16'hCE73;
+ 
+@@ -74,6 +76,8 @@
+   logic [15:0]                   pt_scale;
+   logic [7:0]                    phi_pitch;
+   logic [NUM_QUARTERS-1:0][11:0] phi_origin;
++  logic [10:0]                   wide_window;
++  logic                          wide_enable;
+   logic [NUM_COUNTERS-1:0][15:0] counters;
+ 
+   logic core_reset;
+@@ -99,6 +103,8 @@
+     register_map[PHI_PITCH_INDEX] = {24'b0, phi_pitch};
+     register_map[PHI_ORIGIN_01_INDEX] = {4'b0, phi_origin[1], 4'b0, phi_origin[0]};
+     register_map[PHI_ORIGIN_23_INDEX] = {4'b0, phi_origin[3], 4'b0, phi_origin[2]};
++    register_map[WIDE_WINDOW_INDEX] = {21'b0, wide_window};
++    register_map[WIDE_CONTROL_INDEX] = {31'b0, wide_enable};
+     for (int index = 0; index < NUM_COUNTERS; index++) begin
+       register_map[int'(COUNTER_INDEX) + index] = {16'b0, counters[index]};
+     end
+@@ -109,7 +115,7 @@
+   endfunction
+ 
+   function automatic logic is_mapped(input logic [5:0] index);
+-    return index <= PHI_ORIGIN_23_INDEX || is_counter(index);
++    return index <= WIDE_CONTROL_INDEX || is_counter(index);
+   endfunction
+ 
+   // SLAVE RUNNING
+@@ -211,13 +217,14 @@
+     end
+   end
+ 
+-  // CONTROL AND NEIGHBORS
++  // CONTROL, NEIGHBORS AND WIDE CONTROL
+   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+     if (!axi_rst_n) begin
+       enable <= 1'b0;
+       half_match <= 1'b0;
+       ring_offset <= OFFSET_RESET;
+       neighbors <= NEIGHBORS_RESET;
++      wide_enable <= 1'b0;
+     end else if (write_apply) begin
+       if (write_index == CONTROL_INDEX) begin
+         enable <= merged[0];
+@@ -227,6 +234,9 @@
+       if (write_index == NEIGHBORS_INDEX) begin
+         neighbors <= merged[15:0];
+       end
++      if (write_index == WIDE_CONTROL_INDEX) begin
++        wide_enable <= merged[0];
++      end
+     end
+   end
+ 
+@@ -262,6 +272,9 @@
+           phi_origin[2] <= merged[11:0];
+           phi_origin[3] <= merged[27:16];
+         end
++        WIDE_WINDOW_INDEX: begin
++          wide_window <= merged[10:0];
++        end
+         default: begin
+         end
+       endcase
+@@ -314,6 +327,9 @@
+   assign config_values.shift_b_en = projection[7];
+   assign config_values.win_base = window[7:0];
+   assign config_values.win_shift = window[10:8];
++  assign config_values.wide_enable = wide_enable;
++  assign config_values.wide_base = wide_window[7:0];
++  assign config_values.wide_shift = wide_window[10:8];
+   assign config_values.origin = origin;
+   assign config_values.pt_scale = pt_scale;
+   assign config_values.phi_pitch = phi_pitch;
+diff -ruN a/rtl/match_selector.sv b/rtl/match_selector.sv
+--- a/rtl/match_selector.sv
++++ b/rtl/match_selector.sv
+@@ -12,6 +12,7 @@
+ 
+   // FLAGS AND SCHEDULE
+   input  logic [NUM_ROWS-1:0][NUM_LANES-1:0]              row_flags,
++  input  logic [NUM_ROWS-1:0][NUM_LANES-1:0]              row_wide_flags,    // flags of the wide window alone
+   input  logic [BX_W-1:0]                                 select_crossing,
+   input  logic [3:0]                                      select_first_row,
+ 
+@@ -239,33 +240,45 @@
+ 
+   // FLAG GATHER
+   logic [NUM_ROWS-1:0][NUM_LANES-1:0] gathered;
++  logic [NUM_ROWS-1:0][NUM_LANES-1:0] gathered_wide;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       gathered <= '0;
++      gathered_wide <= '0;
+     end else begin
+       gathered <= ring_clear ? '0 : row_flags;
++      gathered_wide <= ring_clear ? '0 : row_wide_flags;
+     end
+   end
+ 
+   // FIRST TWO FLAGS OF EACH ROW
++  // The wide bit of each flag goes along with its lane number.
+   logic [NUM_ROWS-1:0]      row_any;
+   logic [NUM_ROWS-1:0]      row_two;
+   logic [NUM_ROWS-1:0][2:0] first_lane;
+   logic [NUM_ROWS-1:0][2:0] second_lane;
++  logic [NUM_ROWS-1:0]      first_wide;
++  logic [NUM_ROWS-1:0]      second_wide;
+ 
+   always_comb begin
+     for (int row = 0; row < NUM_ROWS; row++) begin
+       logic [2*SCAN-1:0]    counts;
+       logic [NUM_LANES-1:0] below_one;
+       logic [NUM_LANES-1:0] below_two;
++      logic [NUM_LANES-1:0] first_one_hot;
++      logic [NUM_LANES-1:0] second_one_hot;
+       counts = prefix_count(SCAN'(gathered[row]), '0);
+       below_one = counts[NUM_LANES-1:0];
+       below_two = counts[SCAN+NUM_LANES-1:SCAN];
++      first_one_hot = gathered[row] & ~below_one;
++      second_one_hot = gathered[row] & below_one & ~below_two;
+       row_any[row] = counts[NUM_LANES];
+       row_two[row] = counts[SCAN+NUM_LANES];
+-      first_lane[row] = lane_index(gathered[row] & ~below_one);
+-      second_lane[row] = lane_index(gathered[row] & below_one & ~below_two);
++      first_lane[row] = lane_index(first_one_hot);
++      second_lane[row] = lane_index(second_one_hot);
++      first_wide[row] = |(gathered_wide[row] & first_one_hot);
++      second_wide[row] = |(gathered_wide[row] & second_one_hot);
+     end
+   end
+ 
+@@ -306,6 +319,7 @@
+   logic [1:0]                pick_second;
+   logic [1:0][3:0]           next_row;
+   logic [1:0][2:0]           next_lane;
++  logic [1:0]                next_wide;
+ 
+   assign valid_pick[0] = |scan_any;
+   assign valid_pick[1] = |(scan_same_row | scan_next_row);
+@@ -319,9 +333,11 @@
+     for (int pick = 0; pick < 2; pick++) begin
+       next_row[pick] = row_index(pick_row_one_hot[pick]);
+       next_lane[pick] = '0;
++      next_wide[pick] = 1'b0;
+       for (int row = 0; row < NUM_ROWS; row++) begin
+         if (pick_row_one_hot[pick][row]) begin
+           next_lane[pick] = next_lane[pick] | (pick_second[pick] ? second_lane[row] : first_lane[row]);
++          next_wide[pick] = next_wide[pick] | (pick_second[pick] ? second_wide[row] : first_wide[row]);
+         end
+       end
+     end
+@@ -333,6 +349,7 @@
+   logic [1:0]      pick_valid;
+   logic [1:0][3:0] pick_row;
+   logic [1:0][2:0] pick_lane;
++  logic [1:0]      pick_wide;
+   logic            pick_word;
+   logic            pick_first;
+   logic [BX_W-1:0] pick_crossing;
+@@ -355,6 +372,7 @@
+   always_ff @(posedge clk) begin
+     pick_row <= next_row;
+     pick_lane <= next_lane;
++    pick_wide <= next_wide;
+     pick_word <= !phase;
+     pick_crossing <= select_crossing;
+   end
+@@ -423,7 +441,7 @@
+       next_record[pick].outer_slot = {pick_word, pick_lane[pick][0]};
+       next_record[pick].inner_stub = {inner, 5'b0};
+       next_record[pick].delta = 15'(outer) - 15'(inner) - 15'(signed'(frame_offset[inner_quarter][outer_quarter]));
+-      next_record[pick].wide_only = 1'b0;
++      next_record[pick].wide_only = pick_wide[pick];
+     end
+   end
+ 
+diff -ruN a/rtl/pair_queue.sv b/rtl/pair_queue.sv
+--- a/rtl/pair_queue.sv
++++ b/rtl/pair_queue.sv
+@@ -345,6 +345,7 @@
+   assign unused_config = ^{config_values.enable, config_values.half_match, config_values.ring_offset,
+                            config_values.neighbors, config_values.shift_a, config_values.shift_a_en,
+                            config_values.shift_b, config_values.shift_b_en, config_values.win_base,
+-                           config_values.win_shift, config_values.origin, unused_record};
++                           config_values.win_shift, config_values.wide_enable, config_values.wide_base,
++                           config_values.wide_shift, config_values.origin, unused_record};
+ 
+ endmodule
+diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
+--- a/rtl/pairing_row.sv
++++ b/rtl/pairing_row.sv
+@@ -17,6 +17,9 @@
+   input  logic                                   shift_b_en,
+   input  logic [7:0]                             win_base,
+   input  logic [2:0]                             win_shift,
++  input  logic [8:0]                             wide_reach,       // WIN_BASE + WIDE_BASE
++  input  logic [2:0]                             wide_shift,
++  input  logic                                   wide_enable,
+   input  logic                                   half_match,
+   input  logic [NUM_QUARTERS-1:0]                neighbors,        // outer quarters this row's quarter sees
+   input  logic [NUM_QUARTERS-1:0][13:0]          frame_offset,     // ORIGIN[q] - ORIGIN[o], indexed by o
+@@ -30,7 +33,8 @@
+   input  logic [NUM_LANES-1:0]                   outer_half,
+   input  logic [NUM_LANES-1:0]                   outer_occupied,
+ 
+-  output logic [NUM_LANES-1:0]                   flags
++  output logic [NUM_LANES-1:0]                   flags,
++  output logic [NUM_LANES-1:0]                   wide_flags        // set flags that only the wide window took
+ );
+ 
+   localparam int   SLOT = ROW / NUM_QUARTERS;
+@@ -41,6 +45,10 @@
+     logic [NUM_QUARTERS-1:0]            open;       // neighbor allowed and window inside the quarter
+     logic [NUM_QUARTERS-1:0][POS_W-1:0] low;
+     logic [NUM_QUARTERS-1:0][POS_W-1:0] high;
++    logic [NUM_QUARTERS-1:0]            wide_open;
++    logic [NUM_QUARTERS-1:0]            far_negative;
++    logic [NUM_QUARTERS-1:0][POS_W-1:0] far_edge;
++    logic                               negative;   // bend below zero, so the wide window reaches down
+     logic                               half;
+   } window_set_t;
+ 
+@@ -56,6 +64,10 @@
+   logic [10:0]        spread;
+   logic signed [13:0] low_bound;
+   logic signed [13:0] high_bound;
++  logic signed [10:0] win_term;
++  logic signed [10:0] wide_term;
++  logic signed [13:0] reach_term;
++  logic signed [13:0] far_bound;
+ 
+   assign position = stub_pos(inner_stub);
+   assign bend = stub_bend(inner_stub);
+@@ -67,12 +79,24 @@
+   assign low_bound = 14'(position) + 14'(shift_a_term) + 14'(shift_b_term) - 14'(win_base) - 14'(spread);
+   assign high_bound = 14'(position) + 14'(shift_a_term) + 14'(shift_b_term) + 14'(win_base) + 14'(spread);
+ 
++  // The far bound of the wide window is hi + extra for a bend of zero or
++  // more. For a negative bend it is lo - extra - 1, one below the window's
++  // low edge, so that one less-or-equal compare serves both signs. The
++  // spreads come from the signed bend and the reach is inverted, which keeps
++  // the far bound a single sum too.
++  assign win_term = bend_wide <<< win_shift;
++  assign wide_term = bend_wide <<< wide_shift;
++  assign reach_term = bend[3] ? ~14'(wide_reach) : 14'(wide_reach);
++  assign far_bound = 14'(position) + 14'(shift_a_term) + 14'(shift_b_term) + 14'(win_term) + 14'(wide_term) + reach_term;
++
+   // PROJECTION REGISTERS
+   logic               load_projection;
+   logic               projection_clk;
+   logic               projection_valid;
+   logic signed [13:0] projected_low;
+   logic signed [13:0] projected_high;
++  logic signed [13:0] projected_far;
++  logic               projected_negative;
+   logic               projected_half;
+ 
+   assign load_projection = (phase == WORD) & inner_occupied;
+@@ -87,6 +111,8 @@
+   always_ff @(posedge projection_clk) begin
+     projected_low <= low_bound;
+     projected_high <= high_bound;
++    projected_far <= far_bound;
++    projected_negative <= bend[3];
+     projected_half <= stub_half(inner_stub);
+   end
+ 
+@@ -105,21 +131,30 @@
+   // WINDOWS IN THE OUTER FRAMES
+   // Each bound is clamped to the position range. A window that lies wholly
+   // outside it is closed, which keeps the stored bounds and the compares at
+-  // the width of a position.
++  // the width of a position. A far bound below zero is kept as a flag, since
++  // no position lies at or below it.
+   window_set_t        window;
+   logic signed [14:0] frame_low [NUM_QUARTERS];
+   logic signed [14:0] frame_high [NUM_QUARTERS];
++  logic signed [14:0] frame_far [NUM_QUARTERS];
+ 
+   always_comb begin
++    window.negative = projected_negative;
+     window.half = projected_half;
+     for (int quarter = 0; quarter < NUM_QUARTERS; quarter++) begin
+       frame_low[quarter] = 15'(projected_low) + 15'(signed'(frame_offset[quarter]));
+       frame_high[quarter] = 15'(projected_high) + 15'(signed'(frame_offset[quarter]));
++      frame_far[quarter] = 15'(projected_far) + 15'(signed'(frame_offset[quarter]));
+       window.open[quarter] = neighbors[quarter]
+                              & (frame_low[quarter] <= FRAME_MAX)
+                              & (frame_high[quarter] >= 15'sd0);
++      window.wide_open[quarter] = neighbors[quarter]
++                                  & (projected_negative ? (frame_far[quarter] < FRAME_MAX) & (frame_high[quarter] >= 15'sd0)
++                                                        : (frame_low[quarter] <= FRAME_MAX) & (frame_far[quarter] >= 15'sd0));
+       window.low[quarter] = frame_low[quarter] < 15'sd0 ? '0 : frame_low[quarter][POS_W-1:0];
+       window.high[quarter] = frame_high[quarter] > FRAME_MAX ? '1 : frame_high[quarter][POS_W-1:0];
++      window.far_negative[quarter] = frame_far[quarter] < 15'sd0;
++      window.far_edge[quarter] = frame_far[quarter] > FRAME_MAX ? '1 : frame_far[quarter][POS_W-1:0];
+     end
+   end
+ 
+@@ -157,24 +192,41 @@
+   end
+ 
+   // COMPARE
++  // The wide window contains the base window, so a wide flag marks a match
++  // outside the base window.
+   logic [NUM_LANES-1:0] match;
++  logic [NUM_LANES-1:0] wide_match;
+ 
+   always_comb begin
+     for (int lane = 0; lane < NUM_LANES; lane++) begin
+-      match[lane] = active_valid
+-                    & outer_occupied[lane]
+-                    & active_set.open[lane / 2]
+-                    & (outer_position[lane] >= active_set.low[lane / 2])
+-                    & (outer_position[lane] <= active_set.high[lane / 2])
+-                    & (!half_match | (outer_half[lane] == active_set.half));
++      logic candidate;
++      logic above_low;
++      logic below_high;
++      logic below_far;
++      logic base_hit;
++      logic wide_hit;
++      candidate = active_valid
++                  & outer_occupied[lane]
++                  & (!half_match | (outer_half[lane] == active_set.half));
++      above_low = outer_position[lane] >= active_set.low[lane / 2];
++      below_high = outer_position[lane] <= active_set.high[lane / 2];
++      below_far = !active_set.far_negative[lane / 2] & (outer_position[lane] <= active_set.far_edge[lane / 2]);
++      base_hit = active_set.open[lane / 2] & above_low & below_high;
++      wide_hit = wide_enable
++                 & active_set.wide_open[lane / 2]
++                 & (active_set.negative ? !below_far & below_high : above_low & below_far);
++      match[lane] = candidate & (base_hit | wide_hit);
++      wide_match[lane] = candidate & wide_hit & !base_hit;
+     end
+   end
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       flags <= '0;
++      wide_flags <= '0;
+     end else begin
+       flags <= ring_clear ? '0 : match;
++      wide_flags <= ring_clear ? '0 : wide_match;
+     end
+   end
+ 
+diff -ruN a/rtl/spf_pkg.sv b/rtl/spf_pkg.sv
+--- a/rtl/spf_pkg.sv
++++ b/rtl/spf_pkg.sv
+@@ -37,6 +37,9 @@
+     logic                          shift_b_en;
+     logic [7:0]                    win_base;
+     logic [2:0]                    win_shift;
++    logic                          wide_enable;
++    logic [7:0]                    wide_base;
++    logic [2:0]                    wide_shift;
+     logic [NUM_QUARTERS-1:0][12:0] origin;         // quarter origin, half-strips
+     logic [15:0]                   pt_scale;
+     logic [7:0]                    phi_pitch;
+@@ -53,7 +56,7 @@
+     logic [1:0]              outer_slot;
+     logic [STUB_W-1:0]       inner_stub;
+     logic signed [14:0]      delta;             // outer minus inner position, common frame
+-    logic                    wide_only;         // zero in the base revision
++    logic                    wide_only;         // matched the wide window alone
+   } spf_record_t;
+ 
+   // PAIR WORD
+diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
+--- a/rtl/stub_pair_filter.sv
++++ b/rtl/stub_pair_filter.sv
+@@ -95,6 +95,7 @@
+   logic [NUM_LANES-1:0][31:0]                   read_data;
+   logic [NUM_LANES-1:0][1:0]                    read_occupied;
+   logic [NUM_ROWS-1:0][NUM_LANES-1:0]           row_flags;
++  logic [NUM_ROWS-1:0][NUM_LANES-1:0]           row_wide_flags;
+   logic [1:0]                                   record_valid;
+   spf_record_t [1:0]                            record;
+   logic [3:0]                                   late_events;
+@@ -605,13 +606,17 @@
+ 
+   // ROW CONFIGURATION
+   // The window constants are copied into the core domain once, so that the
+-  // sixteen rows load them from core registers.
++  // sixteen rows load them from core registers. WIN_BASE + WIDE_BASE is summed
++  // on the way, which spares every row's far bound a term.
+   logic [2:0]                               row_shift_a;
+   logic                                     row_shift_a_en;
+   logic [2:0]                               row_shift_b;
+   logic                                     row_shift_b_en;
+   logic [7:0]                               row_win_base;
+   logic [2:0]                               row_win_shift;
++  logic [8:0]                               row_wide_reach;
++  logic [2:0]                               row_wide_shift;
++  logic                                     row_wide_enable;
+   logic                                     row_half_match;
+   logic [NUM_QUARTERS-1:0][NUM_QUARTERS-1:0] row_neighbors;
+ 
+@@ -622,6 +627,9 @@
+     row_shift_b_en <= config_values.shift_b_en;
+     row_win_base <= config_values.win_base;
+     row_win_shift <= config_values.win_shift;
++    row_wide_reach <= 9'(config_values.win_base) + 9'(config_values.wide_base);
++    row_wide_shift <= config_values.wide_shift;
++    row_wide_enable <= config_values.wide_enable;
+     row_half_match <= config_values.half_match;
+     row_neighbors <= config_values.neighbors;
+   end
+@@ -663,6 +671,9 @@
+       .shift_b_en     (row_shift_b_en),
+       .win_base       (row_win_base),
+       .win_shift      (row_win_shift),
++      .wide_reach     (row_wide_reach),
++      .wide_shift     (row_wide_shift),
++      .wide_enable    (row_wide_enable),
+       .half_match     (row_half_match),
+       .neighbors      (row_neighbors[QUARTER]),
+       .frame_offset   (frame_offset[QUARTER]),
+@@ -671,7 +682,8 @@
+       .outer_position (broadcast_position),
+       .outer_half     (broadcast_half),
+       .outer_occupied (broadcast_occupied),
+-      .flags          (row_flags[row])
++      .flags          (row_flags[row]),
++      .wide_flags     (row_wide_flags[row])
+     );
+   end
+ 
+@@ -685,6 +697,7 @@
+     .phase            (phase),
+     .ring_clear       (ring_clear),
+     .row_flags        (row_flags),
++    .row_wide_flags   (row_wide_flags),
+     .select_crossing  (select_crossing),
+     .select_first_row (select_first_row),
+     .inner_data       (read_data[NUM_QUARTERS-1:0]),
