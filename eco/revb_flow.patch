@@ -9,3 +9,16 @@
  
  # BANK ARRAY
  # Gaps west to east: margin, channel A, channel B, channel C, margin. The
+--- a/flow/settings/place.tcl
++++ b/flow/settings/place.tcl
+@@ -1,5 +1,9 @@
+ # GLOBAL PLACEMENT
+-set place_density 0.62
++# The larger netlist in the same outline leaves the placer less room between
++# the least feasible density (0.54) and its target. The target keeps the
++# base's ratio of about 1.22 between the two, which it needs to spread cells
++# away from congestion.
++set place_density 0.66
+ set tie_padding   1           ;# sites beside conb_1, which breaks npc.2 on some neighbours
+ 
+ # PORT BUFFERS

@@ -207,7 +207,7 @@ diff -ruN a/rtl/pair_queue.sv b/rtl/pair_queue.sv
 diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
 --- a/rtl/pairing_row.sv
 +++ b/rtl/pairing_row.sv
-@@ -17,6 +17,9 @@
+@@ -17,31 +17,37 @@
    input  logic                                   shift_b_en,
    input  logic [7:0]                             win_base,
    input  logic [2:0]                             win_shift,
@@ -216,8 +216,15 @@ diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
 +  input  logic                                   wide_enable,
    input  logic                                   half_match,
    input  logic [NUM_QUARTERS-1:0]                neighbors,        // outer quarters this row's quarter sees
-   input  logic [NUM_QUARTERS-1:0][13:0]          frame_offset,     // ORIGIN[q] - ORIGIN[o], indexed by o
-@@ -30,7 +33,8 @@
+-  input  logic [NUM_QUARTERS-1:0][13:0]          frame_offset,     // ORIGIN[q] - ORIGIN[o], indexed by o
+ 
+   // INNER STUB FROM THE READ REGISTER
+   input  logic [STUB_W-1:0]                      inner_stub,
+   input  logic                                   inner_occupied,
+ 
+   // BROADCAST
+-  input  logic [NUM_LANES-1:0][POS_W-1:0]        outer_position,
++  input  logic [NUM_LANES-1:0][FRAME_W-1:0]      outer_position,   // in this row's quarter frame
    input  logic [NUM_LANES-1:0]                   outer_half,
    input  logic [NUM_LANES-1:0]                   outer_occupied,
  
@@ -227,18 +234,26 @@ diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
  );
  
    localparam int   SLOT = ROW / NUM_QUARTERS;
-@@ -41,6 +45,10 @@
-     logic [NUM_QUARTERS-1:0]            open;       // neighbor allowed and window inside the quarter
-     logic [NUM_QUARTERS-1:0][POS_W-1:0] low;
-     logic [NUM_QUARTERS-1:0][POS_W-1:0] high;
-+    logic [NUM_QUARTERS-1:0]            wide_open;
-+    logic [NUM_QUARTERS-1:0]            far_negative;
-+    logic [NUM_QUARTERS-1:0][POS_W-1:0] far_edge;
-+    logic                               negative;   // bend below zero, so the wide window reaches down
-     logic                               half;
+   localparam logic WORD = SLOT >= 2;
+-  localparam logic signed [14:0] FRAME_MAX = 15'((1 << POS_W) - 1);
+ 
++  // The bounds stay in the inner quarter's frame and the outer positions
++  // arrive moved into it, so no bound needs a clamp.
+   typedef struct packed {
+-    logic [NUM_QUARTERS-1:0]            open;       // neighbor allowed and window inside the quarter
+-    logic [NUM_QUARTERS-1:0][POS_W-1:0] low;
+-    logic [NUM_QUARTERS-1:0][POS_W-1:0] high;
+-    logic                               half;
++    logic [NUM_QUARTERS-1:0] open;        // outer quarters seen at load
++    logic signed [13:0]      low;
++    logic signed [13:0]      high;
++    logic signed [13:0]      wide_edge;   // far bound of the wide window
++    logic                    negative;    // bend below zero, so the wide window reaches down
++    logic                    half;
    } window_set_t;
  
-@@ -56,6 +64,10 @@
+   // PROJECTION
+@@ -56,6 +62,10 @@
    logic [10:0]        spread;
    logic signed [13:0] low_bound;
    logic signed [13:0] high_bound;
@@ -249,7 +264,7 @@ diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
  
    assign position = stub_pos(inner_stub);
    assign bend = stub_bend(inner_stub);
-@@ -67,12 +79,24 @@
+@@ -67,12 +77,24 @@
    assign low_bound = 14'(position) + 14'(shift_a_term) + 14'(shift_b_term) - 14'(win_base) - 14'(spread);
    assign high_bound = 14'(position) + 14'(shift_a_term) + 14'(shift_b_term) + 14'(win_base) + 14'(spread);
  
@@ -274,7 +289,7 @@ diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
    logic               projected_half;
  
    assign load_projection = (phase == WORD) & inner_occupied;
-@@ -87,6 +111,8 @@
+@@ -87,6 +109,8 @@
    always_ff @(posedge projection_clk) begin
      projected_low <= low_bound;
      projected_high <= high_bound;
@@ -283,46 +298,68 @@ diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
      projected_half <= stub_half(inner_stub);
    end
  
-@@ -105,21 +131,30 @@
-   // WINDOWS IN THE OUTER FRAMES
-   // Each bound is clamped to the position range. A window that lies wholly
-   // outside it is closed, which keeps the stored bounds and the compares at
--  // the width of a position.
-+  // the width of a position. A far bound below zero is kept as a flag, since
-+  // no position lies at or below it.
-   window_set_t        window;
-   logic signed [14:0] frame_low [NUM_QUARTERS];
-   logic signed [14:0] frame_high [NUM_QUARTERS];
-+  logic signed [14:0] frame_far [NUM_QUARTERS];
- 
-   always_comb begin
-+    window.negative = projected_negative;
-     window.half = projected_half;
-     for (int quarter = 0; quarter < NUM_QUARTERS; quarter++) begin
-       frame_low[quarter] = 15'(projected_low) + 15'(signed'(frame_offset[quarter]));
-       frame_high[quarter] = 15'(projected_high) + 15'(signed'(frame_offset[quarter]));
-+      frame_far[quarter] = 15'(projected_far) + 15'(signed'(frame_offset[quarter]));
-       window.open[quarter] = neighbors[quarter]
-                              & (frame_low[quarter] <= FRAME_MAX)
-                              & (frame_high[quarter] >= 15'sd0);
-+      window.wide_open[quarter] = neighbors[quarter]
-+                                  & (projected_negative ? (frame_far[quarter] < FRAME_MAX) & (frame_high[quarter] >= 15'sd0)
-+                                                        : (frame_low[quarter] <= FRAME_MAX) & (frame_far[quarter] >= 15'sd0));
-       window.low[quarter] = frame_low[quarter] < 15'sd0 ? '0 : frame_low[quarter][POS_W-1:0];
-       window.high[quarter] = frame_high[quarter] > FRAME_MAX ? '1 : frame_high[quarter][POS_W-1:0];
-+      window.far_negative[quarter] = frame_far[quarter] < 15'sd0;
-+      window.far_edge[quarter] = frame_far[quarter] > FRAME_MAX ? '1 : frame_far[quarter][POS_W-1:0];
+@@ -102,36 +126,23 @@
      end
    end
  
-@@ -157,24 +192,41 @@
+-  // WINDOWS IN THE OUTER FRAMES
+-  // Each bound is clamped to the position range. A window that lies wholly
+-  // outside it is closed, which keeps the stored bounds and the compares at
+-  // the width of a position.
+-  window_set_t        window;
+-  logic signed [14:0] frame_low [NUM_QUARTERS];
+-  logic signed [14:0] frame_high [NUM_QUARTERS];
+-
+-  always_comb begin
+-    window.half = projected_half;
+-    for (int quarter = 0; quarter < NUM_QUARTERS; quarter++) begin
+-      frame_low[quarter] = 15'(projected_low) + 15'(signed'(frame_offset[quarter]));
+-      frame_high[quarter] = 15'(projected_high) + 15'(signed'(frame_offset[quarter]));
+-      window.open[quarter] = neighbors[quarter]
+-                             & (frame_low[quarter] <= FRAME_MAX)
+-                             & (frame_high[quarter] >= 15'sd0);
+-      window.low[quarter] = frame_low[quarter] < 15'sd0 ? '0 : frame_low[quarter][POS_W-1:0];
+-      window.high[quarter] = frame_high[quarter] > FRAME_MAX ? '1 : frame_high[quarter][POS_W-1:0];
+-    end
+-  end
+-
+   // ACTIVE WINDOWS
+-  // Every row loads its windows at the crossing boundary. Rows of slots 0 and
++  // Every row loads its window at the crossing boundary. Rows of slots 0 and
+   // 1 project a cycle earlier and hold the projection meanwhile, which is
+   // their next set, while the previous crossing is still being compared.
++  window_set_t window;
+   window_set_t active_set;
+   logic        load_active;
+   logic        active_clk;
+   logic        active_valid;
+ 
++  assign window.open = neighbors;
++  assign window.low = projected_low;
++  assign window.high = projected_high;
++  assign window.wide_edge = projected_far;
++  assign window.negative = projected_negative;
++  assign window.half = projected_half;
++
+   assign load_active = !phase & projection_valid;
+ 
+   clock_gate u_active_gate (
+@@ -157,24 +168,49 @@
    end
  
    // COMPARE
+-  logic [NUM_LANES-1:0] match;
 +  // The wide window contains the base window, so a wide flag marks a match
 +  // outside the base window.
-   logic [NUM_LANES-1:0] match;
-+  logic [NUM_LANES-1:0] wide_match;
++  logic signed [FRAME_W-1:0] low_edge;
++  logic signed [FRAME_W-1:0] high_edge;
++  logic signed [FRAME_W-1:0] far_edge;
++  logic [NUM_LANES-1:0]      match;
++  logic [NUM_LANES-1:0]      wide_match;
++
++  assign low_edge = FRAME_W'(signed'(active_set.low));
++  assign high_edge = FRAME_W'(signed'(active_set.high));
++  assign far_edge = FRAME_W'(signed'(active_set.wide_edge));
  
    always_comb begin
      for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -332,22 +369,23 @@ diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
 -                    & (outer_position[lane] >= active_set.low[lane / 2])
 -                    & (outer_position[lane] <= active_set.high[lane / 2])
 -                    & (!half_match | (outer_half[lane] == active_set.half));
++      logic signed [FRAME_W-1:0] position_in_frame;
 +      logic candidate;
 +      logic above_low;
 +      logic below_high;
 +      logic below_far;
 +      logic base_hit;
 +      logic wide_hit;
++      position_in_frame = signed'(outer_position[lane]);
 +      candidate = active_valid
 +                  & outer_occupied[lane]
++                  & active_set.open[lane / 2]
 +                  & (!half_match | (outer_half[lane] == active_set.half));
-+      above_low = outer_position[lane] >= active_set.low[lane / 2];
-+      below_high = outer_position[lane] <= active_set.high[lane / 2];
-+      below_far = !active_set.far_negative[lane / 2] & (outer_position[lane] <= active_set.far_edge[lane / 2]);
-+      base_hit = active_set.open[lane / 2] & above_low & below_high;
-+      wide_hit = wide_enable
-+                 & active_set.wide_open[lane / 2]
-+                 & (active_set.negative ? !below_far & below_high : above_low & below_far);
++      above_low = position_in_frame >= low_edge;
++      below_high = position_in_frame <= high_edge;
++      below_far = position_in_frame <= far_edge;
++      base_hit = above_low & below_high;
++      wide_hit = wide_enable & (active_set.negative ? !below_far & below_high : above_low & below_far);
 +      match[lane] = candidate & (base_hit | wide_hit);
 +      wide_match[lane] = candidate & wide_hit & !base_hit;
      end
@@ -366,7 +404,15 @@ diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
 diff -ruN a/rtl/spf_pkg.sv b/rtl/spf_pkg.sv
 --- a/rtl/spf_pkg.sv
 +++ b/rtl/spf_pkg.sv
-@@ -37,6 +37,9 @@
+@@ -7,6 +7,7 @@
+   localparam int STUB_W       = 16;
+   localparam int BX_W         = 7;
+   localparam int POS_W        = 11;
++  localparam int FRAME_W      = 14;     // outer position in an inner quarter's frame
+   localparam int PAIR_W       = 48;
+   localparam int OFFSET_MIN   = 2;
+   localparam int OFFSET_MAX   = 126;
+@@ -37,6 +38,9 @@
      logic                          shift_b_en;
      logic [7:0]                    win_base;
      logic [2:0]                    win_shift;
@@ -376,7 +422,7 @@ diff -ruN a/rtl/spf_pkg.sv b/rtl/spf_pkg.sv
      logic [NUM_QUARTERS-1:0][12:0] origin;         // quarter origin, half-strips
      logic [15:0]                   pt_scale;
      logic [7:0]                    phi_pitch;
-@@ -53,7 +56,7 @@
+@@ -53,7 +57,7 @@
      logic [1:0]              outer_slot;
      logic [STUB_W-1:0]       inner_stub;
      logic signed [14:0]      delta;             // outer minus inner position, common frame
@@ -415,7 +461,7 @@ diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
    logic                                     row_half_match;
    logic [NUM_QUARTERS-1:0][NUM_QUARTERS-1:0] row_neighbors;
  
-@@ -622,6 +627,9 @@
+@@ -622,14 +627,17 @@
      row_shift_b_en <= config_values.shift_b_en;
      row_win_base <= config_values.win_base;
      row_win_shift <= config_values.win_shift;
@@ -425,7 +471,65 @@ diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
      row_half_match <= config_values.half_match;
      row_neighbors <= config_values.neighbors;
    end
-@@ -663,6 +671,9 @@
+ 
+   // FRAME OFFSETS
+-  // Row windows move into each outer quarter's frame by ORIGIN[q] - ORIGIN[o].
+-  // The differences are registered here because the origins come from the
+-  // register side and feed every row's window stage.
++  // The differences ORIGIN[q] - ORIGIN[o] are registered here because the
++  // origins come from the register side. They feed the frame sums of the
++  // broadcast stage and the selector's position difference.
+   logic [NUM_QUARTERS-1:0][NUM_QUARTERS-1:0][13:0] frame_offset;
+ 
+   for (genvar inner = 0; inner < NUM_QUARTERS; inner++) begin : gen_frame_inner
+@@ -644,6 +652,46 @@
+     end
+   end
+ 
++  // POSITIONS IN THE ROW FRAMES
++  // The rows of inner quarter q compare y + ORIGIN[o] - ORIGIN[q] with bounds
++  // in their own frame. The sum is formed on the way into the broadcast
++  // register, where the read data has slack, so the compare path across the
++  // band holds only the compares.
++  //
++  // Fourteen bits are enough although the sum reaches 10238. A sum above
++  // 8191 wraps to -6146 or less, and every row bound lies between -4607 and
++  // 6141, so no flag changes.
++  //
++  // The sum is split at bit 7 with both upper halves ready before the carry,
++  // which halves the carry path behind the long read wires.
++  localparam int SPLIT = 7;
++
++  logic [NUM_QUARTERS-1:0][NUM_LANES-1:0][FRAME_W-1:0] frame_position;
++
++  for (genvar inner = 0; inner < NUM_QUARTERS; inner++) begin : gen_frame_position
++    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_lane
++      if (inner == lane / 2) begin : gen_same
++        assign frame_position[inner][lane] = FRAME_W'(broadcast_position[lane]);
++      end else begin : gen_other
++        logic [POS_W-1:0]         position;
++        logic [FRAME_W-1:0]       offset;          // ORIGIN[o] - ORIGIN[q]
++        logic [SPLIT:0]           lower;
++        logic [FRAME_W-SPLIT-1:0] upper;
++        logic [FRAME_W-SPLIT-1:0] upper_carry;
++
++        assign position = stub_pos(read_data[NUM_QUARTERS + lane / 2][STUB_W * (lane % 2) +: STUB_W]);
++        assign offset = frame_offset[lane / 2][inner];
++        assign lower = (SPLIT + 1)'(position[SPLIT-1:0]) + (SPLIT + 1)'(offset[SPLIT-1:0]);
++        assign upper = (FRAME_W - SPLIT)'(position[POS_W-1:SPLIT]) + offset[FRAME_W-1:SPLIT];
++        assign upper_carry = (FRAME_W - SPLIT)'(position[POS_W-1:SPLIT]) + offset[FRAME_W-1:SPLIT] + 1'b1;
++
++        always_ff @(posedge broadcast_clk) begin
++          frame_position[inner][lane] <= {lower[SPLIT] ? upper_carry : upper, lower[SPLIT-1:0]};
++        end
++      end
++    end
++  end
++
+   // PAIRING ROWS
+   for (genvar row = 0; row < NUM_ROWS; row++) begin : gen_row
+     localparam int QUARTER = row % NUM_QUARTERS;
+@@ -663,15 +711,18 @@
        .shift_b_en     (row_shift_b_en),
        .win_base       (row_win_base),
        .win_shift      (row_win_shift),
@@ -434,9 +538,11 @@ diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
 +      .wide_enable    (row_wide_enable),
        .half_match     (row_half_match),
        .neighbors      (row_neighbors[QUARTER]),
-       .frame_offset   (frame_offset[QUARTER]),
-@@ -671,7 +682,8 @@
-       .outer_position (broadcast_position),
+-      .frame_offset   (frame_offset[QUARTER]),
+       .inner_stub     (read_data[QUARTER][STUB_W * HALF +: STUB_W]),
+       .inner_occupied (read_occupied[QUARTER][HALF]),
+-      .outer_position (broadcast_position),
++      .outer_position (frame_position[QUARTER]),
        .outer_half     (broadcast_half),
        .outer_occupied (broadcast_occupied),
 -      .flags          (row_flags[row])
@@ -445,7 +551,7 @@ diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
      );
    end
  
-@@ -685,6 +697,7 @@
+@@ -685,6 +736,7 @@
      .phase            (phase),
      .ring_clear       (ring_clear),
      .row_flags        (row_flags),
