@@ -1,3 +1,31 @@
+--- a/flow/route.tcl
++++ b/flow/route.tcl
+@@ -22,8 +22,12 @@
+ dict for {layer adjustment} $layer_adjustments {
+   set_global_routing_layer_adjustment $layer $adjustment
+ }
++# The router's estimate of the band's east edge judged the route hopeless and
++# stopped it, though left to run it cleared all overflow. Any overflow that is
++# left shows up as violations after detailed routing, which stop the stage.
+ set start [clock seconds]
+-global_route -congestion_report_file $reports_dir/5_congestion.rpt
++global_route -congestion_report_file $reports_dir/5_congestion.rpt -allow_congestion \
++  -congestion_iterations $global_route_rounds
+ puts "route: global route [expr {[clock seconds] - $start}] s"
+ 
+ # REPAIR
+@@ -46,6 +50,11 @@
+ detailed_route -output_drc $reports_dir/5_route_drc.rpt \
+   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+ puts "route: detailed route [expr {[clock seconds] - $start}] s"
++set violations [detailed_route_num_drvs]
++puts "route: $violations violations after detailed routing"
++if {$violations > 0} {
++  error "route: detailed routing left $violations violations"
++}
+ 
+ # ROUTED REPAIR
+ # Extraction reads long nets well above the global routes' estimate, so the
 --- a/flow/settings/floorplan.tcl
 +++ b/flow/settings/floorplan.tcl
 @@ -2,7 +2,7 @@
@@ -22,3 +50,16 @@
  set tie_padding   1           ;# sites beside conb_1, which breaks npc.2 on some neighbours
  
  # PORT BUFFERS
+--- a/flow/settings/route.tcl
++++ b/flow/settings/route.tcl
+@@ -7,6 +7,10 @@
+   met4 0.15
+ }
+ 
++# Rounds of the first global route for removing overflow, three times the
++# default, which the larger netlist needs.
++set global_route_rounds 150
++
+ # ANTENNAS
+ set diode_master sky130_fd_sc_hd__diode_2
+ set antenna_margin 30
