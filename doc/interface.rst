@@ -337,12 +337,12 @@ The AXI4-Lite slave decodes ``awaddr[7:2]`` and ``araddr[7:2]``. Address bits
      - ``ORIGIN_01``
      - RW
      - none
-     - [12:0] ``ORIGIN[0]``, [28:16] ``ORIGIN[1]``, half-strips
+     - [12:0] ``ORIGIN[0]``, [28:16] ``ORIGIN[1]``, unsigned half-strips
    * - 0x1C
      - ``ORIGIN_23``
      - RW
      - none
-     - [12:0] ``ORIGIN[2]``, [28:16] ``ORIGIN[3]``
+     - [12:0] ``ORIGIN[2]``, [28:16] ``ORIGIN[3]``, unsigned half-strips
    * - 0x20
      - ``PT_SCALE``
      - RW
@@ -406,7 +406,12 @@ The AXI4-Lite slave decodes ``awaddr[7:2]`` and ``araddr[7:2]``. Address bits
 
 ``CONTROL`` and ``NEIGHBORS`` are reset by the register-side reset. The
 constants marked "none" have no reset. They must be written before pairing is
-enabled, and they keep their values through either reset. The counters are in
+enabled and changed only while ``ENABLE`` is 0, and they keep their values
+through either reset. ``NEIGHBORS`` and the ``HALF_MATCH`` bit of ``CONTROL``
+may be written while pairing runs. Crossings whose read begins in the 8 cycles
+before the write reaches the core may be paired with the old value in some
+rows or words and the new value in others, and later crossings use the new
+value. The counters are in
 the core domain, count modulo 65536 and are cleared by a core reset.
 
 Responses
@@ -460,8 +465,8 @@ Counters and their clear
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A counter adds every event of a ``clk`` cycle, however many (one per lane for
-``LATE_COUNT`` and ``EXCESS_COUNT``, up to 126 per word for
-``TRUNCATED_COUNT``). A write clears it at the ``axi_clk`` edge that takes the
+``LATE_COUNT`` and ``EXCESS_COUNT``, up to ``8 NUM_ROWS - 2``,
+94 with 12 rows, per word for ``TRUNCATED_COUNT``). A write clears it at the ``axi_clk`` edge that takes the
 write. Events of the two ``clk`` cycles that end at that edge are lost, and
 later events count from 0. A read returns the value at the edge that takes
 the read.
@@ -510,9 +515,24 @@ nearer to the inner stub's own position. ``ID`` reads 0x53504601.
    d >= 0:  wide window [lo, hi + extra]
    d <  0:  wide window [lo - extra, hi]
 
+An outer stub of quarter ``o`` at position ``y`` matches the row's wide
+window when all of these hold:
+
+* bit ``4q + o`` of ``NEIGHBORS`` is set,
+* for ``d >= 0``, ``lo + ORIGIN[q] - ORIGIN[o] <= y <= hi + extra + ORIGIN[q] - ORIGIN[o]``,
+  and for ``d < 0``, ``lo - extra + ORIGIN[q] - ORIGIN[o] <= y <= hi + ORIGIN[q] - ORIGIN[o]``,
+* ``HALF_MATCH`` is 0, or both stubs have the same sensor half.
+
 A compare then gives two flags: a match in the base window, and a match in the
-wide window only. With ``WIDE_ENABLE`` set, the selector takes both kinds alike,
-and a pair that matched only the wide window has bit 47 set. The choice of the
+wide window only, which is a wide-window match that is not a base-window
+match. With ``WIDE_ENABLE`` set, the selector takes both kinds alike, they
+count alike in ``TRUNCATED_COUNT``, and a pair that matched only the wide
+window has bit 47 set. With ``WIDE_ENABLE`` clear, wide-only matches are
+neither taken nor counted, and the block behaves as the base revision.
+``WIDE_ENABLE`` may be written while pairing runs, with the same 8-cycle rule
+as ``NEIGHBORS``. ``WIDE_WINDOW`` has no reset and need only be written before
+``WIDE_ENABLE`` is set, so software written for the base revision runs
+unchanged. The choice of the
 shared edge for each sign of the bend (the edge on the side of the undeflected
 position, with zero bend taken as positive) still awaits the trigger group's
 approval.

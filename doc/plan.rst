@@ -213,9 +213,10 @@ slot is empty clears its flags instead of holding them.
 Latency is counted from cycle 0 of the read to the first cycle in which the
 crossing's first pair is on the port with ``pair_valid`` high, with
 ``pair_ready`` high. The planned figure is 12 cycles on the word-1 path, and
-13 when the output gives its turn to the queue first. The limit is 14. The two
-spare cycles are kept for wire stages that placement may ask for (the flag
-gather and the broadcast are the likely ones).
+13 when the output gives its turn to the queue first. The limit is 14, so one
+cycle is spare in the worst case. It is kept for a wire stage that placement
+may ask for in the flag gather or the broadcast, and revision B does not use
+it.
 
 Pair output
 -----------
@@ -422,12 +423,95 @@ in bit order.
 Revision B
 ----------
 
-Revision B is the base RTL with a patch that adds the wide window (interface
-document, Revision B). Each compare gains one bound check and a second flag,
-so the flag gather doubles. It adds about 3,000 cells, mostly in the rows,
-which takes utilization to about 48% in the same outline. Pins, pin order and
-outline stay as in the base, and macros, placement and the clock tree may be
-rebuilt.
+Revision B is the base RTL with the patches in ``eco/`` applied to a copy
+(interface document, Revision B). ``make revb-<target>`` builds the copy in
+``build/revb`` with the base's targets. The base files stay as they are, so
+``make`` still rebuilds the frozen design.
+
+* ``eco/revb_rtl.patch`` and ``eco/revb_bench.patch`` change the RTL, the
+  model and the testbench.
+* ``eco/revb_flow.patch`` changes the layout settings (die, placement
+  density, global route) and the routing script.
+* ``signoff/stub_pair_filter_revb.toml`` is the sign-off configuration. It
+  includes the same locked limits and shared settings as the base, and its
+  ``frozen`` table names the base's final layout.
+* ``eco/stub_pair_filter_revb.json`` names the patched sources and the
+  testbench runs. Sign-off takes at most 12 runs, so revision B runs ``wide``
+  in place of the fourth random seed, which ``make revb-sim`` still runs.
+
+Each compare gains one bound check and a second flag, so the flag gather
+doubles. We first kept the base's row structure, in which every row holds its
+window moved into each of the four outer quarters' frames and clamped to the
+position range. The wide window's far edge then cost each row four more frame
+adders with clamps and 53 more window registers, and synthesis gave 46,259
+cells, 7,219 more than the base (+18.5%). Its layout did not route in the base
+outline (run record, Revision B routing).
+
+The rows now keep one window per row, in the inner quarter's own frame, and
+compare outer positions moved into that frame instead:
+
+* The projection stage registers three 14-bit bounds: ``lo``, ``hi`` and the
+  far edge of the wide window (``hi + extra`` for a bend of zero or more,
+  ``lo - extra - 1`` below zero, so one compare serves both signs).
+* The window stage copies the three bounds, the neighbor bits, the half bit
+  and the bend's sign, 48 bits against the base's 93.
+* The broadcast stage forms ``y + ORIGIN[o] - ORIGIN[q]`` for each inner
+  quarter and outer lane and registers them beside the broadcast. That takes
+  24 adders, because the eight values with ``o = q`` pass ``y`` unchanged. The rows of quarter ``q`` compare those values with their bounds
+  in full precision, which is exactly the interface formula, so no bound is
+  clamped. Fourteen bits hold every sum that can fall inside a window. A sum
+  above 8191 wraps below -6145, and no bound lies outside -4607 to 6141.
+
+The pipeline keeps its depth, so the latency figures stay as in the base.
+Synthesis gives 41,190 cells (8,820 registers), 2,150 more than the base
+(+5.5%), against the plan's 3,000. The rows take 11,781 of them (base 10,722)
+and the 24 frame sums at the broadcast register most of the rest. The
+registers change as follows (synthesis register reports, registers of the RTL
+by name):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - registers
+     - base
+     - revision B
+     - change
+   * - row window stage (12 rows)
+     - 1,116
+     - 576
+     - -540
+   * - positions in the row frames
+     - 0
+     - 336
+     - +336
+   * - row far bound and bend sign
+     - 0
+     - 180
+     - +180
+   * - wide flags in the rows and the selector
+     - 0
+     - 192
+     - +192
+   * - wide constants, enable and picks
+     - 0
+     - 27
+     - +27
+   * - kept by synthesis
+     - 8,625
+     - 8,820
+     - +195
+
+The projection registers of rows in slots 0 and 1 serve as their next window,
+so each row keeps one window set.
+
+The outline, pins and pin order are the base's. The floorplan patch sets the
+base's die, and the floorplan script places the macros and pins by the same
+rules, so they land where the base has them. Sign-off's ``frozen`` check holds
+the final layout's pins, pin order and outline to the base's final layout.
+Utilization at the floorplan is 45.7%. The least feasible placement density
+rises from 0.51 to 0.54, so the placement target rises from 0.62 to 0.66 to
+keep the base's headroom between the two (run record, Revision B routing).
 
 Verification
 ------------
@@ -444,7 +528,8 @@ Sizes
 
 The brief plans about 38,000 cells and accepts 12 to 16 rows. The first
 synthesis at the ss corner, flat, with registers kept, gave 41,488 cells with
-16 rows. Each row costs about 900 cells, so 12 rows come nearest the plan.
+16 rows. The 12-row netlist below is 1,655 cells smaller, about 400 cells a
+row, and 12 rows come nearest the plan.
 With 12 rows synthesis gave 39,833 cells (8,625 registers) and 0.402 mm2 of
 standard cells, 4.8% over the plan. Once the design-wide slew limit became the
 library's 1.5 ns (the SRAM inputs keep 0.5 ns in the flow), synthesis gives
