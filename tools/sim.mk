@@ -8,7 +8,7 @@ SIM_RTL    := $(RTL_FILES)
 SIM_BENCH  := model/spf_model_pkg.sv tb/spf_tb_pkg.sv tb/spf_tb.sv
 SIM_SRAM   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 SIM_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-SIM_GATE   := $(SIM_DIR)/cells/sky130_fd_sc_hd__sdlclkp.v
+SIM_GATE   := $(SIM_DIR)/cells/library_cells.v
 SIM_FILES  := $(SIM_RTL) $(SIM_SRAM) $(SIM_GATE) $(SIM_BENCH)
 SIM_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 
@@ -21,16 +21,23 @@ RUN        ?= $(SIM_RUNS)
 sim: sim-verilator sim-poppy
 
 # KIT MODELS
-# The clock gate's model is cut out of the kit's cell library at run time, with the latch primitive it uses.
+# The models of the library cells that the RTL instantiates (the clock gate,
+# and in revision B the reset bypass mux) are cut out of the kit's cell
+# library at run time, with the primitives they use.
 $(SIM_GATE): $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_CELLS)/primitives.v
 	@mkdir -p $(@D)
-	sed -n '/^`ifndef SKY130_FD_SC_HD__UDP_DLATCH_P_V$$/,/^`endif  \/\/ SKY130_FD_SC_HD__UDP_DLATCH_P_V$$/p' $(SIM_CELLS)/primitives.v > $@.tmp
-	for drive in 1 2 4; do \
-	  sed -n "/^\`ifndef SKY130_FD_SC_HD__SDLCLKP_$${drive}_V\$$/,/^\`endif  \/\/ SKY130_FD_SC_HD__SDLCLKP_$${drive}_V\$$/p" \
+	for udp in DLATCH_P MUX_2TO1; do \
+	  sed -n "/^\`ifndef SKY130_FD_SC_HD__UDP_$${udp}_V\$$/,/^\`endif  \/\/ SKY130_FD_SC_HD__UDP_$${udp}_V\$$/p" \
+	    $(SIM_CELLS)/primitives.v; \
+	done > $@.tmp
+	for cell in SDLCLKP_1 SDLCLKP_2 SDLCLKP_4 MUX2_1; do \
+	  sed -n "/^\`ifndef SKY130_FD_SC_HD__$${cell}_V\$$/,/^\`endif  \/\/ SKY130_FD_SC_HD__$${cell}_V\$$/p" \
 	    $(SIM_CELLS)/sky130_fd_sc_hd.v >> $@.tmp; \
 	done
 	grep -q 'module sky130_fd_sc_hd__sdlclkp_1' $@.tmp
+	grep -q 'module sky130_fd_sc_hd__mux2_1' $@.tmp
 	grep -q 'primitive sky130_fd_sc_hd__udp_dlatch' $@.tmp
+	grep -q 'primitive sky130_fd_sc_hd__udp_mux_2to1' $@.tmp
 	mv $@.tmp $@
 
 # VERILATOR
