@@ -36,8 +36,10 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: signoff-bench signoff-early check-placed check
 
+SIGNOFF_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_EARLY_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(SIGNOFF_BENCH_CHECKS) --out $(SIGNOFF_EARLY_DIR)/bench
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_EARLY_DIR)/placed
@@ -50,9 +52,9 @@ check-placed: $(PLACED_DEF)
 
 # The landing check: the testbench, the flow through global placement, the
 # floorplan rules, macros and supplies, equivalence of the placed netlist and
-# the constraints on the placed design, in that order. Equivalence runs in
-# full every time, and a miss lets the check go on only while signoff/pending
-# lists it.
+# the constraints on the placed design, in that order, then revision B's
+# testbench runs. Equivalence runs in full every time, and a miss lets the
+# check go on only while signoff/pending lists it.
 check:
 	$(MAKE) signoff-bench
 	$(MAKE) place
@@ -60,6 +62,7 @@ check:
 	$(MAKE) check-placed
 	$(MAKE) equivalence || grep -q '^equivalence ' signoff/pending
 	$(MAKE) signoff-early
+	$(MAKE) revb-signoff-bench SIGNOFF_BENCH_CHECKS=lock,design,bench
 
 # The full sign-off of both revisions: every result from a clean checkout, the
 # project's own checks of what the command does not judge, the command itself,
@@ -123,24 +126,24 @@ $(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/7_eco.v
 
 # REVISION B
 # The base files stay as they are. Revision B is a copy of the RTL, the model,
-# the testbench and the flow with the patches in eco/ applied, built in a
+# the testbenches and the flow with the patches in eco/ applied, built in a
 # folder of its own (make revb-synth, revb-eco, revb-sim, revb-handoff and so
 # on). A copied file keeps its time while its content is unchanged, so a
 # stage reruns only where a patch or a base file changed it.
 REVB_DIR     := build/revb
 REVB_SRC     := $(REVB_DIR)/src
 REVB_PATCHES := $(sort $(wildcard eco/revb_*.patch))
-REVB_BASE    := $(RTL_FILES) $(SIM_BENCH) $(wildcard flow/*.tcl flow/settings/*.tcl)
+REVB_BASE    := $(RTL_FILES) $(SIM_BENCH) $(wildcard tests/*.sv flow/*.tcl flow/settings/*.tcl)
 REVB_VARS = RTL_FILES="$(addprefix $(REVB_SRC)/,$(RTL_FILES))" SIM_BENCH="$(addprefix $(REVB_SRC)/,$(SIM_BENCH))" \
   SIM_RUNS="$(SIM_RUNS) wide" SYNTH_DIR=$(REVB_DIR)/synth PNR_DIR=$(REVB_DIR)/pnr PNR_FLOW=$(REVB_SRC)/flow \
   PLACED_DEF=$(REVB_DIR)/pnr/3_place.def PLACED_NETLIST=$(REVB_DIR)/pnr/3_place.v SIM_DIR=$(REVB_DIR)/sim \
-  DFT_DIR=$(REVB_DIR)/dft XPROP_RTL_DIR=$(REVB_SRC)/rtl EQCHECK_DIR=$(REVB_DIR)/eqcheck \
+  DFT_DIR=$(REVB_DIR)/dft XPROP_RTL_DIR=$(REVB_SRC)/rtl XPROP_TB=$(REVB_SRC)/tests/xprop_tb.sv EQCHECK_DIR=$(REVB_DIR)/eqcheck \
   SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml SIGNOFF_EARLY_DIR=$(REVB_DIR)/signoff-early HANDOFF_DIR=$(REVB_DIR)/handoff
 
 $(REVB_DIR)/src.applied: $(REVB_PATCHES) $(REVB_BASE)
 	rm -rf $(REVB_DIR)/patching
 	mkdir -p $(REVB_DIR)/patching $(REVB_SRC)
-	cp -r rtl model tb flow $(REVB_DIR)/patching/
+	cp -r rtl model tb tests flow $(REVB_DIR)/patching/
 	for patch in $(REVB_PATCHES); do patch -p1 -s -d $(REVB_DIR)/patching < $$patch; done
 	cd $(REVB_DIR)/patching && find . -type f | while read -r file; do \
 	  cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; \

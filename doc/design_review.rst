@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through
 it. A second round, on the plan and the requirements alone, added DR-14 to
-DR-18. Each finding below was a case that failed on the plan as it then stood.
+DR-18, and a third, on revision B's rows and layout, DR-19 to DR-28. Each finding below was a case that failed on the plan as it then stood.
 The fix is in the interface document or the design plan, and the last column
 names the testbench run (``+test=NAME``) or the layout step that shows it.
 
@@ -148,4 +148,81 @@ names the testbench run (``+test=NAME``) or the layout step that shows it.
      - medium
      - Defined by formula for both signs, with zero taken as positive. Still
        to be approved by the trigger group.
-     - revision B bench (not built yet)
+     - revision B ``wide`` (edges for each sign and zero)
+   * - DR-19
+     - With ``pair_ready`` high and three records queued, crossing ``c``'s
+       only record (word 1) waits in the slot while the queue has the turn,
+       and crossing ``c + 1``'s first record finds the slot taken, joins the
+       queue and reaches the port in its cycle 15.
+     - high
+     - None needed. The case does not arise in the RTL. A record waits in
+       the slot only after the queue has just had its turn, so it leaves in
+       the next cycle, and ``c``'s word-1 record goes out in the cycle it
+       arrives. A sweep of 1,280 backlog cases gave 12 cycles at worst, and
+       it fails with 15 to 18 on a queue that always goes first.
+     - revision B ``latency`` (backlog sweep)
+   * - DR-20
+     - The plan kept two spare latency cycles, but with the output giving its
+       turn to the queue first the path takes 13 of 14, so only one is spare.
+     - medium
+     - The plan states one spare cycle, and revision B uses none.
+     - ``latency``
+   * - DR-21
+     - The wide window was given only as a range. An outer stub of another
+       quarter, one with the other sensor half under ``HALF_MATCH``, and
+       wide-only matches with ``WIDE_ENABLE`` clear had no defined outcome.
+     - medium
+     - The interface gives the wide rule with origins, neighbors and half
+       match, and says that with the enable clear wide-only matches are
+       neither taken nor counted.
+     - ``wide``, random runs with random ``WIDE_ENABLE``
+   * - DR-22
+     - ``NEIGHBORS`` written while pairing runs reaches rows of slots 0 and 1
+       and rows of slot 2 at different edges, so one crossing mixes old and
+       new values. Revision B also reads the origins one stage later.
+     - medium
+     - The interface lets ``NEIGHBORS``, ``HALF_MATCH`` and ``WIDE_ENABLE``
+       change while pairing runs, with an 8-cycle span in which crossings may
+       mix values, and allows the constants to change only while ``ENABLE`` is
+       0.
+     - not tested; the testbench changes these only between crossings far
+       apart
+   * - DR-23
+     - Revision B adds wires across the band (frame sums, doubled gather), and
+       the plan gave no routing evidence for it.
+     - medium
+     - Band crossings counted (686 nets at the east edge of channel B, base
+       651) and the route closed with density 0.66 and a full global route
+       (run record, Revision B routing).
+     - revision B layout, sign-off ``routing``
+   * - DR-24
+     - "24 sums for each inner quarter and outer lane" read as if three outer
+       quarters were kept per inner quarter, which would break ``NEIGHBORS``.
+     - low
+     - 24 adders, and the eight values with ``o = q`` pass the position
+       unchanged.
+     - ``wide``, random runs with random ``NEIGHBORS``
+   * - DR-25
+     - ``WIDE_WINDOW`` has no reset, but every constant without a reset had to
+       be written before pairing, so software for the base broke the rule.
+     - low
+     - ``WIDE_WINDOW`` need only be written before ``WIDE_ENABLE`` is set.
+     - base runs on revision B, which never write it
+   * - DR-26
+     - Whether ``ORIGIN`` is signed was not stated, and the two readings pair
+       differently.
+     - low
+     - Unsigned, in the register map.
+     - random runs
+   * - DR-27
+     - "Up to 126 per word" for ``TRUNCATED_COUNT`` is the 16-row figure.
+     - low
+     - ``8 NUM_ROWS - 2``, 94 with 12 rows.
+     - ``wide`` (hand-counted truncation)
+   * - DR-28
+     - The plan did not say where revision B's settings and sign-off
+       configuration live, and the register count of revision B did not add
+       up from the plan.
+     - low
+     - The plan lists revision B's files and where its registers went.
+     - 

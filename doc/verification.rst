@@ -275,3 +275,39 @@ Known gaps
   interface document asks that stale records be dropped without waiting for
   the output. This is outside the permitted stall, and the RTL, frozen, is
   unchanged.
+* ``NEIGHBORS``, ``HALF_MATCH`` and ``WIDE_ENABLE`` written while pairing runs
+  are not tested. The interface allows an 8-cycle span in which crossings mix
+  old and new values, and the testbench changes these registers only between
+  crossings that lie further apart.
+* The backlog sweep below runs in revision B's testbench only. The base
+  testbench already uses sign-off's 12 runs, and the base RTL's queue and slot
+  are unchanged in revision B.
+
+Revision B
+----------
+
+Revision B's model and testbench are the base's with ``eco/revb_bench.patch``
+applied, and the four-state reset check writes its refused transfer to a spare
+address of both revisions (``eco/revb_tests.patch``).
+
+* The model gives both windows and the wide-only flag, packs the pair word
+  itself from the interface table, and returns to the base revision with
+  ``+base_revision``. The model check adds edge cases for each sign of the
+  bend and zero.
+* Every random run programs a random ``WIDE_WINDOW`` and ``WIDE_ENABLE`` and
+  aims 40% of its matching outer stubs at the wide-only band or just past its
+  far edge. Bit 47 of every pair word is compared.
+* The ``wide`` run sweeps ten edge kinds, three bend signs and both enable
+  values (60 cells, each hit), covers extras up to 1,279 at the frame edges,
+  counts truncation by hand with the enable set and clear, and toggles the
+  enable between crossings.
+* The ``latency`` run adds a sweep of 1,280 cases that fill the pair queue to
+  every depth from 0 to 16 with ``pair_ready`` high and then present a
+  crossing whose only pick is in word 1 followed by one whose first pick is in
+  word 0. The worst first-pair latency is 12 cycles. A copy of the queue in
+  which the queue always goes before the slot fails it with 15 to 18 cycles.
+* Sign-off takes at most 12 runs, so revision B's list runs ``wide`` in place
+  of ``random +seed=4``, which ``make revb-sim`` still runs.
+
+On the base RTL the patched testbench passes every base run with
+``+base_revision``. Without it, ``wide`` and ``registers`` fail, as they must.

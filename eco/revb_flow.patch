@@ -1,3 +1,17 @@
+--- a/flow/cts.tcl
++++ b/flow/cts.tcl
+@@ -12,6 +12,11 @@
+   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+   -max_skew $cts_max_skew
+ set_propagated_clock [all_clocks]
++
++# LONG CLOCK WIRES
++# One gated leaf of the selector spread over 580 um and reached 263 ps at tt,
++# although leaves are clustered within 100 um, so long clock nets get buffers.
++repair_clock_nets -max_wire_length $cts_max_wire_length
+ puts "clock: tree [expr {[clock seconds] - $start}] s"
+ 
+ # PORT BUDGETS
 --- a/flow/route.tcl
 +++ b/flow/route.tcl
 @@ -22,8 +22,12 @@
@@ -26,6 +40,16 @@
  
  # ROUTED REPAIR
  # Extraction reads long nets well above the global routes' estimate, so the
+--- a/flow/settings/cts.tcl
++++ b/flow/settings/cts.tcl
+@@ -4,6 +4,7 @@
+ set cts_cluster_size 24
+ set cts_cluster_diameter 100  ;# um; a gated leaf of 8 sinks spread over 300 um reached 162 ps at tt
+ set cts_max_skew     0.25     ;# within the 300 ps that port registers may stray from the mean
++set cts_max_wire_length 300   ;# um of unbuffered clock wire
+ 
+ # TREE BALANCE
+ set balance_corner    slow
 --- a/flow/settings/floorplan.tcl
 +++ b/flow/settings/floorplan.tcl
 @@ -2,7 +2,7 @@

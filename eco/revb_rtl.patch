@@ -401,6 +401,24 @@ diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
      end
    end
  
+diff -ruN a/rtl/reset_synchronizer.sv b/rtl/reset_synchronizer.sv
+--- a/rtl/reset_synchronizer.sv
++++ b/rtl/reset_synchronizer.sv
+@@ -16,6 +16,13 @@
+     second_stage <= first_stage;
+   end
+ 
+-  assign reset_n = test_mode ? reset_pin_n : second_stage;
++  // The bypass is a library mux. Left to synthesis it was once built with a
++  // consensus term, which gave the pin a path around both flops.
++  sky130_fd_sc_hd__mux2_1 u_bypass (
++    .A0 (second_stage),
++    .A1 (reset_pin_n),
++    .S  (test_mode),
++    .X  (reset_n)
++  );
+ 
+ endmodule
 diff -ruN a/rtl/spf_pkg.sv b/rtl/spf_pkg.sv
 --- a/rtl/spf_pkg.sv
 +++ b/rtl/spf_pkg.sv
