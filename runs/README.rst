@@ -201,6 +201,47 @@ the standard-cell area without the SRAM macros.
      - 
      - pairs per cycle 1.00, latency 12
 
+   * - BP1
+     - be491b1 (revision B, first rows)
+     - global route, stopped
+     - +0.85 (placed)
+     - 0
+     - 
+     - 5,598 edges short
+     - 
+     - 453,954 (synthesis)
+     - `revision B routing`_
+   * - BX1 to BY3
+     - trials outside the flow
+     - global route
+     - 
+     - 
+     - 
+     - 0 to 1,600 edges short
+     - 
+     - 
+     - `revision B routing`_
+   * - BP2
+     - 4447598 (rows in one frame)
+     - ECO database
+     - +0.15
+     - 0
+     - +0.08
+     - 0 at the first route
+     - 0
+     - 532,442 (sign-off)
+     - `revision B routing`_
+   * - BR1
+     - 4447598
+     - sign-off of BP2
+     - +0.255
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 532,442
+     - `revision B sign-off BR1`_, failed crossings, clocks, record
+
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
 .. _sign-off R1: signoff_r1.rst
@@ -208,3 +249,5 @@ the standard-cell area without the SRAM macros.
 .. _sign-off R5: signoff_r5.rst
 .. _ECO attempts: eco_attempts.rst
 .. _equivalence: equivalence.rst
+.. _revision B routing: revb_route.rst
+.. _revision B sign-off BR1: signoff_revb_r1.rst

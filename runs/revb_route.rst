@@ -106,3 +106,44 @@ which gives 41,190 cells.
 Y2 was the only trial whose global route ended without congestion. Its target
 keeps the base's ratio between target and least feasible density (0.62 to
 0.51, and 0.66 to 0.54), and the flow patch of revision B sets it.
+
+The committed flow at eight threads then placed the design a little
+differently from Y2, and its first global route stopped again (BP2 at commit
+bf69ebc): 1,320 gcell edges short, and a warning that 1,459 nets had to cross
+the band's edge east of channel B over 1,148 tracks. We counted the nets that
+cross that edge in the placed design: 686, against 651 in the base, so the
+demand had hardly grown. Global routes on BP2's placement then showed that the
+router had given up early on its estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 10 10
+
+   * - trial
+     - global route on BP2's placement
+     - over 115%
+     - edges short
+   * - GA
+     - layer adjustments met1 0.40, met3 0.10, overflow allowed
+     - 5,818
+     - 3
+   * - GB
+     - met1 0.35, met2 0.30, met3 0.05, met4 0.10, overflow allowed
+     - 6,103
+     - 2
+   * - GC
+     - base adjustments, overflow allowed, 150 rounds
+     - 4,985
+     - 0, no overflow left
+   * - GE
+     - base adjustments, 150 rounds, overflow not allowed
+     - 8,511
+     - 1,320, stopped
+
+Revision B's routing stage therefore runs its first global route with
+overflow allowed and 150 rounds, and stops instead when detailed routing
+leaves any violation. BP2 routed that way: the global route left no overflow,
+the repairs' incremental route left 8 edges short, and detailed routing went
+from 31,895 violations in its first pass to 0 in its tenth (base: 16,169 to
+0 in four). Setup was +0.15 ns at ss and hold +0.08 ns at ff in the flow's own
+reports. Sign-off of BP2 is run BR1.
