@@ -1,17 +1,15 @@
 --- a/flow/cts.tcl
 +++ b/flow/cts.tcl
-@@ -12,6 +12,11 @@
-   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-   -max_skew $cts_max_skew
- set_propagated_clock [all_clocks]
-+
-+# LONG CLOCK WIRES
-+# One gated leaf of the selector spread over 580 um and reached 263 ps at tt,
-+# although leaves are clustered within 100 um, so long clock nets get buffers.
-+repair_clock_nets -max_wire_length $cts_max_wire_length
- puts "clock: tree [expr {[clock seconds] - $start}] s"
+@@ -7,6 +7,9 @@
+ set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
  
- # PORT BUDGETS
+ # CLOCK TREE
++# One gated leaf of the selector spread its sinks over 580 um and reached
++# 263 ps at tt, so the tree aims at a clock-pin slew limit of its own.
++set_max_transition -clock_path $cts_max_clock_slew [all_clocks]
+ set start [clock seconds]
+ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
 --- a/flow/route.tcl
 +++ b/flow/route.tcl
 @@ -22,8 +22,12 @@
@@ -46,7 +44,7 @@
  set cts_cluster_size 24
  set cts_cluster_diameter 100  ;# um; a gated leaf of 8 sinks spread over 300 um reached 162 ps at tt
  set cts_max_skew     0.25     ;# within the 300 ps that port registers may stray from the mean
-+set cts_max_wire_length 300   ;# um of unbuffered clock wire
++set cts_max_clock_slew 0.25   ;# ns at ss, about 150 ps at tt
  
  # TREE BALANCE
  set balance_corner    slow
