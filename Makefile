@@ -80,11 +80,13 @@ signoff-level:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) handoff
 
-# The README's picture, drawn from the final layout (make doc-picture
-# PNR_DIR=... for a copy of it).
+# The README's pictures, drawn from the final layout (make doc-picture
+# PNR_DIR=... for a copy of it, make revb-doc-picture for revision B).
+DOC_PICTURE ?= doc/layout.png
+
 .PHONY: doc-picture
 doc-picture:
-	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/7_eco.def PICTURE_PNG=doc/layout.png \
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/7_eco.def PICTURE_PNG=$(DOC_PICTURE) \
 	  PICTURE_WIDTH=800 PICTURE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/layout_picture.tcl > build/doc_picture.log 2>&1
 
@@ -138,7 +140,8 @@ REVB_VARS = RTL_FILES="$(addprefix $(REVB_SRC)/,$(RTL_FILES))" SIM_BENCH="$(addp
   SIM_RUNS="$(SIM_RUNS) wide" SYNTH_DIR=$(REVB_DIR)/synth PNR_DIR=$(REVB_DIR)/pnr PNR_FLOW=$(REVB_SRC)/flow \
   PLACED_DEF=$(REVB_DIR)/pnr/3_place.def PLACED_NETLIST=$(REVB_DIR)/pnr/3_place.v SIM_DIR=$(REVB_DIR)/sim \
   DFT_DIR=$(REVB_DIR)/dft XPROP_RTL_DIR=$(REVB_SRC)/rtl XPROP_TB=$(REVB_SRC)/tests/xprop_tb.sv EQCHECK_DIR=$(REVB_DIR)/eqcheck \
-  SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml SIGNOFF_EARLY_DIR=$(REVB_DIR)/signoff-early HANDOFF_DIR=$(REVB_DIR)/handoff
+  SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml SIGNOFF_EARLY_DIR=$(REVB_DIR)/signoff-early HANDOFF_DIR=$(REVB_DIR)/handoff \
+  DOC_PICTURE=doc/layout_revb.png
 
 $(REVB_DIR)/src.applied: $(REVB_PATCHES) $(REVB_BASE)
 	rm -rf $(REVB_DIR)/patching

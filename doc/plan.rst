@@ -463,8 +463,11 @@ compare outer positions moved into that frame instead:
   above 8191 wraps below -6145, and no bound lies outside -4607 to 6141.
 
 The pipeline keeps its depth, so the latency figures stay as in the base.
-Synthesis gives 41,190 cells (8,820 registers), 2,150 more than the base
-(+5.5%), against the plan's 3,000. The rows take 11,781 of them (base 10,722)
+Synthesis gave 41,190 cells (8,820 registers), 2,150 more than the base
+(+5.5%), against the plan's 3,000. Once the reset synchronizers' bypass
+became a library mux (run record, Revision B sign-off run BR1) it gave
+41,594, and sign-off counts 41,586 without the banks, 2,554 more than the
+base (+6.5%). The rows take 11,781 of them (base 10,722)
 and the 24 frame sums at the broadcast register most of the rest. The
 registers change as follows (synthesis register reports, registers of the RTL
 by name):

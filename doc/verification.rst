@@ -283,6 +283,11 @@ Known gaps
   testbench already uses sign-off's 12 runs, and the base RTL's queue and slot
   are unchanged in revision B.
 
+* In revision B, a mutant that holds ``axi_rst_n`` at 1 on the test-mode
+  input of the reset bypass mux survives (run BR2), because no testbench run
+  asserts a reset with ``test_mode`` high. A run that does is still to be
+  written.
+
 Revision B
 ----------
 

@@ -242,6 +242,47 @@ the standard-cell area without the SRAM macros.
      - 532,442
      - `revision B sign-off BR1`_, failed crossings, clocks, record
 
+   * - BP3
+     - cdd353f (bypass mux, clock nets over 300 um buffered)
+     - ECO database
+     - -0.66
+     - 
+     - +0.10
+     - 0 at the first route
+     - 0
+     - 
+     - `revision B sign-off BR2`_
+   * - BT1
+     - trial, synthesis aim 90%
+     - routing, stopped
+     - 
+     - 
+     - 
+     - 5,699 edges short
+     - 27,885
+     - 
+     - `revision B sign-off BR2`_
+   * - BP4
+     - 6f0ae2a (clock-pin slew aim)
+     - ECO database
+     - -0.30
+     - 
+     - +0.10
+     - 0 at the first route
+     - 0
+     - 522,185 (sign-off)
+     - `revision B sign-off BR2`_
+   * - BR2
+     - 6f0ae2a
+     - sign-off of BP4, recorded
+     - -0.061
+     - -0.197
+     - +0.091
+     - 0
+     - 0
+     - 522,185
+     - `revision B sign-off BR2`_, 29 passed, slack failed
+
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
 .. _sign-off R1: signoff_r1.rst
@@ -251,3 +292,4 @@ the standard-cell area without the SRAM macros.
 .. _equivalence: equivalence.rst
 .. _revision B routing: revb_route.rst
 .. _revision B sign-off BR1: signoff_revb_r1.rst
+.. _revision B sign-off BR2: signoff_revb_r2.rst

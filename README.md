@@ -2,7 +2,7 @@
 
 `stub_pair_filter` is the stub-pair tracklet prefilter of a double-stack pT-module test chip, a flat sky130hd block for an 80 MHz clock. Every bunch crossing it pairs the stubs of the inner and outer module, keeps the pairs whose position difference fits a bend-scaled window, and sends one 48-bit pair per cycle with crude pT and phi to the link formatter. Stubs arrive on eight lanes and wait in eight 256 x 32 SRAM banks, each a 128-crossing ring. Twelve pairing rows compare the inner stubs of a crossing with its outer stubs, and an AXI4-Lite port holds the geometry, the windows, the ring offset and the counters.
 
-**Sign-off passes.** The full sign-off run R5 judged the layout that the flow of commit 8921f22 builds (P5) and ended with SIGNOFF PASS: 29 checks passed, DRC, LVS, antennas, routing, slack, electrical, clocks, the static drop, gate-level simulation, equivalence with the synthesized netlist and the RTL, crossings, coverage and mutants among them. Its figures are recorded in `runs/signoff.csv`. The testbench gained two checks after R5, and run T1 passed bench, coverage, mutants, record and gate-level simulation again with it. One item stays open in `signoff/pending`: the locked limits plan twice the specification's cell count (see below). This is the base revision. Revision B, with the wide window (design plan, Revision B), is not built yet.
+**Sign-off passes.** The full sign-off run R5 judged the layout that the flow of commit 8921f22 builds (P5) and ended with SIGNOFF PASS: 29 checks passed, DRC, LVS, antennas, routing, slack, electrical, clocks, the static drop, gate-level simulation, equivalence with the synthesized netlist and the RTL, crossings, coverage and mutants among them. Its figures are recorded in `runs/signoff.csv`. The testbench gained two checks after R5, and run T1 passed bench, coverage, mutants, record and gate-level simulation again with it. One item stays open in `signoff/pending`: the locked limits plan twice the specification's cell count (see below). This is the base revision. Revision B, with the wide window, is built from it by patches and is not signed off yet (see Revision B below).
 
 **RTL freeze.** The RTL is frozen at commit 3367f02. From there on an RTL change needs a reason from a report, a review finding or a failing test. The frozen design measures:
 
@@ -45,6 +45,30 @@ R5 is `signoff run signoff/stub_pair_filter.toml --record` on P5. The clock tree
 
 The locked limits plan 76,000 cells, twice the specification's "about 38,000", so sign-off's size check admits up to 114,000 cells. The design is held to the specification's figure instead (design plan, Sizes), and the item is listed in `signoff/pending`.
 
+## Revision B
+
+Revision B adds the wide window (interface document, Revision B) as patches in `eco/` that make applies to a copy of the base RTL, model, testbenches and flow (`make revb-<target>` builds it in `build/revb`). Its sign-off configuration, `signoff/stub_pair_filter_revb.toml`, includes the same locked limits, and its `frozen` table holds the final layout's pins, pin order and outline to the base's. The rows keep one window per row and compare outer positions moved into their frame (design plan, Revision B), after a first structure with per-quarter far bounds (46,259 cells) did not route in the base outline.
+
+**Not signed off.** Sign-off run BR2 on layout BP4 (flow of commit 6f0ae2a) passed every check but one: setup misses by 0.061 ns at ss on 6 of 18,130 endpoints, from bank 3's read register to the projection of row 7. The miss is listed in `signoff/pending`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| pins, pin order, outline | exactly as in the base | `frozen` passes against the base's final layout | BR2 |
+| core clock at ss | setup slack >= 0 | -0.061 ns on 6 endpoints (miss) | BR2 |
+| hold at ff | >= 0 | +0.091 ns | BR2 |
+| cells | about 3,000 more than the base (8%) | 41,586 at synthesis, 2,554 more (+6.5%) | BR2 |
+| utilization | about 48% | 45.8% at the floorplan | BP4 |
+| clock-pin slew at tt | <= 150 ps | 137 ps, clocks check passes | BR2 |
+| static IR drop, 6 mW per SRAM | 3% per rail | 0.78% (14.1 mV) | BR2 |
+| DRC, LVS, antennas | clean | 0 markers, LVS passes, no antenna violation | BR2 |
+| first-pair latency, throughput | at most 14 cycles, at least 0.98 | 12 cycles, 1.00 | BR2 |
+| power, workload at tt | | 131.3 mW (72.7 mW in the SRAMs) | BR2 |
+| scan, four-state reset check | chains flush, outputs known | `make revb-scan-shift` and `make revb-xprop` pass | BP4 |
+
+![routed layout of revision B, BP4](doc/layout_revb.png)
+
+BR2 is `signoff run signoff/stub_pair_filter_revb.toml --record` on BP4, and `make revb-doc-picture` draws the picture above from it. `make revb-clock-report` on BP4 gives `clk` 3.829 ns mean with 0.241 ns skew and `axi_clk` 3.804 ns with 0.012 ns at ss. The records are `runs/revb_route.rst`, `runs/signoff_revb_r1.rst` and `runs/signoff_revb_r2.rst`.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -54,7 +78,8 @@ The locked limits plan 76,000 cells, twice the specification's "about 38,000", s
 | `constraints/` | SDC by mode (`func`, `shift`) and the constraints the flow reads |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts with their settings |
 | `scripts/` | floorplan and placement checks, layout picture, GDS merge |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of both revisions, locked limits and open items |
+| `eco/` | revision B's patches to the RTL, model, testbenches and flow, and its list of sources and testbench runs |
 | `doc/` | design plan, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the make includes and scripts that name the tools, with their versions |
@@ -69,8 +94,9 @@ The project needs the sky130A PDK with its SRAM macros under `$PDK_ROOT`, the to
 | `make place` | floorplan, power grid, scan and global placement in `build/pnr` |
 | `make eco` | clock tree, routing, the final and ECO databases, and the GDS that sign-off reads |
 | `make sim` | every testbench run in both simulators |
-| `make check` | the landing check that CI runs |
+| `make check` | the landing check that CI runs, revision B's testbench runs included |
+| `make revb-<target>` | the same target for revision B, in `build/revb` |
 | `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF for each corner, and the SDC of each mode, in `build/handoff` (doc/integration.rst, Hand-off views) |
-| `make signoff` | every result from a clean checkout, the project's own checks, the full sign-off run and the hand-off views |
+| `make signoff` | every result of both revisions from a clean checkout, the project's own checks, the full sign-off runs and the hand-off views |
 
 `make check` is the test command. It runs the testbench, coverage and mutants under sign-off, the flow through global placement, the floorplan and placement checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design. An equivalence miss lets it go on only while `signoff/pending` lists it.
