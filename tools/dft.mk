@@ -18,7 +18,7 @@ CLOCK_SDC    ?= constraints/func.sdc
 # KIT MODELS
 DFT_CELL_MODELS := $(KIT_DIR)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_DIR)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 DFT_SRAM_MODEL  := $(KIT_DIR)/sky130_sram_macros/verilog/$(SRAM).v
-DFT_CLOCK_GATE  := $(SIM_DIR)/cells/library_cells.v
+DFT_LIBRARY_CELLS  := $(SIM_DIR)/cells/library_cells.v
 DFT_DEFINES     := --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=
 DFT_POPPY       := timeout $(DFT_TIMEOUT) poppy sim --seed 1 --threads $(DFT_THREADS) --build-threads $(DFT_THREADS) \
   --cache $(DFT_DIR)/poppy-cache
@@ -41,16 +41,16 @@ scan-shift: tests/scan_shift_tb.sv scripts/scan_chain_table.tcl
 	  || { echo "scan-shift: failed (exit $$status), see $(DFT_DIR)/scan_shift.log"; exit 1; }
 
 # FOUR-STATE RESET CHECK
-# The RTL runs with the clock gate's model cut from the kit, the netlist with
-# the whole cell library.
+# The RTL runs with the models of the cells it instantiates cut from the kit,
+# the netlist with the whole cell library.
 XPROP_RTL_DIR ?= rtl
 XPROP_RTL := $(patsubst rtl/%,$(XPROP_RTL_DIR)/%,$(RTL_FILES))
 XPROP_TB  ?= tests/xprop_tb.sv
 
-xprop: $(XPROP_TB) $(DFT_CLOCK_GATE)
+xprop: $(XPROP_TB) $(DFT_LIBRARY_CELLS)
 	@mkdir -p $(DFT_DIR)
 	@test -r $(DFT_NETLIST) || { echo "xprop: no netlist $(DFT_NETLIST)"; exit 1; }
-	printf '%s\n' $(DFT_DEFINES) $(abspath $(XPROP_RTL) $(DFT_SRAM_MODEL) $(DFT_CLOCK_GATE) $(XPROP_TB)) \
+	printf '%s\n' $(DFT_DEFINES) $(abspath $(XPROP_RTL) $(DFT_SRAM_MODEL) $(DFT_LIBRARY_CELLS) $(XPROP_TB)) \
 	  > $(DFT_DIR)/xprop_rtl.f
 	printf '%s\n' $(DFT_DEFINES) -nospecify $(abspath $(DFT_CELL_MODELS) $(DFT_SRAM_MODEL) $(DFT_NETLIST) \
 	  $(XPROP_TB)) > $(DFT_DIR)/xprop_netlist.f

@@ -8,8 +8,8 @@ SIM_RTL    := $(RTL_FILES)
 SIM_BENCH  := model/spf_model_pkg.sv tb/spf_tb_pkg.sv tb/spf_tb.sv
 SIM_SRAM   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 SIM_CELLS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-SIM_GATE   := $(SIM_DIR)/cells/library_cells.v
-SIM_FILES  := $(SIM_RTL) $(SIM_SRAM) $(SIM_GATE) $(SIM_BENCH)
+SIM_LIBRARY_CELLS   := $(SIM_DIR)/cells/library_cells.v
+SIM_FILES  := $(SIM_RTL) $(SIM_SRAM) $(SIM_LIBRARY_CELLS) $(SIM_BENCH)
 SIM_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 
 # A run is named by its test and seed, so random-1 runs +test=random +seed=1
@@ -24,7 +24,7 @@ sim: sim-verilator sim-poppy
 # The models of the library cells that the RTL instantiates (the clock gate,
 # and in revision B the reset bypass mux) are cut out of the kit's cell
 # library at run time, with the primitives they use.
-$(SIM_GATE): $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_CELLS)/primitives.v
+$(SIM_LIBRARY_CELLS): $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_CELLS)/primitives.v
 	@mkdir -p $(@D)
 	for udp in DLATCH_P MUX_2TO1; do \
 	  sed -n "/^\`ifndef SKY130_FD_SC_HD__UDP_$${udp}_V\$$/,/^\`endif  \/\/ SKY130_FD_SC_HD__UDP_$${udp}_V\$$/p" \
