@@ -247,7 +247,7 @@ the standard-cell area without the SRAM macros.
      - ECO database
      - -0.66
      - 
-     - +0.10
+     - +0.11
      - 0 at the first route
      - 0
      - 
