@@ -547,6 +547,10 @@ frozen RTL, whose selector reads its inner positions from a 16-entry table,
 gives 39,040 cells with the eight banks (8,625 registers, 0.388 mm2 of
 standard cells), 2.7% over the plan. Sign-off counts 39,032, without the banks.
 
+The locked limits state the plan's 38,000 cells, and sign-off allows 1.5
+times that figure at synthesis. They also cap the die at 2,637,500 um2, the
+base outline of 2054.36 x 1283.84 um that both revisions share.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 12 14 16 28

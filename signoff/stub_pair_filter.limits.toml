@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 76000
+cells = 38000
 
 # CLOCKS
 
@@ -76,3 +76,10 @@ min = 0.98
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# OUTLINE
+# Die of the frozen base floorplan at 44% utilization, 1.6:1.
+
+[[goal]]
+figure = "die_area_um2"
+max = 2637500

@@ -2,7 +2,7 @@
 
 `stub_pair_filter` is the stub-pair tracklet prefilter of a double-stack pT-module test chip, a flat sky130hd block for an 80 MHz clock. Every bunch crossing it pairs the stubs of the inner and outer module, keeps the pairs whose position difference fits a bend-scaled window, and sends one 48-bit pair per cycle with crude pT and phi to the link formatter. Stubs arrive on eight lanes and wait in eight 256 x 32 SRAM banks, each a 128-crossing ring. Twelve pairing rows compare the inner stubs of a crossing with its outer stubs, and an AXI4-Lite port holds the geometry, the windows, the ring offset and the counters.
 
-**Sign-off passes.** The full sign-off run R5 judged the layout that the flow of commit 8921f22 builds (P5) and ended with SIGNOFF PASS: 29 checks passed, DRC, LVS, antennas, routing, slack, electrical, clocks, the static drop, gate-level simulation, equivalence with the synthesized netlist and the RTL, crossings, coverage and mutants among them. Its figures are recorded in `runs/signoff.csv`. The testbench gained two checks after R5, and run T1 passed bench, coverage, mutants, record and gate-level simulation again with it. For the base, one item stays open in `signoff/pending`: the locked limits plan twice the specification's cell count (see below). This is the base revision. Revision B, with the wide window, is built from it by patches and is not signed off yet (see Revision B below).
+**Sign-off passes.** The full sign-off run R5 judged the layout that the flow of commit 8921f22 builds (P5) and ended with SIGNOFF PASS: 29 checks passed, DRC, LVS, antennas, routing, slack, electrical, clocks, the static drop, gate-level simulation, equivalence with the synthesized netlist and the RTL, crossings, coverage and mutants among them. Its figures are recorded in `runs/signoff.csv`. The testbench gained two checks after R5, and run T1 passed bench, coverage, mutants, record and gate-level simulation again with it. This is the base revision. Revision B, with the wide window, is built from it by patches and is not signed off yet (see Revision B below).
 
 **RTL freeze.** The RTL is frozen at commit 3367f02. From there on an RTL change needs a reason from a report, a review finding or a failing test. The frozen design measures:
 
@@ -43,7 +43,7 @@ The picture is drawn by `make doc-picture` from the final database of layout P5.
 
 R5 is `signoff run signoff/stub_pair_filter.toml --record` on P5. The clock trees' insertion delay and skew over all registers come from `make clock-report` on P5: `clk` 3.415 ns mean with 0.156 ns skew and `axi_clk` 3.361 ns with 0.013 ns at ss, 0.053 ns apart. Runs and their records are listed in `runs/README.rst`. Flat timing across a hierarchy does not apply, because the block is one flat level.
 
-The locked limits plan 76,000 cells, twice the specification's "about 38,000", so sign-off's size check admits up to 114,000 cells. The design is held to the specification's figure instead (design plan, Sizes), and the item is listed in `signoff/pending`.
+The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times (57,000), and hold the die to 2,637,500 um2, the frozen base die at 44% utilization and 1.6:1. Both revisions are held to these.
 
 ## Revision B
 
