@@ -34,7 +34,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_EARLY_DIR := build/signoff-early
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff-bench signoff-early check-placed check
+.PHONY: signoff-bench signoff-early check
 
 SIGNOFF_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -43,12 +43,6 @@ signoff-bench:
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_EARLY_DIR)/placed
-
-# Macros legal and every supply pin connected, which the constraint checks
-# and the floorplan check leave out.
-check-placed: $(PLACED_DEF)
-	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(PLACED_DEF) \
-	  openroad -no_splash -no_init -exit -threads 4 scripts/check_placed.tcl
 
 # The landing check: the testbench, the flow through global placement, the
 # floorplan rules, macros and supplies, equivalence of the placed netlist and
@@ -84,11 +78,6 @@ signoff-level:
 # PNR_DIR=... for a copy of it, make revb-doc-picture for revision B).
 DOC_PICTURE ?= doc/layout.png
 
-.PHONY: doc-picture
-doc-picture:
-	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/7_eco.def PICTURE_PNG=$(DOC_PICTURE) \
-	  PICTURE_WIDTH=800 PICTURE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/layout_picture.tcl > build/doc_picture.log 2>&1
 
 # HAND-OFF VIEWS
 # Timing views and parasitics for each corner, each corner in a session of its

@@ -11,8 +11,10 @@ PNR_SDC      ?= $(SDC_FILE)
 PNR_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
 PNR_TOOL     ?= laypnr
 PICTURE_TOOL ?= openroad
+CHECK_THREADS ?= 4
 PNR_ROUTED_REPAIR ?= tools/pnr_routed_repair.tcl
 PNR_NET_LAYERS ?= tools/pnr_net_layers.tcl
+PNR_CLOCK_TREE ?= tools/pnr_clock_tree.tcl
 PNR_SRAM     ?= sky130_sram_1kbyte_1rw1r_32x256_8
 PNR_SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
@@ -20,7 +22,7 @@ PNR_LOGS    := $(PNR_DIR)/logs
 PNR_REPORTS := $(PNR_DIR)/reports
 PNR_ENV := PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
   NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_NAME=$(TOP) \
-  PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) PNR_NET_LAYERS=$(PNR_NET_LAYERS)
+  PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) PNR_NET_LAYERS=$(PNR_NET_LAYERS) PNR_CLOCK_TREE=$(PNR_CLOCK_TREE)
 
 PNR_COMMON := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/query.tcl \
   $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -38,7 +40,7 @@ PNR_INPUTS_2_pdn       := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb $(PNR_FLOW)/p
 PNR_INPUTS_3_place     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/2_pdn.odb $(PNR_FLOW)/place.tcl \
   $(PNR_FLOW)/scan.tcl $(PNR_FLOW)/settings/floorplan.tcl $(PNR_FLOW)/settings/place.tcl
 PNR_INPUTS_4_cts       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/3_place.odb $(PNR_FLOW)/cts.tcl \
-  $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/cts.tcl
+  $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/cts.tcl $(PNR_CLOCK_TREE)
 PNR_INPUTS_5_route     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/4_cts.odb $(PNR_FLOW)/route.tcl \
   $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl $(PNR_ROUTED_REPAIR) $(PNR_NET_LAYERS)
 PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb $(PNR_FLOW)/final.tcl
@@ -46,7 +48,7 @@ PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb 
   $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl
 
 .PHONY: floorplan pdn place cts route final gds eco picture final-picture check-floorplan \
-  check-sram-slew check-final crossings pnr-clean FORCE
+  check-sram-slew check-final check-placed crossings doc-picture pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb
@@ -124,12 +126,12 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
 check-sram-slew: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef
 	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(PNR_SDC) \
 	  CHECK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef \
-	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/check_sram_slew.tcl
+	  $(PNR_TOOL) -exit -threads $(CHECK_THREADS) scripts/check_sram_slew.tcl
 
 # BAND CROSSINGS
 crossings: $(PNR_DIR)/3_place.def
 	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CROSSING_DEF=$< \
-	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/band_crossings.tcl > $(PNR_REPORTS)/3_place_crossings.rpt
+	  $(PNR_TOOL) -exit -threads $(CHECK_THREADS) scripts/band_crossings.tcl > $(PNR_REPORTS)/3_place_crossings.rpt
 
 # FLOORPLAN CHECK
 # The same rules on the placed and on the final layout, which is the second
@@ -139,7 +141,22 @@ check-final: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_eco.def $(PNR_DIR)/scan_cha
 check-floorplan check-final:
 	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_FLOW=$(PNR_FLOW) CHECK_DEF=$(word 2,$^) \
 	  CHECK_FLOORPLAN_DEF=$< CHECK_CHAINS=$(lastword $^) \
-	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/check_floorplan.tcl
+	  $(PNR_TOOL) -exit -threads $(CHECK_THREADS) scripts/check_floorplan.tcl
+
+# PLACEMENT CHECK
+# Macros legal and every supply pin connected, which the constraint checks
+# and the floorplan check leave out.
+check-placed: $(PLACED_DEF)
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_DEF=$(PLACED_DEF) \
+	  $(PNR_TOOL) -exit -threads $(CHECK_THREADS) scripts/check_placed.tcl
+
+# README PICTURE
+# The layout tool accepts save_image and draws nothing, so OpenROAD draws
+# every picture.
+doc-picture:
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/7_eco.def PICTURE_PNG=$(DOC_PICTURE) \
+	  PICTURE_WIDTH=800 PICTURE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_splash -no_init -exit scripts/layout_picture.tcl > build/doc_picture.log 2>&1
 
 pnr-clean:
 	rm -rf $(PNR_DIR)
