@@ -7,9 +7,9 @@
 +# One gated leaf of the selector spread its sinks over 580 um and reached
 +# 263 ps at tt, so the tree aims at a clock-pin slew limit of its own.
 +set_max_transition -clock_path $cts_max_clock_slew [all_clocks]
- set start [clock seconds]
- clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+ # A hook may add the layout tool's own options to the tree command.
+ set cts_tool_args {}
+ if {[info exists ::env(PNR_CLOCK_TREE)] && $::env(PNR_CLOCK_TREE) ne ""} {
 --- a/flow/route.tcl
 +++ b/flow/route.tcl
 @@ -22,8 +22,12 @@
@@ -40,10 +40,10 @@
  # Extraction reads long nets well above the global routes' estimate, so the
 --- a/flow/settings/cts.tcl
 +++ b/flow/settings/cts.tcl
-@@ -4,6 +4,7 @@
+@@ -3,6 +3,7 @@
+ set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
  set cts_cluster_size 24
  set cts_cluster_diameter 100  ;# um; a gated leaf of 8 sinks spread over 300 um reached 162 ps at tt
- set cts_max_skew     0.25     ;# within the 300 ps that port registers may stray from the mean
 +set cts_max_clock_slew 0.25   ;# ns at ss, about 150 ps at tt
  
  # TREE BALANCE

@@ -7,10 +7,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 
 # CLOCK TREE
+# A hook may add the layout tool's own options to the tree command.
+set cts_tool_args {}
+if {[info exists ::env(PNR_CLOCK_TREE)] && $::env(PNR_CLOCK_TREE) ne ""} {
+  source $::env(PNR_CLOCK_TREE)
+}
 set start [clock seconds]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew
+  {*}$cts_tool_args
 set_propagated_clock [all_clocks]
 puts "clock: tree [expr {[clock seconds] - $start}] s"
 
