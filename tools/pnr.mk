@@ -11,6 +11,8 @@ PNR_SDC      ?= $(SDC_FILE)
 PNR_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
 PNR_TOOL     ?= laypnr
 PICTURE_TOOL ?= openroad
+EXTRACT_TOOL ?= openroad
+PNR_REPORT_SDC ?= $(dir $(PNR_SDC))func.sdc
 CHECK_THREADS ?= 4
 PNR_ROUTED_REPAIR ?= tools/pnr_routed_repair.tcl
 PNR_NET_LAYERS ?= tools/pnr_net_layers.tcl
@@ -45,7 +47,8 @@ PNR_INPUTS_5_route     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/4_cts.odb $(
   $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl $(PNR_ROUTED_REPAIR) $(PNR_NET_LAYERS)
 PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb $(PNR_FLOW)/final.tcl
 PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb $(PNR_FLOW)/eco.tcl \
-  $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl
+  $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl \
+  $(PNR_DIR)/parasitics/6_final/slow.spef $(PNR_DIR)/parasitics/6_final/fast.spef
 
 .PHONY: floorplan pdn place cts route final gds eco picture final-picture check-floorplan \
   check-sram-slew check-final check-placed crossings doc-picture pnr-clean FORCE
@@ -55,9 +58,9 @@ pdn:       $(PNR_DIR)/2_pdn.odb
 place:     $(PNR_DIR)/3_place.odb
 cts:       $(PNR_DIR)/4_cts.odb
 route:     $(PNR_DIR)/5_route.odb
-final:     $(PNR_DIR)/6_final.odb
+final:     $(PNR_DIR)/6_final.odb $(PNR_REPORTS)/6_final_setup_slow.rpt
 gds:       $(PNR_DIR)/6_final.gds
-eco:       $(PNR_DIR)/7_eco.gds
+eco:       $(PNR_DIR)/7_eco.gds $(PNR_REPORTS)/7_eco_setup_slow.rpt
 picture:   $(PNR_DIR)/place.png
 final-picture: $(PNR_DIR)/final.png
 
@@ -72,7 +75,8 @@ $(PNR_DIR)/3_place.inputs: $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/4_cts.inputs:   $(PNR_DIR)/3_place.odb
 $(PNR_DIR)/5_route.inputs: $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/6_final.inputs: $(PNR_DIR)/5_route.odb
-$(PNR_DIR)/7_eco.inputs:   $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/7_eco.inputs:   $(PNR_DIR)/6_final.odb $(PNR_DIR)/parasitics/6_final/slow.spef \
+  $(PNR_DIR)/parasitics/6_final/fast.spef
 $(PNR_DIR)/1_floorplan.inputs: $(PNR_MACROS) $(SYNTH_NETLIST)
 
 # STAGES
@@ -99,10 +103,33 @@ $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
 	@test -f $@
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
 	@test -f $@
-$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 	@test -f $@
-$(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.v $(PNR_DIR)/7_eco.spef: $(PNR_DIR)/7_eco.odb
+$(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.v: $(PNR_DIR)/7_eco.odb
 	@test -f $@
+
+# PARASITICS
+# The router's own extraction reads more than sign-off's at every pin, so the
+# routed stages are timed on OpenROAD's, one file for each corner.
+$(PNR_DIR)/parasitics/%/slow.spef $(PNR_DIR)/parasitics/%/typical.spef $(PNR_DIR)/parasitics/%/fast.spef : $(PNR_DIR)/%.def $(PNR_FLOW)/extract.tcl \
+  $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/settings/extract.tcl
+	@mkdir -p $(PNR_LOGS)
+	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) EXTRACT_STAGE=$* \
+	  $(EXTRACT_TOOL) -no_splash -no_init -exit $(PNR_FLOW)/extract.tcl > $(PNR_LOGS)/$*_extract.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/$*_extract.log; exit 1; }
+
+# The files of the final stages stay for the hand-off and the checks.
+.SECONDARY: $(foreach stage,6_final 7_eco,$(foreach corner,slow typical fast,$(PNR_DIR)/parasitics/$(stage)/$(corner).spef))
+
+# ROUTED TIMING
+# Reported in the functional mode, the one sign-off judges, because the flow's
+# own constraints leave scan_en free and time paths that no mode has.
+$(PNR_REPORTS)/%_setup_slow.rpt: $(PNR_DIR)/%.odb $(PNR_DIR)/parasitics/%/slow.spef \
+  $(PNR_DIR)/parasitics/%/fast.spef $(PNR_FLOW)/report.tcl $(PNR_SDC_FILES)
+	$(PNR_ENV) SDC_FILE=$(PNR_REPORT_SDC) REPORT_STAGE=$* \
+	  $(PNR_TOOL) -exit $(PNR_FLOW)/report.tcl > $(PNR_LOGS)/$*_report.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/$*_report.log; exit 1; }
+	@grep -h "^report:" $(PNR_LOGS)/$*_report.log || true
 
 $(PNR_DIR)/%.gds: $(PNR_DIR)/%.def scripts/merge_gds.py
 	$(PNR_ENV) PNR_SRAM_GDS=$(PNR_SRAM_DIR)/gds/$(PNR_SRAM).gds \
@@ -123,9 +150,9 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
 	  || { tail -20 $(PNR_LOGS)/final_picture.log; exit 1; }
 
 # SRAM INPUT SLEW
-check-sram-slew: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef
+check-sram-slew: $(PNR_DIR)/6_final.def $(PNR_DIR)/parasitics/6_final/slow.spef
 	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(PNR_SDC) \
-	  CHECK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef \
+	  CHECK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/parasitics/6_final/slow.spef \
 	  $(PNR_TOOL) -exit -threads $(CHECK_THREADS) scripts/check_sram_slew.tcl
 
 # BAND CROSSINGS
