@@ -9,15 +9,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 
 # PARASITICS
-# A sign-off run's own extraction is read where one is given, one file for
-# each corner, since the repairs then aim at the figures that sign-off judges.
+# OpenROAD's extraction of 6_final, or a sign-off run's own where one is
+# given, one file for each corner, since the repairs then aim at the figures
+# that sign-off judges. The constraints are read again over the routed wires,
+# because the port delays count from the mean clock arrival.
+set spef_dir $results_dir/parasitics/6_final
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-  foreach corner [dict keys $corners] {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-  }
-} else {
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  set spef_dir $::env(ECO_SPEF_DIR)
 }
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $spef_dir/$corner.spef
+}
+load_constraints
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -102,19 +106,3 @@ filler_placement $fill_masters
 connect_supplies
 check_placement
 save_stage 7_eco def verilog
-
-# REPORTS
-# Extraction drops the router's patches, so it follows the save.
-extract_parasitics -for_timing -ext_model_file $extraction_rules
-write_spef $results_dir/7_eco.spef
-report_design_area
-foreach corner [dict keys $corners] {
-  foreach {check delay} {setup max hold min} {
-    set report $reports_dir/7_eco_${check}_$corner.rpt
-    report_checks -path_delay $delay -corner $corner -group_path_count 10 \
-      -fields {slew capacitance fanout} > $report
-    puts "eco: $check slack at $corner [worst_slack_in $report] ns"
-  }
-}
-report_tns -max
-report_check_types -max_slew -max_capacitance -max_fanout -violators
