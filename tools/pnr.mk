@@ -47,7 +47,7 @@ PNR_INPUTS_5_route     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/4_cts.odb $(
   $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl $(PNR_ROUTED_REPAIR) $(PNR_NET_LAYERS)
 PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb $(PNR_FLOW)/final.tcl
 PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb $(PNR_FLOW)/eco.tcl \
-  $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl \
+  $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl $(PNR_FLOW)/settings/eco.tcl \
   $(PNR_DIR)/parasitics/6_final/slow.spef $(PNR_DIR)/parasitics/6_final/fast.spef
 
 .PHONY: floorplan pdn place cts route final gds eco picture final-picture check-floorplan \
