@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/route.tcl
+source $flow_dir/settings/eco.tcl
 
 set ::clock_tree_built 1
 load_stage 6_final
@@ -27,9 +28,10 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # VIOLATIONS
-# The routed database is repaired only where it breaks a limit, because every
-# rerouted net may take a longer way than before.
-set violations [expr {([sta::worst_slack -max] < 0.0) + ([sta::worst_slack -min] < 0.0)
+# The routed database is repaired only where it breaks a limit or its setup
+# slack falls below the margin, because every rerouted net may take a longer
+# way than before.
+set violations [expr {([sta::worst_slack -max] < $eco_setup_margin) + ([sta::worst_slack -min] < 0.0)
   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
   + [sta::max_fanout_violation_count]}]
 puts "eco: $violations kinds of violation and pins over a limit"
