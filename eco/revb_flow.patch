@@ -10,6 +10,27 @@
  # A hook may add the layout tool's own options to the tree command.
  set cts_tool_args {}
  if {[info exists ::env(PNR_CLOCK_TREE)] && $::env(PNR_CLOCK_TREE) ne ""} {
+--- a/flow/floorplan.tcl
++++ b/flow/floorplan.tcl
+@@ -106,6 +106,18 @@
+   }
+ }
+ 
++# NARROW CHANNELS
++# Logic placed in channels A and C beside the banks' data pins overflowed the
++# global route at the channels' mouths. The placer keeps out of them, and
++# repair may still put buffers there.
++foreach column {0 2} {
++  set x0 [expr {[lindex $column_x $column] + $bank_width + $macro_halo}]
++  set x1 [expr {[lindex $column_x [expr {$column + 1}]] - $macro_halo}]
++  foreach {y0 y1} [list $south_y $band_y0 $band_y1 [expr {$north_y + $bank_height}]] {
++    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
++  }
++}
++
+ # TAPS
+ tapcell -tapcell_master $tap_master -distance 14 \
+   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 --- a/flow/route.tcl
 +++ b/flow/route.tcl
 @@ -22,8 +22,12 @@
@@ -48,6 +69,14 @@
  
  # TREE BALANCE
  set balance_corner    slow
+--- a/flow/settings/eco.tcl
++++ b/flow/settings/eco.tcl
+@@ -1,2 +1,4 @@
+ # ECO REPAIR
+-set eco_setup_margin 0.0      ;# ns; the stage repairs setup slack below it
++# Small changes to the netlist or the placement moved revision B's setup
++# slack by up to 0.3 ns, so the stage leaves it a margin.
++set eco_setup_margin 0.10     ;# ns; the stage repairs setup slack below it
 --- a/flow/settings/floorplan.tcl
 +++ b/flow/settings/floorplan.tcl
 @@ -2,7 +2,7 @@

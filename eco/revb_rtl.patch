@@ -1,4 +1,3 @@
-diff -ruN a/rtl/axi_lite_registers.sv b/rtl/axi_lite_registers.sv
 --- a/rtl/axi_lite_registers.sv
 +++ b/rtl/axi_lite_registers.sv
 @@ -53,10 +53,12 @@
@@ -88,7 +87,6 @@ diff -ruN a/rtl/axi_lite_registers.sv b/rtl/axi_lite_registers.sv
    assign config_values.origin = origin;
    assign config_values.pt_scale = pt_scale;
    assign config_values.phi_pitch = phi_pitch;
-diff -ruN a/rtl/match_selector.sv b/rtl/match_selector.sv
 --- a/rtl/match_selector.sv
 +++ b/rtl/match_selector.sv
 @@ -12,6 +12,7 @@
@@ -192,7 +190,6 @@ diff -ruN a/rtl/match_selector.sv b/rtl/match_selector.sv
      end
    end
  
-diff -ruN a/rtl/pair_queue.sv b/rtl/pair_queue.sv
 --- a/rtl/pair_queue.sv
 +++ b/rtl/pair_queue.sv
 @@ -345,6 +345,7 @@
@@ -204,7 +201,6 @@ diff -ruN a/rtl/pair_queue.sv b/rtl/pair_queue.sv
 +                           config_values.wide_shift, config_values.origin, unused_record};
  
  endmodule
-diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
 --- a/rtl/pairing_row.sv
 +++ b/rtl/pairing_row.sv
 @@ -17,31 +17,37 @@
@@ -401,7 +397,6 @@ diff -ruN a/rtl/pairing_row.sv b/rtl/pairing_row.sv
      end
    end
  
-diff -ruN a/rtl/reset_synchronizer.sv b/rtl/reset_synchronizer.sv
 --- a/rtl/reset_synchronizer.sv
 +++ b/rtl/reset_synchronizer.sv
 @@ -16,6 +16,13 @@
@@ -419,7 +414,6 @@ diff -ruN a/rtl/reset_synchronizer.sv b/rtl/reset_synchronizer.sv
 +  );
  
  endmodule
-diff -ruN a/rtl/spf_pkg.sv b/rtl/spf_pkg.sv
 --- a/rtl/spf_pkg.sv
 +++ b/rtl/spf_pkg.sv
 @@ -7,6 +7,7 @@
@@ -449,18 +443,151 @@ diff -ruN a/rtl/spf_pkg.sv b/rtl/spf_pkg.sv
    } spf_record_t;
  
    // PAIR WORD
-diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
+--- a/rtl/stub_bank.sv
++++ b/rtl/stub_bank.sv
+@@ -1,6 +1,9 @@
+ // One ring bank: the SRAM, its read command and the read register at its pins.
+ module stub_bank
+   import spf_pkg::*;
++#(
++  parameter bit READ_COPY = 1'b0
++)
+ (
+   input  logic              clk,
+   input  logic              rst_n,
+@@ -20,6 +23,7 @@
+ 
+   // READ REGISTER
+   output logic [31:0]       read_data,
++  output logic [31:0]       read_copy,         // positions of the same word, with READ_COPY set
+   output logic [1:0]        read_occupied      // slots held in the low and high halves
+ );
+ 
+@@ -110,4 +114,22 @@
+     read_data <= sram_data;
+   end
+ 
++  // POSITION COPY
++  // A second register of the two positions splits the read word's loads, so
++  // that the rows and the selector each get a copy placed near them. The
++  // position is the upper field of a stub, and the other bits read zero.
++  if (READ_COPY) begin : gen_read_copy
++    logic [POS_W-1:0] low_position;
++    logic [POS_W-1:0] high_position;
++
++    always_ff @(posedge data_clk) begin
++      low_position <= stub_pos(sram_data[STUB_W-1:0]);
++      high_position <= stub_pos(sram_data[2*STUB_W-1:STUB_W]);
++    end
++
++    assign read_copy = {high_position, (STUB_W - POS_W)'(0), low_position, (STUB_W - POS_W)'(0)};
++  end else begin : gen_no_copy
++    assign read_copy = '0;
++  end
++
+ endmodule
 --- a/rtl/stub_pair_filter.sv
 +++ b/rtl/stub_pair_filter.sv
-@@ -95,6 +95,7 @@
+@@ -93,8 +93,10 @@
+   logic [NUM_LANES-1:0]                         late_event;
+   logic [NUM_LANES-1:0]                         excess_event;
    logic [NUM_LANES-1:0][31:0]                   read_data;
++  logic [NUM_QUARTERS-1:0][31:0]                read_copy;         // inner positions for the selector
    logic [NUM_LANES-1:0][1:0]                    read_occupied;
    logic [NUM_ROWS-1:0][NUM_LANES-1:0]           row_flags;
 +  logic [NUM_ROWS-1:0][NUM_LANES-1:0]           row_wide_flags;
    logic [1:0]                                   record_valid;
    spf_record_t [1:0]                            record;
    logic [3:0]                                   late_events;
-@@ -605,13 +606,17 @@
+@@ -442,7 +444,7 @@
+   );
+ 
+   // BANKS
+-  stub_bank u_bank_0 (
++  stub_bank #(.READ_COPY(1'b1)) u_bank_0 (
+     .clk            (clk),
+     .rst_n          (core_reset_n),
+     .scan_en        (scan_en),
+@@ -455,10 +457,11 @@
+     .fetch_crossing (fetch_crossing[0]),
+     .fetch_count    (fetch_count[0]),
+     .read_data      (read_data[0]),
++    .read_copy      (read_copy[0]),
+     .read_occupied  (read_occupied[0])
+   );
+ 
+-  stub_bank u_bank_1 (
++  stub_bank #(.READ_COPY(1'b1)) u_bank_1 (
+     .clk            (clk),
+     .rst_n          (core_reset_n),
+     .scan_en        (scan_en),
+@@ -471,10 +474,11 @@
+     .fetch_crossing (fetch_crossing[1]),
+     .fetch_count    (fetch_count[1]),
+     .read_data      (read_data[1]),
++    .read_copy      (read_copy[1]),
+     .read_occupied  (read_occupied[1])
+   );
+ 
+-  stub_bank u_bank_2 (
++  stub_bank #(.READ_COPY(1'b1)) u_bank_2 (
+     .clk            (clk),
+     .rst_n          (core_reset_n),
+     .scan_en        (scan_en),
+@@ -487,10 +491,11 @@
+     .fetch_crossing (fetch_crossing[2]),
+     .fetch_count    (fetch_count[2]),
+     .read_data      (read_data[2]),
++    .read_copy      (read_copy[2]),
+     .read_occupied  (read_occupied[2])
+   );
+ 
+-  stub_bank u_bank_3 (
++  stub_bank #(.READ_COPY(1'b1)) u_bank_3 (
+     .clk            (clk),
+     .rst_n          (core_reset_n),
+     .scan_en        (scan_en),
+@@ -503,6 +508,7 @@
+     .fetch_crossing (fetch_crossing[3]),
+     .fetch_count    (fetch_count[3]),
+     .read_data      (read_data[3]),
++    .read_copy      (read_copy[3]),
+     .read_occupied  (read_occupied[3])
+   );
+ 
+@@ -519,6 +525,7 @@
+     .fetch_crossing (fetch_crossing[4]),
+     .fetch_count    (fetch_count[4]),
+     .read_data      (read_data[4]),
++    .read_copy      (),
+     .read_occupied  (read_occupied[4])
+   );
+ 
+@@ -535,6 +542,7 @@
+     .fetch_crossing (fetch_crossing[5]),
+     .fetch_count    (fetch_count[5]),
+     .read_data      (read_data[5]),
++    .read_copy      (),
+     .read_occupied  (read_occupied[5])
+   );
+ 
+@@ -551,6 +559,7 @@
+     .fetch_crossing (fetch_crossing[6]),
+     .fetch_count    (fetch_count[6]),
+     .read_data      (read_data[6]),
++    .read_copy      (),
+     .read_occupied  (read_occupied[6])
+   );
+ 
+@@ -567,6 +576,7 @@
+     .fetch_crossing (fetch_crossing[7]),
+     .fetch_count    (fetch_count[7]),
+     .read_data      (read_data[7]),
++    .read_copy      (),
+     .read_occupied  (read_occupied[7])
+   );
+ 
+@@ -605,13 +615,17 @@
  
    // ROW CONFIGURATION
    // The window constants are copied into the core domain once, so that the
@@ -479,7 +606,7 @@ diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
    logic                                     row_half_match;
    logic [NUM_QUARTERS-1:0][NUM_QUARTERS-1:0] row_neighbors;
  
-@@ -622,14 +627,17 @@
+@@ -622,14 +636,17 @@
      row_shift_b_en <= config_values.shift_b_en;
      row_win_base <= config_values.win_base;
      row_win_shift <= config_values.win_shift;
@@ -500,7 +627,7 @@ diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
    logic [NUM_QUARTERS-1:0][NUM_QUARTERS-1:0][13:0] frame_offset;
  
    for (genvar inner = 0; inner < NUM_QUARTERS; inner++) begin : gen_frame_inner
-@@ -644,6 +652,46 @@
+@@ -644,6 +661,46 @@
      end
    end
  
@@ -547,7 +674,7 @@ diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
    // PAIRING ROWS
    for (genvar row = 0; row < NUM_ROWS; row++) begin : gen_row
      localparam int QUARTER = row % NUM_QUARTERS;
-@@ -663,15 +711,18 @@
+@@ -663,15 +720,18 @@
        .shift_b_en     (row_shift_b_en),
        .win_base       (row_win_base),
        .win_shift      (row_win_shift),
@@ -569,11 +696,15 @@ diff -ruN a/rtl/stub_pair_filter.sv b/rtl/stub_pair_filter.sv
      );
    end
  
-@@ -685,6 +736,7 @@
+@@ -685,9 +745,10 @@
      .phase            (phase),
      .ring_clear       (ring_clear),
      .row_flags        (row_flags),
 +    .row_wide_flags   (row_wide_flags),
      .select_crossing  (select_crossing),
      .select_first_row (select_first_row),
-     .inner_data       (read_data[NUM_QUARTERS-1:0]),
+-    .inner_data       (read_data[NUM_QUARTERS-1:0]),
++    .inner_data       (read_copy),
+     .inner_occupied   (read_occupied[NUM_QUARTERS-1:0]),
+     .outer_position   (broadcast_position),
+     .outer_occupied   (broadcast_occupied),
