@@ -10,6 +10,36 @@
  # A hook may add the layout tool's own options to the tree command.
  set cts_tool_args {}
  if {[info exists ::env(PNR_CLOCK_TREE)] && $::env(PNR_CLOCK_TREE) ne ""} {
+--- a/flow/eco.tcl
++++ b/flow/eco.tcl
+@@ -34,6 +34,17 @@
+ set violations [expr {([sta::worst_slack -max] < $eco_setup_margin) + ([sta::worst_slack -min] < 0.0)
+   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+   + [sta::max_fanout_violation_count]}]
++
++# With test_mode high the resets bypass their synchronizers and reach data
++# pins within their 10 ns bound, which sign-off times in the shift mode. The
++# flow's constraints hold test_mode low, so the stage also judges and repairs
++# setup with it held high.
++set_case_analysis 1 [get_ports test_mode]
++report_worst_slack -max
++if {[sta::worst_slack -max] < $eco_setup_margin} {
++  incr violations
++}
++set_case_analysis 0 [get_ports test_mode]
+ puts "eco: $violations kinds of violation and pins over a limit"
+ set block [ord::get_db_block]
+ if {$violations > 0} {
+@@ -48,6 +59,9 @@
+   global_route -start_incremental
+   repair_design -slew_margin $eco_slew_margin
+   repair_timing -setup -setup_margin $route_setup_margin
++  set_case_analysis 1 [get_ports test_mode]
++  repair_timing -setup -setup_margin $route_setup_margin
++  set_case_analysis 0 [get_ports test_mode]
+   repair_timing -hold -hold_margin $route_hold_margin
+ 
+   # Only new and resized cells may move, so every other cell is locked while
 --- a/flow/floorplan.tcl
 +++ b/flow/floorplan.tcl
 @@ -106,6 +106,18 @@
