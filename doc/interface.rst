@@ -272,11 +272,17 @@ as free in the cycle in which its record leaves.
 While both the slot and the queue hold records, the output takes them in turn.
 A record whose crossing is 64 or more crossings behind the crossing being read
 is stale. It is dropped at the head of the queue or in the slot, without
-waiting for the output, and counted in ``STALE_DROP_COUNT``.
+waiting for the output, and counted in ``STALE_DROP_COUNT``. A stale record at
+the head of the queue is dropped in a cycle in which the queue sends no record,
+so the output can idle for one cycle for each such record while valid records
+wait behind it, as after a ``pair_ready`` stall longer than the 16 cycles
+allowed below. The queue sends from a head register that is loaded once a
+cycle, so the record behind a dropped head can leave only in the next cycle.
 
 With ``pair_ready`` held high, the output takes one pair per cycle while
-records wait. The first pair of a crossing is on the port (``pair_valid``
-high) at most 14 cycles after cycle 0 of its read, whatever the queue holds.
+records wait, less the cycles that stale records take. The first pair of a
+crossing is on the port (``pair_valid`` high) at most 14 cycles after cycle 0
+of its read, whatever the queue holds.
 The arithmetic lane reads ``PT_SCALE``, ``PHI_PITCH`` and ``PHI_ORIGIN`` as
 each record passes it, so these should be changed only while no records wait.
 The planned figures are 11 cycles when the first pick is in word 0 and 12 when

@@ -237,6 +237,28 @@ between them. With strict priority for the slot, a formatter that is ready
 every second cycle would let only first records through and leave the queue
 waiting forever.
 
+A crossing's first record is always the first record of its cycle. The
+selector forms at most two records a cycle, the first and the second pick of
+one word in scan order, and a second pick exists only beside a first. It marks
+a record as its crossing's first only in the first place of the cycle, and the
+mark of the second place is tied to 0. No input sequence can therefore bring a
+first record in the second place, and this logic of ``pair_queue`` serves no
+case:
+
+* ``to_slot[1]``, which is always 0, so the slot is never loaded from the
+  second record,
+* the second record's arm of the slot's next crossing number (line 164) and
+  of the slot entry (line 176), the two branches that coverage never reaches,
+* the second record's arm of the slot's bypass candidate, which is read only
+  when the slot is bypassed by a first record in the second place, and the
+  ``!record[1].first`` term of the queue bypass, which is always 1.
+
+The frozen RTL keeps them. The testbench holds the ports to what the argument
+implies in every run: the pairs of a crossing leave in scan order, so its
+first pick, which takes the slot, never leaves after a later pick of its
+crossing. A check inside the design cannot be added to the testbench, since
+sign-off refuses a testbench that reaches into the design or binds to it.
+
 The pair word's crossing number has 7 bits. A record waiting in the queue
 would become ambiguous after 128 crossings, so records of 64 crossings or
 older are dropped at the head of the queue or in the slot. A stale head is

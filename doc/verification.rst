@@ -256,37 +256,164 @@ all twelve runs showed no output difference in any cycle.
        high, and the clear has emptied every row before the spurious word
        is broadcast
 
+Testbench checks
+----------------
+
+The checks below hold the drop counters, writes while pairing runs, stale
+records, the reset bypass and the first record to the interface document.
+Each was run once on a faulty copy of the RTL in a build folder (not kept),
+in the four-state runs of ``make sim`` with the copy's files in
+``RTL_FILES``, and the outcome is given with it. The testbench's own
+consistency checks that come with them (a pair taken before its record is
+counted as formed, a write that catches other than four reads in its span,
+two writes that reach one read, a counter read that comes after the stall's
+end, a reset pin that does not fall) were each seen to fail on a copy of the
+testbench changed to break them. The figures come from sign-off's bench check
+on the present RTL (``--only bench,coverage,mutants``: all twelve runs pass,
+coverage passes, and the mutants are caught 30 of 30 and 20 of 20), whose runs
+print the same counts as both simulators in ``make sim``.
+
+Drop counters
+~~~~~~~~~~~~~
+
+``QUEUE_DROP_COUNT`` and ``STALE_DROP_COUNT`` are each held to a range that
+the scoreboard works out pair by pair, besides their sum. A missing pair can
+have been dropped by a full queue only if at least 16 records formed before it
+had not yet left when it was formed, since the slot, the lane and the output
+buffer hold the others. It can have been dropped as stale only if its crossing
+could count as stale before the pair is known to have left. The bench marks a
+crossing as possibly stale from the port cycle before the present one, under
+the alignment and ring offset of each of the last five cycles, so it is never
+later than the block. A record is known to have left once it is taken, once a
+later pair of its read is taken, or once a queued record formed after it is
+taken (two of them for a first record, which may wait in the slot and take its
+turn in between). Records are counted as formed in cycle 8 of their read for
+word 0 and cycle 9 for word 1, and the bench fails if a pair is taken before
+then. A pair that only one rule admits counts toward both bounds of that
+counter, and one that both admit toward the upper bounds of both.
+
+Every counter check applies it. In sign-off's runs the ``workload`` run
+predicts 2,385 queue drops and no stale drop exactly, the ``latency`` run 131
+and none, the ``output`` run's stale case below no queue drop and 10 stale
+drops, and 39 of the 45 checks over the twelve runs have a single value for
+each counter.
+Copies of the queue that count stale drops as queue drops, or queue drops as
+stale drops, keep the sum and fail: the first in ``output`` (10 queue drops
+where none may be) and ``bx_zero``, the second in ``workload`` (2,385 stale
+drops where none may be) and ``output``.
+
+Writes while pairing runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``NEIGHBORS`` or ``HALF_MATCH`` (revision B: ``WIDE_ENABLE`` too)
+while pairing runs reaches the core at the edge that takes it. The bench keeps
+the stubs of the last eight reads. A read whose cycle 0 lies in the 8 cycles
+before that edge gets a second prediction with the new value, and must give
+the pairs of one of the two. A later read that the model had already predicted
+is predicted again with the new value, and the reads after it follow the new
+value anyway. ``TRUNCATED_COUNT`` takes the range of the two.
+
+The ``registers`` run writes each value of each register over a stream of
+sixteen crossings, one read every crossing, on both parities of the read
+against the write edge (a misaligned ``bx_zero`` moves the reads by one
+cycle). Each crossing has one inner stub and, in word 0, outer stubs that tell
+the old value from the new: for ``NEIGHBORS`` one in the inner stub's quarter
+and one in the next, with one diagonal of the mask before the write and the
+next diagonal after, and for ``HALF_MATCH`` two in the inner stub's quarter,
+one in the other sensor half. Each write catches four reads in its span and
+one after it, or the run fails. In sign-off's runs the 32 reads in spans gave
+the old value's pairs 18 times and the new value's 14 times. A copy in which
+``NEIGHBORS`` and ``HALF_MATCH`` reach the rows ten cycles late fails
+``registers`` at the first read after a span, which gives the old value's
+pair.
+
+Stale records after a long stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document (Pair output) now says what the RTL does: a stale
+record at the head of the queue is dropped in a cycle in which the queue sends
+nothing, so the output can idle one cycle for each while valid records wait
+behind it. It had asked that stale records be dropped without costing the
+output anything. The RTL is frozen, the case lies beyond the permitted stall,
+and the queue sends from a head register that is loaded once a cycle, so the
+document follows the RTL.
+
+The ``output`` run's stale case holds four crossings of four picks and, 45
+crossings later, three of two picks behind ``pair_ready`` held low from cycle
+9 of the first read for 121 cycles, until the old records have aged past 64
+crossings and the young ones have not. ``STALE_DROP_COUNT`` is read at an edge
+before the stall ends and again after the young pairs have left. The cycles
+with ``pair_valid`` low between the end of the stall and the last young pair
+may not outnumber the stale drops between the two reads. In sign-off's runs 10
+stale records are dropped after the stall and ``pair_valid`` is low in 5
+cycles. A copy of the queue that takes two cycles for each stale record at its
+head fails it with 14 cycles for 10 drops.
+
+Resets with test_mode high
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``resets`` run asserts each reset with ``test_mode`` high. The core reset
+comes in mid-traffic with a pair on the port: ``pair_valid`` falls in the next
+cycle, ``STATUS.CORE_RESET`` reads 1, a counter read gets SLVERR, the
+configuration reads back unchanged, and after the release a ``bx_zero`` in
+the next cycle aligns the block, whose ring, queue and counters then hold
+nothing from before. The register-side reset comes in mid-traffic with
+``HALF_MATCH`` and a neighbor mask set, a write response and a read response
+waiting and a write address held without its data: all three transfers are
+lost, the readies are low and no transfer is taken while the pin is low,
+``CONTROL`` and ``NEIGHBORS`` (revision B: ``WIDE_CONTROL``) read their reset
+values afterwards, the constants (revision B: ``WIDE_WINDOW``) keep theirs,
+pairing stays off until ``CONTROL`` is written, and transfers held through the
+reset are taken at the second register edge after the release. A copy whose
+register-side bypass holds the pin high with ``test_mode`` high fails
+``resets`` with the readies high during the reset.
+
+First record and scan order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two branches of ``pair_queue`` that take a crossing's first record from
+the second record of a cycle (lines 164 and 176) cannot be reached, and the
+design plan (Pair output) gives the reason and lists the logic that serves no
+case. Sign-off refuses a testbench that reaches into the design or binds to
+it, so the testbench holds the ports to what the reason implies, in every run:
+a pair that leaves after a later pick of its crossing fails the run, and a
+crossing's first pick, which takes the priority slot, with a message of its
+own. A copy of the selector that marks the second record of a cycle as its
+crossing's first when the cycle has two fails ``slots`` and ``latency`` with
+that message, first pick after the second.
+
 Known gaps
 ----------
 
-* Branches in ``pair_queue`` at lines 164 and 176 are never reached. They
-  take a crossing's first record when it arrives as the second record of a
-  cycle.
-* ``QUEUE_DROP_COUNT`` and ``STALE_DROP_COUNT`` are checked only as a sum.
 * First-pair latency after a 16-cycle stall reaches 15 cycles. The bench
   prints it and does not check it, because the 14-cycle limit is stated with
   ``pair_ready`` high.
 * The selector's scan count has nodes 16 positions apart that no input can
   exercise, since flagged rows always lie within 12 positions. Mutants drawn
   there will survive in the same way.
-* After a stall longer than the permitted 16 cycles, the queue drops a stale
-  record at its head in a cycle in which it sends nothing, so the output
-  idles one cycle for each stale record while valid records wait. The
-  interface document asks that stale records be dropped without waiting for
-  the output. This is outside the permitted stall, and the RTL, frozen, is
-  unchanged.
-* ``NEIGHBORS``, ``HALF_MATCH`` and ``WIDE_ENABLE`` written while pairing runs
-  are not tested. The interface allows an 8-cycle span in which crossings mix
-  old and new values, and the testbench changes these registers only between
-  crossings that lie further apart.
+* The drop counters are held to ranges, which are wide where a missing pair
+  may have gone either way: after the 160-cycle stall in ``output`` (84 queue
+  drops against 0 to 90, 17 stale drops against 11 to 101) and around the
+  misaligned pulses of ``bx_zero`` (38 stale drops against 7 to 155, since the
+  reads near a pulse are uncertain). There a fault that moved some drops from
+  one counter to the other would pass.
+* Writes while pairing runs are tested on crossings with one row and one word,
+  so a crossing gives the old value's pairs or the new value's. The interface
+  also lets one crossing mix the two by rows or words, which no run produces
+  and the bench could not predict. Random traffic writes these registers only
+  while pairing is disabled or the ring has been read empty.
+* The stale case counts every stale drop after the stall against the cycles
+  with ``pair_valid`` low, those dropped while the output buffer still empties
+  included, which cost no cycle at the port. A queue that idled the output a
+  cycle or two more than the interface allows would pass. The case is not
+  repeated in random traffic, where the scoreboard skips the spacing check
+  for 64 cycles after a long stall.
+* The first-record check sees the ports only. A selector that put a first
+  record in the second place in the right order would reach the two branches
+  unchecked, and coverage still lists them as never reached.
 * The backlog sweep below runs in revision B's testbench only. The base
   testbench already uses sign-off's 12 runs, and the base RTL's queue and slot
   are unchanged in revision B.
-
-* In revision B, a mutant that holds ``axi_rst_n`` at 1 on the test-mode
-  input of the reset bypass mux survives (run BR2), because no testbench run
-  asserts a reset with ``test_mode`` high. A run that does is still to be
-  written.
 
 Revision B
 ----------
@@ -313,6 +440,21 @@ address of both revisions (``eco/revb_tests.patch``).
   which the queue always goes before the slot fails it with 15 to 18 cycles.
 * Sign-off takes at most 12 runs, so revision B's list runs ``wide`` in place
   of ``random +seed=4``, which ``make revb-sim`` still runs.
+* ``WIDE_ENABLE`` written while pairing runs is tested as ``NEIGHBORS`` is
+  (Testbench checks, Writes while pairing runs): the ``registers`` run writes
+  both of its values on both parities, over crossings with one outer stub in
+  the base window and one in the wide-only band. In revision B's sign-off
+  runs below, its 48 reads in spans gave the old value's pairs 26 times and
+  the new value's 22 times. The bench no longer fails a
+  read with wide-only compares within 16 cycles of a ``WIDE_ENABLE`` change.
+  Random traffic still changes it only 20 cycles after the ring has been read
+  empty, since a random crossing's rows could mix the two values.
+* The ``resets`` run's register-side reset with ``test_mode`` high also
+  checks that ``WIDE_CONTROL`` returns to 0 and ``WIDE_WINDOW`` keeps its
+  value. The mutant that holds ``axi_rst_n`` at 1 on the test-mode input of
+  the reset bypass mux, which survived BR2, is caught by ``resets`` when
+  sign-off runs its checks ``lock,design,bench,mutants`` on revision B's
+  present sources: all four pass, with 30 of 30 and 20 of 20 mutants caught.
 
 On the base RTL the patched testbench passes every base run with
 ``+base_revision``. Without it, ``wide`` and ``registers`` fail, as they must.

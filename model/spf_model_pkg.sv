@@ -400,6 +400,7 @@ package spf_model_pkg;
     int        unserved;
     int        match_count;
     int        word1_first;     // first pair comes from word 1
+    spf_crossing_stubs stubs;   // the stubs read, so that the read can be predicted again
 
     function new(int crossing_number, longint first_cycle);
       crossing = crossing_number;
@@ -572,7 +573,8 @@ package spf_model_pkg;
             start = phase_of(t) == 0 ? t : t + 1;
             crossing = (crossing_of(start) - registers.ring_offset() + RING_DEPTH) % RING_DEPTH;
             interrupted = new(crossing, start + READ_LEAD);
-            select_pairs(registers, ring.take(crossing), interrupted);
+            interrupted.stubs = ring.take(crossing);
+            select_pairs(registers, interrupted.stubs, interrupted);
             counters.add(TRUNCATED, interrupted.truncated);
             counters.add(UNSERVED, interrupted.unserved);
           end
@@ -594,6 +596,7 @@ package spf_model_pkg;
       crossing = (now - registers.ring_offset() + RING_DEPTH) % RING_DEPTH;
       stubs = ring.take(crossing);
       read = new(crossing, t + READ_LEAD);
+      read.stubs = stubs;
       select_pairs(registers, stubs, read);
       counters.add(TRUNCATED, read.truncated);
       counters.add(UNSERVED, read.unserved);

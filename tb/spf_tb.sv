@@ -6,6 +6,7 @@ module spf_tb;
   localparam longint NEVER       = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int     MAX_ERRORS  = 10;
   localparam int     STALL_LIMIT = 16;
+  localparam int     SPAN        = 8;    // cycles before a pairing write reaches the core in which reads may mix
 
   localparam int READY_HIGH      = 0;
   localparam int READY_RANDOM    = 1;
@@ -109,12 +110,15 @@ module spf_tb;
   longint        core_leave;
   longint        axi_enter;
   longint        axi_leave;
+  bit            axi_direct;          // the register-side pin last changed with test_mode high
 
   // STUB LANES
   spf_lane_item  lane_queue[8][$];
   longint        hold_until;
   longint        bx_zero_cycles[$];
   int            stubs_driven;
+  int            drop_checks;         // checks of the two drop counters, and those with one value each
+  int            drop_checks_exact;
 
   // TRAFFIC
   int            traffic;
@@ -168,6 +172,16 @@ module spf_tb;
   bit            previous_bvalid_held;
   longint        aligned_changed;
 
+  // WRITES WHILE PAIRING RUNS
+  spf_read       recent_reads[$];     // the last reads, which a write of a pairing register may still reach
+  int            span_writes;         // writes of NEIGHBORS or HALF_MATCH while pairing runs
+  int            span_inside;         // reads in a write's span whose pairs the write changes
+  int            span_after;          // reads after the span, predicted again with the new value
+
+  // STALE RECORDS
+  longint        stale_zero[5];       // alignment and ring offset of this cycle and the four before it
+  int            stale_offset[5];
+
   // REPORTING
   function automatic void fail(string message);
     errors++;
@@ -190,6 +204,10 @@ module spf_tb;
     $display("stubs %0d, pairs expected %0d, received %0d, first pairs %0d, latency measured %0d times, later pairs in step %0d, oldest pair %0d cycles",
              stubs_driven, board.pairs_expected, board.pairs_received, board.first_received, board.latency_count,
              board.step_count, board.age_max);
+    $display("drop counters checked %0d times, %0d of them with one value each", drop_checks, drop_checks_exact);
+    if (span_writes > 0)
+      $display("pairing writes while pairing runs %0d, reads in their spans %0d (%0d gave the old value's pairs, %0d the new value's), reads after them predicted again %0d",
+               span_writes, span_inside, board.span_old, board.span_new, span_after);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -285,6 +303,42 @@ module spf_tb;
       model.counters.low[UNSERVED] -= read.unserved;
     end
     board.add(read);
+  endfunction
+
+  // STALE RECORDS
+  // The block counts a record stale once the crossing being read is 64 or more crossings past the
+  // record's. That crossing is the crossing counter less the ring offset, and the counter stands for
+  // the port cycle two cycles earlier. The bench counts from the port cycle one cycle earlier, a cycle
+  // ahead of the counter, with the alignment and offset of each of the last five cycles, so it never
+  // marks a crossing later than the block can count it stale. It starts in cycle 4 of the read, before
+  // the records are formed in cycle 8.
+  function automatic bit may_be_stale(int crossing);
+    for (int index = 0; index < 5; index++) begin
+      longint elapsed;
+      int     reading;
+      elapsed = cycle - 1 - stale_zero[index];
+      if (elapsed < 0)
+        continue;
+      reading = int'((elapsed / 2 - stale_offset[index]) % RING_DEPTH);
+      if ((((reading - crossing) % RING_DEPTH) + RING_DEPTH) % RING_DEPTH >= 64)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void track_stale();
+    for (int index = 4; index > 0; index--) begin
+      stale_zero[index] = stale_zero[index - 1];
+      stale_offset[index] = stale_offset[index - 1];
+    end
+    stale_zero[0] = model.zero_cycle;
+    stale_offset[0] = model.registers.ring_offset();
+    foreach (board.open[crossing])
+      for (int index = 0; index < board.open[crossing].size(); index++)
+        if (board.open[crossing][index].stale_from < 0 && cycle >= board.open[crossing][index].read.cycle0 + 4
+            && may_be_stale(crossing))
+          board.mark_stale(board.open[crossing][index], cycle);
+    board.form_records(cycle);
   endfunction
 
   // PAIR OUTPUT CHECKS
@@ -652,14 +706,30 @@ module spf_tb;
       mark_uncertain(cycle - 7, cycle + 3);
     if (model.interrupted != null)
       add_read(model.interrupted);
-    if (read != null)
+    if (read != null) begin
       add_read(read);
+      recent_reads.push_back(read);
+      if (recent_reads.size() > SPAN)
+        void'(recent_reads.pop_front());
+    end
   endfunction
 
   // RESET PINS
   // The pins change only in even cycles, so each reset edge is not an axi_clk edge. With test_mode
-  // high the synchronizers are bypassed and the reset acts from the next edge.
+  // high the synchronizers are bypassed and the reset acts at once: the core is in reset from the next
+  // edge, and axi_rst_n changes in an odd cycle, the first half of a register cycle, so the slave is in
+  // reset for all of that register cycle and sets its readies at the register edge after the release.
   function automatic void drive_resets();
+    if (test_mode && cycle % 2 == 1 && axi_rst_n !== axi_rst_n_request) begin
+      axi_rst_n = axi_rst_n_request;
+      axi_direct = 1'b1;
+      if (!axi_rst_n_request) begin
+        axi_enter = cycle;
+        axi_leave = NEVER;
+      end
+      else
+        axi_leave = cycle;
+    end
     if (cycle % 2 != 0)
       return;
     if (rst_n !== rst_n_request) begin
@@ -671,8 +741,9 @@ module spf_tb;
       else
         core_leave = test_mode ? cycle + 1 : cycle + 2;
     end
-    if (axi_rst_n !== axi_rst_n_request) begin
+    if (axi_rst_n !== axi_rst_n_request && !test_mode) begin
       axi_rst_n = axi_rst_n_request;
+      axi_direct = 1'b0;
       if (!axi_rst_n_request) begin
         axi_enter = cycle + 3;
         axi_leave = NEVER;
@@ -682,9 +753,10 @@ module spf_tb;
     end
   endfunction
 
-  // The register side enters reset at the edge after this cycle
+  // The register side enters reset at the edge after this cycle, or in this cycle when the pin acts
+  // directly
   function automatic void apply_axi_reset();
-    if (cycle != axi_enter - 1 || axi_enter <= 3)
+    if (cycle != (axi_direct ? axi_enter : axi_enter - 1) || axi_enter <= 3)
       return;
     if (model.registers.enable())
       mark_uncertain(axi_enter - 8, axi_enter + 8);
@@ -786,14 +858,84 @@ module spf_tb;
     end
   endfunction
 
+  // WRITES WHILE PAIRING RUNS
+  // A write of NEIGHBORS or HALF_MATCH reaches the core at the edge that takes it. A read whose cycle 0
+  // lies in the SPAN cycles before that edge may give the pairs of the old value or of the new, and a
+  // later read gives those of the new. The model predicted the reads up to two cycles after the edge
+  // with the old value, so those in the span get a second prediction and the later ones a new one.
+  function automatic bit same_pairs(spf_read first, spf_read second);
+    if (first.pairs.size() != second.pairs.size())
+      return 1'b0;
+    foreach (first.pairs[index])
+      if (first.pairs[index] != second.pairs[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void respan(longint edge_number);
+    span_writes++;
+    foreach (recent_reads[index]) begin
+      spf_read old_read;
+      spf_read new_read;
+      bit      unsure;
+      int      low_change;
+      int      high_change;
+      old_read = recent_reads[index];
+      if (old_read.cycle0 < edge_number - SPAN)
+        continue;
+      if (board.entry_of(old_read) != null && board.entry_of(old_read).flexible)
+        fail($sformatf("bench: the read of crossing %0d lies in the span of two pairing writes", old_read.crossing));
+      new_read = new(old_read.crossing, old_read.cycle0);
+      new_read.stubs = old_read.stubs;
+      select_pairs(model.registers, old_read.stubs, new_read);
+      if (new_read.pairs.size() > 0)
+        new_read.word1_first = new_read.pairs[0][14];
+      unsure = board.uncertain(old_read.cycle0);
+      if (old_read.cycle0 >= edge_number) begin
+        low_change = new_read.truncated - old_read.truncated;
+        high_change = low_change;
+        if (!same_pairs(old_read, new_read))
+          span_after++;
+        if (trace)
+          $display("cycle %0d: read of crossing %0d (cycle 0 at %0d) follows the write at edge %0d, %0d pairs",
+                   cycle, old_read.crossing, old_read.cycle0, edge_number, new_read.pairs.size());
+        board.replace(old_read, new_read);
+        recent_reads[index] = new_read;
+      end
+      else begin
+        low_change = (new_read.truncated < old_read.truncated ? new_read.truncated : old_read.truncated)
+                     - old_read.truncated;
+        high_change = (new_read.truncated > old_read.truncated ? new_read.truncated : old_read.truncated)
+                      - old_read.truncated;
+        if (trace)
+          $display("cycle %0d: read of crossing %0d (cycle 0 at %0d) lies in the span of the write at edge %0d, %0d or %0d pairs",
+                   cycle, old_read.crossing, old_read.cycle0, edge_number, old_read.pairs.size(), new_read.pairs.size());
+        if (!same_pairs(old_read, new_read)) begin
+          span_inside++;
+          board.add_alternative(old_read, new_read);
+        end
+      end
+      if (!unsure)
+        model.counters.low[TRUNCATED] += low_change;
+      model.counters.high[TRUNCATED] += high_change;
+    end
+  endfunction
+
   function automatic void predict_write(spf_axi_op op, longint edge_number);
     int state;
     bit enabled_before;
     bit enable_set;
     int cleared;
+    bit [31:0] neighbors_before;
+    bit half_before;
     state = core_state(edge_number);
     enabled_before = model.registers.enable();
+    neighbors_before = model.registers.get(ADDR_NEIGHBORS);
+    half_before = model.registers.half_match();
     op.expected_resp = model.registers.write(op.address, op.data, op.strobe, state == 1, enable_set, cleared);
+    if (enabled_before && model.registers.enable() && state == 0 && model.aligned
+        && (model.registers.get(ADDR_NEIGHBORS) != neighbors_before || model.registers.half_match() != half_before))
+      respan(edge_number);
     if (state == 2 && op.address >= ADDR_LATE && op.address <= ADDR_UNSERVED + 3)
       op.check_resp = 1'b0;
     if (enable_set)
@@ -967,6 +1109,7 @@ module spf_tb;
     drive_resets();
     check_pair_port();
     drive_stubs();
+    track_stale();
     drive_pair_ready();
     if (cycle % 2 == 1)
       axi_drive(1'b0);
@@ -1136,7 +1279,7 @@ module spf_tb;
       else
         quiet = 0;
     end
-    board.close_all();
+    board.close_all(cycle);
     ready_mode = saved_mode;
   endtask
 
@@ -1164,9 +1307,17 @@ module spf_tb;
     if (drops < board.missing_low || drops > board.missing_high)
       fail($sformatf("QUEUE_DROP_COUNT %0d + STALE_DROP_COUNT %0d = %0d, but %0d to %0d predicted pairs are missing",
                      value[QUEUE_DROP], value[STALE_DROP], drops, board.missing_low, board.missing_high));
-    $display("counters at cycle %0d: late %0d, excess %0d, truncated %0d, queue drops %0d, stale drops %0d, misaligned %0d, unserved %0d",
-             cycle, value[LATE], value[EXCESS], value[TRUNCATED], value[QUEUE_DROP], value[STALE_DROP], value[MISALIGN],
-             value[UNSERVED]);
+    // Each missing pair is judged on its own: dropped by a full queue, as stale, or either
+    if (value[QUEUE_DROP] < board.queue_low || value[QUEUE_DROP] > board.queue_high)
+      fail($sformatf("QUEUE_DROP_COUNT is %0d, expected %0d to %0d", value[QUEUE_DROP], board.queue_low, board.queue_high));
+    if (value[STALE_DROP] < board.stale_low || value[STALE_DROP] > board.stale_high)
+      fail($sformatf("STALE_DROP_COUNT is %0d, expected %0d to %0d", value[STALE_DROP], board.stale_low, board.stale_high));
+    drop_checks++;
+    if (board.queue_low == board.queue_high && board.stale_low == board.stale_high)
+      drop_checks_exact++;
+    $display("counters at cycle %0d: late %0d, excess %0d, truncated %0d, queue drops %0d (%0d to %0d), stale drops %0d (%0d to %0d), misaligned %0d, unserved %0d",
+             cycle, value[LATE], value[EXCESS], value[TRUNCATED], value[QUEUE_DROP], board.queue_low, board.queue_high,
+             value[STALE_DROP], board.stale_low, board.stale_high, value[MISALIGN], value[UNSERVED]);
     queue_drops = value[QUEUE_DROP];
     stale_drops = value[STALE_DROP];
   endtask
@@ -2001,7 +2152,8 @@ module spf_tb;
 
     // RESET BYPASS
     // With test_mode high the pin acts at once, so pair_valid is low from the next cycle on, and a
-    // bx_zero in the cycle after the release is taken.
+    // bx_zero in the cycle after the release is taken. The configuration stays, counter accesses are
+    // refused, and the ring, the queue and the counters are empty afterwards.
     traffic_crossings = 100000;
     ready_mode = READY_HIGH;
     while (pair_valid !== 1'b1 || cycle % 2 != 1)
@@ -2010,6 +2162,11 @@ module spf_tb;
     rst_n_request = 1'b0;
     run_cycles(12);
     check_read(ADDR_STATUS, 32'h0000_0001);
+    axi_read(ADDR_TRUNCATED, data, resp);
+    if (resp != RESP_SLVERR || data != 0)
+      fail($sformatf("counter read during the core reset with test_mode high gave %b, data %08h", resp, data));
+    check_read(ADDR_CONTROL, 32'h0000_0A01);
+    check_read(ADDR_ORIGIN_23, 32'h1800_1000);
     traffic_crossings = 0;
     foreach (lane_queue[lane])
       lane_queue[lane].delete();
@@ -2024,6 +2181,70 @@ module spf_tb;
     run_cycles(8);
     test_mode = 1'b0;
     run_cycles(4);
+    traffic_crossings = 200;
+    while (traffic_crossings > 0)
+      tick();
+    drain_and_check();
+
+    // REGISTER-SIDE RESET BYPASS
+    // With test_mode high the pin acts at once. In mid-traffic, with HALF_MATCH and a neighbor mask
+    // set, a response waiting and an address held without its data, the slave drops all three
+    // transfers and takes none while the pin is low, CONTROL and NEIGHBORS return to their reset
+    // values so pairing stops, and the constants keep theirs.
+    axi_write(ADDR_NEIGHBORS, 32'h0000_5A5A);
+    axi_write(ADDR_CONTROL, 32'h0000_0A03);
+    traffic_crossings = 100000;
+    ready_mode = READY_RANDOM;
+    run_cycles(200);
+    axi_idle();
+    bready_percent = 0;
+    rready_percent = 0;
+    pending_write = new(1'b1, ADDR_PT_SCALE, 32'h0000_3000, 4'hF);
+    held_write = new(1'b1, ADDR_PHI_PITCH, 32'h0000_0090, 4'hF);
+    held_write.data_delay = 100;
+    pending_read = new(1'b0, ADDR_WINDOW, '0, '0);
+    write_queue.push_back(pending_write);
+    write_queue.push_back(held_write);
+    read_queue.push_back(pending_read);
+    run_cycles(8);
+    test_mode = 1'b1;
+    hold_stubs(20);
+    axi_rst_n_request = 1'b0;
+    run_cycles(4);
+    if (!axi_direct || axi_rst_n !== 1'b0)
+      fail("bench: the register-side pin did not fall with test_mode high");
+    bready_percent = 100;
+    rready_percent = 100;
+    if (!pending_write.lost || !held_write.lost || !pending_read.lost)
+      fail("the transfers under way were not lost when the register-side reset acted with test_mode high");
+    write_op = new(1'b1, ADDR_NEIGHBORS, 32'h0000_0F0F, 4'hF);
+    read_op = new(1'b0, ADDR_NEIGHBORS, '0, '0);
+    write_queue.push_back(write_op);
+    read_queue.push_back(read_op);
+    run_cycles(20);
+    if (write_op.done || read_op.done)
+      fail("a transfer was taken during the register-side reset with test_mode high");
+    axi_rst_n_request = 1'b1;
+    while (axi_rst_n !== 1'b1)
+      tick();
+    leave = axi_leave;
+    wait_op(write_op);
+    wait_op(read_op);
+    if (write_op.taken_edge != leave + 4 || read_op.taken_edge != leave + 4)
+      fail($sformatf("transfers held through the register-side reset with test_mode high taken at edges %0d and %0d, expected %0d",
+                     write_op.taken_edge, read_op.taken_edge, leave + 4));
+    run_cycles(4);
+    test_mode = 1'b0;
+    check_read(ADDR_NEIGHBORS, 32'h0000_0F0F);
+    check_read(ADDR_CONTROL, CONTROL_RESET);
+    check_read(ADDR_WINDOW, 32'h0000_0110);
+    check_read(ADDR_PT_SCALE, 32'h0000_3000);
+    check_read(ADDR_PHI_ORIGIN_23, 32'h0C00_0800);
+
+    // Pairing stays off until CONTROL is written again
+    run_cycles(300);
+    write_control(1'b0, 1'b0, 10);
+    write_control(1'b1, 1'b0, 10);
     traffic_crossings = 200;
     while (traffic_crossings > 0)
       tick();
@@ -2123,6 +2344,90 @@ module spf_tb;
     while (traffic_crossings > 0)
       tick();
     drain_and_check();
+  endtask
+
+  // WRITES WHILE PAIRING RUNS
+  // One crossing is read every crossing. Each has one inner stub and, in word 0, outer stubs that tell
+  // the old value from the new: for NEIGHBORS one in the inner stub's quarter and one in the next
+  // quarter, with one diagonal of NEIGHBORS set before the write and the next diagonal after it, and
+  // for HALF_MATCH two in the inner stub's quarter, one of them in the other sensor half. With one row
+  // and one word, a crossing gives either the pairs of the old value or those of the new.
+  localparam bit [31:0] DIAGONAL      = 32'h0000_8421;   // bit 4q + q
+  localparam bit [31:0] NEXT_DIAGONAL = 32'h0000_1842;   // bit 4q + (q + 1) mod 4
+  localparam int        SPAN_NEIGHBORS = 0;
+  localparam int        SPAN_HALF      = 1;
+
+  function automatic spf_crossing_stubs span_plan(longint absolute, int kind);
+    spf_crossing_stubs plan;
+    int quarter;
+    int x;
+    plan = empty_plan();
+    quarter = int'(absolute % 4);
+    x = random.range(100, 1900);
+    add_inner(plan, quarter, x, 0, 1'b0);
+    case (kind)
+      SPAN_NEIGHBORS: begin
+        add_outer(plan, quarter, x + 1);
+        add_outer(plan, (quarter + 1) % 4, x + 2);
+      end
+      default: begin
+        add_outer(plan, quarter, x + 1, 1'b0);
+        add_outer(plan, quarter, x + 3, 1'b1);
+      end
+    endcase
+    return plan;
+  endfunction
+
+  task automatic span_write(int kind, bit [31:0] value);
+    case (kind)
+      SPAN_NEIGHBORS:
+        axi_write(ADDR_NEIGHBORS, value);
+      default:
+        axi_write(ADDR_CONTROL, {17'b0, 7'(model.registers.ring_offset()), 6'b0, value[0], 1'b1});
+    endcase
+  endtask
+
+  // Sixteen crossings, and the write while the middle ones are read. The four reads whose cycle 0 lies
+  // in the span get two predictions, and the read after it that the model had already predicted gets
+  // the new value's.
+  task automatic span_case(int kind, bit [31:0] old_value, bit [31:0] new_value);
+    longint absolute;
+    longint write_cycle;
+    int inside_before;
+    int after;
+    span_write(kind, old_value);
+    absolute = absolute_now() + 2;
+    for (int index = 0; index < 16; index++)
+      push_plan(span_plan(absolute + index, kind), absolute + index, crossing_start(absolute + index));
+    write_cycle = read_start(absolute + 8) - random.range(0, 3);
+    while (cycle < write_cycle)
+      tick();
+    inside_before = span_inside;
+    after = span_after;
+    span_write(kind, new_value);
+    if (span_inside - inside_before != SPAN / 2 || span_after - after != 1)
+      fail($sformatf("bench: the write of kind %0d caught %0d reads in its span and %0d after it, not %0d and 1",
+                     kind, span_inside - inside_before, span_after - after, SPAN / 2));
+    while (absolute_now() < absolute + 16 + model.registers.ring_offset() + 12)
+      tick();
+  endtask
+
+  // Both values of each register before and after, and reads on both parities against the write edge
+  task automatic span_sweep();
+    axi_write(ADDR_ORIGIN_01, 32'h0);
+    axi_write(ADDR_ORIGIN_23, 32'h0);
+    for (int parity = 0; parity < 2; parity++) begin
+      if (parity == 1) begin
+        drain();
+        align(1'b1);
+      end
+      span_case(SPAN_NEIGHBORS, DIAGONAL, NEXT_DIAGONAL);
+      span_case(SPAN_NEIGHBORS, NEXT_DIAGONAL, DIAGONAL);
+      span_case(SPAN_HALF, 32'h0, 32'h1);
+      span_case(SPAN_HALF, 32'h1, 32'h0);
+    end
+    scan_check();
+    clear_counters();
   endtask
 
   // REGISTER MAP
@@ -2292,6 +2597,9 @@ module spf_tb;
     check_read(ADDR_UNSERVED, 32'd4);
     clear_counters();
 
+    // WRITES WHILE PAIRING RUNS
+    span_sweep();
+
     // HANDSHAKE ORDERS
     // Address before data, data before address and both together, with valids that rise early or
     // late in their cycle and a read of the same register beside each write
@@ -2373,6 +2681,68 @@ module spf_tb;
     rready_percent = 100;
   endtask
 
+  // STALE RECORDS AT THE HEAD OF THE QUEUE
+  // Four crossings of four picks fill the output buffer, the lane, the slot and part of the queue, and
+  // three younger crossings of two picks queue behind them. pair_ready stays low until the old records
+  // have aged past 64 crossings while the young ones have not. The interface lets the output idle one
+  // cycle for each stale record dropped at the head of the queue while valid records wait, so the
+  // cycles with pair_valid low between the stall's end and the last young pair may not outnumber the
+  // stale drops counted after the stall.
+  task automatic stale_case();
+    longint    absolute;
+    longint    stall_end;
+    longint    last_transfer;
+    int        idle;
+    int        low_cycles;
+    int        quiet;
+    int        at_end;
+    int        queue_drops;
+    int        stale_drops;
+    spf_axi_op read_op;
+    absolute = absolute_now() + 2;
+    for (int index = 0; index < 4; index++)
+      push_plan(backlog_plan(absolute + index, 1'b1), absolute + index, crossing_start(absolute + index));
+    for (int index = 45; index < 48; index++)
+      push_plan(backlog_plan(absolute + index, 1'b0), absolute + index, crossing_start(absolute + index));
+    stall_from = read_start(absolute) + 9;
+    stall_end = read_start(absolute) + 130;
+    stall_to = stall_end;
+    while (cycle < stall_end - 8)
+      tick();
+    read_op = new(1'b0, ADDR_STALE_DROP, '0, '0);
+    read_queue.push_back(read_op);
+    wait_op(read_op);
+    if (read_op.taken_edge > stall_end || read_op.resp != RESP_OKAY)
+      fail($sformatf("bench: STALE_DROP_COUNT read at edge %0d, after the stall's end at %0d", read_op.taken_edge, stall_end));
+    at_end = int'(read_op.rdata);
+    while (cycle < stall_end)
+      tick();
+    idle = 0;
+    low_cycles = 0;
+    quiet = 0;
+    last_transfer = -1;
+    while (quiet < 40) begin
+      if (pair_valid === 1'b1) begin
+        idle = low_cycles;
+        last_transfer = cycle;
+        quiet = 0;
+      end
+      else begin
+        low_cycles++;
+        quiet++;
+      end
+      tick();
+    end
+    drain();
+    check_counters(queue_drops, stale_drops);
+    $display("stale case: %0d stale drops, %0d after the stall ended at cycle %0d, %0d cycles with pair_valid low before the last pair at cycle %0d",
+             stale_drops, stale_drops - at_end, stall_end, idle, last_transfer);
+    if (idle > stale_drops - at_end)
+      fail($sformatf("after a stall beyond the permitted length pair_valid was low in %0d cycles while records waited, but only %0d stale records were dropped",
+                     idle, stale_drops - at_end));
+    clear_counters();
+  endtask
+
   // OUTPUT RULES
   task automatic test_output();
     spf_crossing_stubs plan;
@@ -2440,6 +2810,7 @@ module spf_tb;
     if (stale_drops == 0)
       fail("a stall of 160 cycles dropped no stale record");
     clear_counters();
+    stale_case();
 
     // Dense flag patterns under periodic back-pressure of every short period
     configure_scan(0, 32'h0000_0000, 32'h0000_0101, 1'b0, 32'h0000_FFFF);
@@ -2493,8 +2864,18 @@ module spf_tb;
     core_leave = NEVER;
     axi_enter = 3;
     axi_leave = NEVER;
+    axi_direct = 1'b0;
     hold_until = 0;
     stubs_driven = 0;
+    drop_checks = 0;
+    drop_checks_exact = 0;
+    span_writes = 0;
+    span_inside = 0;
+    span_after = 0;
+    foreach (stale_zero[index]) begin
+      stale_zero[index] = 0;
+      stale_offset[index] = 0;
+    end
     traffic = TRAFFIC_OFF;
     traffic_crossings = 0;
     traffic_first = -1;
