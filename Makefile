@@ -60,7 +60,8 @@ check:
 
 # The full sign-off of both revisions: every result from a clean checkout, the
 # project's own checks of what the command does not judge, the command itself,
-# and the hand-off views.
+# and the hand-off views. SIGNOFF_FLAGS passes --release or --record on.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-level
 signoff:
 	$(MAKE) signoff-level
@@ -71,7 +72,7 @@ signoff-level:
 	$(MAKE) final gds eco picture final-picture
 	$(MAKE) check-floorplan check-placed check-sram-slew check-final
 	$(MAKE) scan-shift xprop clock-report
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 
 # The README's pictures, drawn from the final layout (make doc-picture
@@ -80,40 +81,158 @@ DOC_PICTURE ?= doc/layout.png
 
 
 # HAND-OFF VIEWS
-# Timing views and parasitics for each corner, each corner in a session of its
-# own, and the SDC of each mode, the abstract, netlist and GDS of the final
-# layout.
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_FILES   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-  $(HANDOFF_DIR)/$(TOP)_shift.sdc $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v
-HANDOFF_ENV = $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+# One folder that chip integration takes as it is: the final database, DEF,
+# GDS and netlist, the abstract, a timing model and parasitics for each
+# corner, the SDC of each mode, and the timing reports of the sign-off run
+# that judged this layout. Revision B's folder also holds the base's abstract
+# and sign-off's comparison of the two.
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_LAYOUT   ?= $(PNR_DIR)
+HANDOFF_NAME      = $(basename $(notdir $(SIGNOFF_CONFIG)))
+HANDOFF_SIGNOFF  ?= build/signoff/$(HANDOFF_NAME)
+HANDOFF_BASE     ?=
+REVB_HANDOFF_DIR ?= build/revb/handoff
+HANDOFF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES    := func shift
+HANDOFF_REPORTS  := setup.rpt hold.rpt effective.sdc
 
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
+HANDOFF_LAYOUT_FILES := $(foreach view,odb def gds v,$(HANDOFF_DIR)/$(TOP).$(view))
+HANDOFF_FILES := $(HANDOFF_LAYOUT_FILES) $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(HANDOFF_LAYOUT) NUM_CORES=$(PNR_THREADS) DESIGN_NAME=$(TOP) \
+  HANDOFF_DIR=$(HANDOFF_DIR)
 
-$(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.lib: HANDOFF_VIEWS := timing sdc abstract
+.PHONY: handoff handoff-timing handoff-frozen
+handoff: $(HANDOFF_FILES) handoff-timing $(if $(HANDOFF_BASE),handoff-frozen)
+	@{ printf '%s\n' "$$HANDOFF_INDEX"; \
+	  test -z "$(HANDOFF_BASE)" || printf '%s\n' "$$HANDOFF_INDEX_BASE"; \
+	  echo; \
+	  echo "layout    $(HANDOFF_LAYOUT), DEF sha256 $$(sha256sum < $(HANDOFF_DIR)/$(TOP).def | cut -d' ' -f1)"; \
+	  echo "sign-off  $(HANDOFF_SIGNOFF), $$(jq -r '"\(.name) \(.verdict)"' $(HANDOFF_DIR)/timing/report.json)"; \
+	  gds=$$(sha256sum < $(HANDOFF_DIR)/$(TOP).gds | cut -d' ' -f1); \
+	  grep -q $$gds $(HANDOFF_DIR)/timing/report.json && judged="read by that run" || judged="NOT the file that run read"; \
+	  echo "GDS       sha256 $$gds, $$judged"; \
+	} > $(HANDOFF_DIR)/README.txt
+	@tail -1 $(HANDOFF_DIR)/README.txt
+
+# LAYOUT
+# The layout is read as it stands and never rebuilt from here, so that a
+# hand-off of a copied layout cannot start a layout stage. A copy keeps its
+# time while its content is unchanged.
+$(HANDOFF_LAYOUT_FILES): FORCE
+	@mkdir -p $(@D)
+	@test -r $(HANDOFF_LAYOUT)/7_eco$(suffix $@) || { echo "handoff: no $(HANDOFF_LAYOUT)/7_eco$(suffix $@)"; exit 1; }
+	@cmp -s $(HANDOFF_LAYOUT)/7_eco$(suffix $@) $@ || cp $(HANDOFF_LAYOUT)/7_eco$(suffix $@) $@
+
+$(HANDOFF_DIR)/scan_chains.txt: FORCE
+	@mkdir -p $(@D)
+	@test -r $(HANDOFF_LAYOUT)/scan_chains.txt || { echo "handoff: no $(HANDOFF_LAYOUT)/scan_chains.txt"; exit 1; }
+	@cmp -s $(HANDOFF_LAYOUT)/scan_chains.txt $@ || cp $(HANDOFF_LAYOUT)/scan_chains.txt $@
+
+# TIMING VIEWS
+# Each corner in a session of its own, in the functional mode. The abstract
+# comes with the slow corner.
+$(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.lib: HANDOFF_VIEWS := timing abstract
 $(HANDOFF_DIR)/$(TOP)_%.lib: HANDOFF_VIEWS ?= timing
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/7_eco.odb $(PNR_FLOW)/handoff.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).odb $(PNR_FLOW)/handoff.tcl $(SDC_FILES) \
+  $(foreach rc,slow typical fast,$(HANDOFF_LAYOUT)/parasitics/7_eco/$(rc).spef)
+	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=constraints/func.sdc HANDOFF_VIEWS="$(HANDOFF_VIEWS)" \
-	  $(PNR_TOOL) -exit $(PNR_FLOW)/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
-	@grep -h "^worst slack" $(HANDOFF_DIR)/$*.log || true
+	  $(PNR_TOOL) -exit $(PNR_FLOW)/handoff.tcl > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
+	@grep -h "^worst slack" $(HANDOFF_DIR)/logs/$*.log || true
 
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(PNR_DIR)/7_eco.odb $(PNR_FLOW)/handoff.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
-	$(HANDOFF_ENV) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=shift HANDOFF_SDC=constraints/shift.sdc HANDOFF_VIEWS=sdc \
-	  $(PNR_TOOL) -exit $(PNR_FLOW)/handoff.tcl > $(HANDOFF_DIR)/shift.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/shift.log; exit 1; }
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP)_%.lib
+	@test -f $@
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.lib
+	@test -f $@
 
-$(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/7_eco.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# MODE CONSTRAINTS
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_DIR)/$(TOP).odb $(PNR_FLOW)/handoff.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=$* HANDOFF_SDC=constraints/$*.sdc HANDOFF_VIEWS=sdc \
+	  $(PNR_TOOL) -exit $(PNR_FLOW)/handoff.tcl > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
 
-$(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/7_eco.v
-	@mkdir -p $(@D)
-	cp $< $@
+# SIGN-OFF TIMING
+# Copied from the sign-off run of this layout every time, so that a missing
+# or foreign run stops the hand-off. The run must be of this revision's
+# configuration and have read this DEF.
+handoff-timing: $(HANDOFF_DIR)/$(TOP).def
+	@test -r $(HANDOFF_SIGNOFF)/report.json || { echo "handoff: no sign-off run in $(HANDOFF_SIGNOFF)"; exit 1; }
+	@test "$$(jq -r .name $(HANDOFF_SIGNOFF)/report.json)" = $(HANDOFF_NAME) \
+	  || { echo "handoff: $(HANDOFF_SIGNOFF) is no run of $(SIGNOFF_CONFIG)"; exit 1; }
+	@grep -q "$$(sha256sum < $< | cut -d' ' -f1)" $(HANDOFF_SIGNOFF)/report.json \
+	  || { echo "handoff: $(HANDOFF_SIGNOFF) did not judge $(HANDOFF_LAYOUT)/7_eco.def"; exit 1; }
+	@rm -rf $(HANDOFF_DIR)/timing
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  mkdir -p $(HANDOFF_DIR)/timing/$$mode/$$corner; \
+	  for report in $(HANDOFF_REPORTS); do \
+	    cp $(HANDOFF_SIGNOFF)/timing/$$mode/$$corner/$$report $(HANDOFF_DIR)/timing/$$mode/$$corner/ \
+	    || { echo "handoff: $(HANDOFF_SIGNOFF) has no $$mode/$$corner/$$report"; exit 1; }; \
+	  done; done; done
+	@cp $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_DIR)/timing/report.json
+	@jq -r '.checks | (.slack, .clocks) | .items[] | "\(.status)  \(.name)  \(.text)"' $(HANDOFF_SIGNOFF)/report.json \
+	  > $(HANDOFF_DIR)/timing/slack.txt
+	@echo "handoff: timing of $(HANDOFF_SIGNOFF), $$(jq -r .verdict $(HANDOFF_SIGNOFF)/report.json)"
+
+# REVISION B AGAINST THE BASE
+# Sign-off's frozen check compares pins, pin order and outline with the base's
+# final layout. Its result goes beside both abstracts, and the base's abstract
+# must come from that same layout.
+handoff-frozen: $(HANDOFF_DIR)/$(TOP).def
+	@test -r $(HANDOFF_BASE)/$(TOP).lef || { echo "handoff: no base abstract in $(HANDOFF_BASE)"; exit 1; }
+	@! cmp -s $< $(HANDOFF_BASE)/$(TOP).def || { echo "handoff: $(HANDOFF_LAYOUT) holds the base's layout"; exit 1; }
+	@grep -q "$$(sha256sum < $(HANDOFF_BASE)/$(TOP).def | cut -d' ' -f1)" $(HANDOFF_SIGNOFF)/report.json \
+	  || { echo "handoff: $(HANDOFF_BASE) holds another layout than the one $(HANDOFF_SIGNOFF) compared with"; exit 1; }
+	@jq -e '.checks.frozen.status | IN("pass", "fail")' $(HANDOFF_SIGNOFF)/report.json > /dev/null \
+	  || { echo "handoff: $(HANDOFF_SIGNOFF) has no result of the frozen check"; exit 1; }
+	@mkdir -p $(HANDOFF_DIR)/base
+	@cp $(HANDOFF_BASE)/$(TOP).lef $(HANDOFF_DIR)/base/$(TOP).lef
+	@jq -r '.checks.frozen | "\(.status)  frozen", (.items[] | "\(.status)  \(.name)  \(.text)")' \
+	  $(HANDOFF_SIGNOFF)/report.json > $(HANDOFF_DIR)/frozen.txt
+	@cat $(HANDOFF_DIR)/frozen.txt
+
+# INDEX
+define HANDOFF_INDEX
+Generated by make handoff. Do not edit, the next hand-off rewrites it.
+
+$(TOP) hand-off views. The integration notes of the design tell how to
+load them.
+
+$(TOP).odb, $(TOP).def
+    routed database, and the same as DEF
+$(TOP).gds
+    merged layout, top cell $(TOP), SRAM macros included
+$(TOP).v
+    final netlist, without tap and fill cells
+scan_chains.txt
+    clock, length and flops of each scan chain, in shift order
+$(TOP).lef
+    abstract with every pin, every layer blocked over the die, and VDD and
+    VSS on the met4 and met5 straps
+$(TOP)_<corner>.lib, $(TOP)_<corner>.spef
+    timing model in func with the clock ports undriven, and parasitics with
+    that corner's RC rules
+$(TOP)_func.sdc, $(TOP)_shift.sdc
+    constraints of each mode, flat, at ss
+timing/<mode>/<corner>/
+    sign-off's setup.rpt and hold.rpt (worst paths of each group) and
+    effective.sdc (port budgets as timed)
+timing/report.json, timing/slack.txt
+    the sign-off run's record, and its slack and clock items
+logs/
+    the sessions that wrote the views
+endef
+
+define HANDOFF_INDEX_BASE
+base/$(TOP).lef
+    abstract of the base revision, from $(HANDOFF_BASE)
+frozen.txt
+    sign-off's frozen check of pins, pin order and outline against the base
+endef
+export HANDOFF_INDEX HANDOFF_INDEX_BASE
 
 # REVISION B
 # The base files stay as they are. Revision B is a copy of the RTL, the model,
@@ -129,7 +248,8 @@ REVB_VARS = RTL_FILES="$(addprefix $(REVB_SRC)/,$(RTL_FILES))" SIM_BENCH="$(addp
   SIM_RUNS="$(SIM_RUNS) wide" SYNTH_DIR=$(REVB_DIR)/synth PNR_DIR=$(REVB_DIR)/pnr PNR_FLOW=$(REVB_SRC)/flow \
   PLACED_DEF=$(REVB_DIR)/pnr/3_place.def PLACED_NETLIST=$(REVB_DIR)/pnr/3_place.v SIM_DIR=$(REVB_DIR)/sim \
   DFT_DIR=$(REVB_DIR)/dft XPROP_RTL_DIR=$(REVB_SRC)/rtl XPROP_TB=$(REVB_SRC)/tests/xprop_tb.sv EQUIVALENCE_DIR=$(REVB_DIR)/equivalence \
-  SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml SIGNOFF_EARLY_DIR=$(REVB_DIR)/signoff-early HANDOFF_DIR=$(REVB_DIR)/handoff \
+  SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml SIGNOFF_EARLY_DIR=$(REVB_DIR)/signoff-early \
+  HANDOFF_DIR=$(REVB_HANDOFF_DIR) HANDOFF_BASE=$(HANDOFF_DIR) \
   DOC_PICTURE=doc/layout_revb.png
 
 $(REVB_DIR)/src.applied: $(REVB_PATCHES) $(REVB_BASE)

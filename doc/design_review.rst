@@ -5,7 +5,9 @@ The plan was reviewed before any design work by working concrete cases through
 it. A second round, on the plan and the requirements alone, added DR-14 to
 DR-18, and a third, on revision B's rows and layout, DR-19 to DR-28. Each finding below was a case that failed on the plan as it then stood.
 The fix is in the interface document or the design plan, and the last column
-names the testbench run (``+test=NAME``) or the layout step that shows it.
+names the testbench run (``+test=NAME``), the check or the run that shows it.
+The testbench runs named there pass in the release sign-off runs, R7 for
+the base and BR3 for revision B.
 
 .. list-table::
    :header-rows: 1
@@ -84,32 +86,37 @@ names the testbench run (``+test=NAME``) or the layout step that shows it.
      - high
      - Channel widths set from the synthesized area, the register block moved
        into the band beside the selector.
-     - first global route, congestion map
+     - first global route of P3 without overflow (run record, band crossings),
+       sign-off ``routing`` in R5
    * - DR-10
      - The banks' met4 supply stripes, turned a quarter, run parallel to met5,
        so a stock macro grid made no vias and all eight banks floated.
      - high
      - A macro grid per orientation lays met5 straps over each bank's stripes.
-     - floorplan check, sign-off ``macros``, ``grid`` and ``ir``
+     - ``make check-placed`` in R6, sign-off ``macros``, ``grid`` and ``ir`` in
+       R5 and BR2
    * - DR-11
      - The count table was costed at 800 cells per bank. Its floor is about
        1,300, which took utilization in the planned core to 51%.
      - medium
      - Costed at 1,300 cells, outline sized from the first synthesis.
-     - synthesis report (plan, Sizes)
+     - synthesis runs S1 and S2 (run record, sizing), utilization 44.0% at the
+       floorplan of P5
    * - DR-12
      - The SRAM's address pins carry a 0.04 ns slew limit that only the
        largest inverters meet at the ss corner.
      - low
      - Read address register at the bank's band-side corner, pins listed as
        macro pins with a slew limit in the SDC.
-     - sign-off ``electrical``
+     - sign-off ``electrical`` in R5 and BR2, ``make check-sram-slew`` after
+       layout (P3 in the run record on band crossings, and in R6)
    * - DR-13
      - The broadcast also needs the outer slots' occupancy (136 bits), and
        revision B needs a second flag per compare.
      - low
      - Both in the plan. Room left for the second gather.
-     - revision B floorplan
+     - revision B layouts BP2 and BP4 (run record, revision B routing),
+       sign-off ``routing`` in BR1 and BR2
    * - DR-14
      - Every crossing with two or more matches and ``pair_ready`` high every
        second cycle. Strict slot priority took every credit, the queue never
@@ -134,7 +141,8 @@ names the testbench run (``+test=NAME``) or the layout step that shows it.
      - medium
      - A 0.25 ns bound on port skew in the integration notes, added to the
        inter-clock uncertainty for setup and hold in both directions.
-     - sign-off ``slack`` with the SDC's inter-clock uncertainty
+     - sign-off ``slack`` and ``sdc`` with the SDC's inter-clock uncertainty in
+       R5 and BR2. Nothing tests a divider that exceeds the bound.
    * - DR-17
      - The orbit marker wired to ``bx_zero``. 3,564 crossings is not a
        multiple of 128, so every orbit emptied the ring.
@@ -148,7 +156,8 @@ names the testbench run (``+test=NAME``) or the layout step that shows it.
      - medium
      - Defined by formula for both signs, with zero taken as positive. Still
        to be approved by the trigger group.
-     - revision B ``wide`` (edges for each sign and zero)
+     - revision B ``wide`` (edges for each sign and zero). The approval is
+       still open, and no test can cover it.
    * - DR-19
      - With ``pair_ready`` high and three records queued, crossing ``c``'s
        only record (word 1) waits in the slot while the queue has the turn,
@@ -185,8 +194,8 @@ names the testbench run (``+test=NAME``) or the layout step that shows it.
        change while pairing runs, with an 8-cycle span in which crossings may
        mix values, and allows the constants to change only while ``ENABLE`` is
        0.
-     - not tested; the testbench changes these only between crossings far
-       apart
+     - Nothing covers it. The testbench changes these registers only between
+       crossings far apart (verification notes, Known gaps).
    * - DR-23
      - Revision B adds wires across the band (frame sums, doubled gather), and
        the plan gave no routing evidence for it.
@@ -194,7 +203,8 @@ names the testbench run (``+test=NAME``) or the layout step that shows it.
      - Band crossings counted (686 nets at the east edge of channel B, base
        651) and the route closed with density 0.66 and a full global route
        (run record, Revision B routing).
-     - revision B layout, sign-off ``routing``
+     - layouts BP2 and BP4 routed without violations, sign-off ``routing`` in
+       BR1 and BR2
    * - DR-24
      - "24 sums for each inner quarter and outer lane" read as if three outer
        quarters were kept per inner quarter, which would break ``NEIGHBORS``.
@@ -225,4 +235,63 @@ names the testbench run (``+test=NAME``) or the layout step that shows it.
        up from the plan.
      - low
      - The plan lists revision B's files and where its registers went.
-     - 
+     - Nothing covers it. The fix is text in the plan (Revision B).
+
+Findings on the implementation
+------------------------------
+
+A reading of the repository before the final sign-off runs found eight faults
+in the flow, the testbench and the documents. Each is fixed or covered as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 38 18
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - IF-1
+     - The clock tree script passed the layout tool's own skew option, which
+       is not OpenROAD's.
+     - The option comes from a hook with the tool's files, and the script
+       keeps to OpenROAD's options.
+     - P6 rebuilt to the same DEF as P5
+   * - IF-2
+     - An open tool ran the placement check from the Makefile, and drew the
+       pictures and ran the floorplan checks, with no failure of the layout
+       tool shown.
+     - The layout tool runs every layout check. The pictures and the routed
+       extraction stay with OpenROAD, and the tools' notes say what the
+       layout tool failed at there.
+     - the checks of ``make signoff`` in the release run
+   * - IF-3
+     - Revision B's mutant on the test-mode input of the reset bypass mux
+       survived.
+     - Resets asserted with ``test_mode`` high (verification notes,
+       Testbench checks).
+     - ``resets``, mutants check of BR3
+   * - IF-4
+     - The two drop counters were checked only as a sum.
+     - Each has its own range from the model.
+     - ``workload``, ``output``, ``bx_zero``
+   * - IF-5
+     - Register writes while pairing runs were specified and not tested.
+     - A sweep of writes around reads, old or new values in the span.
+     - ``registers``, ``wide``
+   * - IF-6
+     - The interface said stale records drop without waiting, and the RTL
+       idles the output one cycle for each.
+     - The interface states the RTL's behaviour and its reason.
+     - ``output`` (idle cycles bounded by the stale drops)
+   * - IF-7
+     - Two branches of the pair queue were never reached.
+     - The design plan (Pair output) shows that no input reaches them, and
+       the testbench checks the order that the argument implies.
+     - every run; coverage lists the two lines
+   * - IF-8
+     - The README quoted the base from R5 and revision B from BR2, on
+       different commits.
+     - Every figure of the README comes from the release run, on one commit.
+     - R7 and BR3 (runs, Release 1.0)

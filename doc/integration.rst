@@ -1,38 +1,260 @@
 Integration notes
 =================
 
-``stub_pair_filter`` is a flat hard block with eight SRAM macros. These notes
-give what the chip around it must provide and what it can rely on. Port
-behaviour and the register map are in the interface document (Interface of
-stub_pair_filter).
+``stub_pair_filter`` is a flat hard block of 2054.36 x 1283.84 um with eight
+SRAM macros, closed at 80 MHz at the ss corner. These notes give what the chip
+around it must provide, what it can rely on, and how to load the views that
+we hand off. Port behaviour and the register map are specified in the
+interface document (Interface of stub_pair_filter). Where the two revisions
+differ, both are given.
+
+Revisions
+---------
+
+Both revisions have the same die, pins and pin order, so either drops into
+the same place. Revision B adds the wide window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - revision
+     - layout
+     - sign-off
+     - state
+   * - base
+     - P5
+     - R5
+     - SIGNOFF PASS, 29 checks passed
+   * - B
+     - BP4
+     - BR2
+     - not signed off. Setup misses by 0.061 ns at ss on 6 of 18,130
+       endpoints, inside the block (bank 3's read register to row 7). The
+       ports are not involved.
+   * - both, final
+     - (placeholder)
+     - (placeholder)
+     - **To be filled** from the final sign-off runs of both revisions on one
+       commit, which also fill every other placeholder below.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the base into ``build/handoff``, and
+``make revb-handoff`` those of revision B into ``build/revb/handoff``. Each
+folder can be taken as it is, and its ``README.txt`` (written by make) lists
+the files with the layout they came from, the checksum of its DEF and the
+verdict of the sign-off run whose reports it holds. Its last line tells
+whether the GDS is the file that run checked. A GDS merged again after the
+run can differ in its bytes even from the same DEF, and should be handed on
+only after a sign-off run has read it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``stub_pair_filter.odb``, ``stub_pair_filter.def``
+     - the routed database, for the layout tool, and the same layout as DEF
+       for every other tool
+   * - ``stub_pair_filter.gds``
+     - the merged layout with the kit's cells and the SRAM macros, top cell
+       ``stub_pair_filter``. Unused kit cells stand beside it as further top
+       cells, so name the top cell when reading the file.
+   * - ``stub_pair_filter.v``
+     - the final netlist, without tap and fill cells
+   * - ``scan_chains.txt``
+     - clock, length and flops of each scan chain, from ``scan_in`` on
+   * - ``stub_pair_filter.lef``
+     - the abstract (pins, obstructions, supply pins)
+   * - ``stub_pair_filter_<corner>.lib``
+     - timing model in ``func`` for ``ss_100C_1v60``, ``tt_025C_1v80`` and
+       ``ff_n40C_1v95``
+   * - ``stub_pair_filter_<corner>.spef``
+     - parasitics of the same session, with the kit's maximum, nominal and
+       minimum RC rules, in that order of the corners, and every coupling
+       counted to ground
+   * - ``stub_pair_filter_func.sdc``, ``stub_pair_filter_shift.sdc``
+     - the block's constraints of each mode, written flat at ss from the
+       final layout, as sign-off reads them
+   * - ``timing/<mode>/<corner>/``
+     - sign-off's ``setup.rpt`` and ``hold.rpt`` (the worst paths of each
+       path group) and ``effective.sdc`` (the constraints as timed, with the
+       port budgets and their reference registers)
+   * - ``timing/report.json``, ``timing/slack.txt``
+     - the sign-off run's record, and its slack and clock items
+   * - ``base/stub_pair_filter.lef``, ``frozen.txt``
+     - revision B only. The base's abstract and the lines of sign-off's
+       ``frozen`` check that compare pins, pin order and outline with the
+       base's final layout
+
+Revision B's hand-off needs the base's folder first, which ``HANDOFF_DIR``
+names. The timing reports are copied from the sign-off run of the same layout
+and never recomputed. The hand-off stops when that run is missing, when it is a
+run of the other revision, or when it did not read the DEF being handed off.
+Revision B's hand-off also stops unless the base folder holds the layout that
+its ``frozen`` check compared with. The layout is read as it stands, so a
+hand-off never starts a layout stage.
+
+The variables below point the hand-off elsewhere, for example at a copy of a
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - variable
+     - default
+     - meaning
+   * - ``HANDOFF_LAYOUT``
+     - ``PNR_DIR``
+     - folder of the final layout
+   * - ``HANDOFF_SIGNOFF``
+     - ``build/signoff/<name>``
+     - output folder of the sign-off run (``--out``)
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``
+     - the base's hand-off folder
+   * - ``REVB_HANDOFF_DIR``
+     - ``build/revb/handoff``
+     - revision B's hand-off folder
+
+Each corner's timing model and parasitics are written in a session that loads
+that corner alone, because with several corners loaded the fast model takes
+the slow delays. The SRAM has a typical view only. The slow and typical
+corners read a copy of it with the slew limits of its other inputs on the
+address and mask pins, the fast corner the same copy under its own name.
+
+In a chip flow the block is placed from the abstract and timed from the
+timing model of each corner. For flat timing, read the netlist, the SRAM's
+Liberty from the kit and each corner's SPEF on the block's instance
+(``read_spef -path``). A simulation of the netlist needs the kit's cell and
+SRAM models.
 
 Clocks
 ------
 
-``clk`` (80 MHz) and ``axi_clk`` (40 MHz) are both ports. ``axi_clk`` must be a
-divide-by-two of ``clk`` whose rising edges fall on every other rising edge of
-``clk``. The block times every path between the two clocks as synchronous and
-has no synchronizer between them, and both clock trees inside the block are
-built to the same insertion delay.
+``clk`` (12.5 ns) and ``axi_clk`` (25 ns) are both ports. ``axi_clk`` must be
+``clk`` divided by two outside the block, with its rising edges on every
+other rising edge of ``clk`` and its falling edges on the rising edges in
+between. The block times every path between the two clocks as synchronous
+and has no synchronizer between them, and both of its trees are built to the
+same insertion delay.
 
-The skew between the two clock ports, as they arrive at the block's pins, must
-not exceed 0.25 ns in either direction at any corner. The block is signed off
-with that skew added to the inter-clock uncertainty (0.625 ns for setup and
-0.30 ns for hold between ``clk`` and ``axi_clk``). A divider whose output lags
-``clk`` by more than that breaks hold on the paths from the counters to the
-register read-back, and no slower clock cures it.
+The skew between the two clock ports, as the clocks arrive at the block's
+pins, must not exceed 0.25 ns in either direction at any corner. Sign-off adds
+that skew to the inter-clock uncertainty (0.625 ns for setup and 0.30 ns for
+hold between ``clk`` and ``axi_clk``). A divider whose output lags ``clk`` by
+more breaks hold on the paths from the counters to the register read-back,
+and no slower clock cures it.
 
-Both clocks must run while either reset is applied. In scan shift both clocks
-run at 25 MHz (40 ns).
+Sign-off drives every input, the clock ports included, with a
+``sky130_fd_sc_hd__buf_4``. The timing models leave the two clock ports
+undriven, since the chip's tree drives them. The two pins carry different
+loads (19.6 fF and 5.9 fF at ss in the base), so one kind of driver delays
+their edges differently. In the base's hand-off at ss, the session that keeps
+sign-off's drivers reports 0.12 ns of setup slack and the session with both
+clock pins undriven 0.06 ns, on a path from ``axi_clk`` to ``clk``. The skew
+limit therefore applies to the edges as they arrive at the pins, after the
+chip's own drivers, and the chip must count any difference between the two
+arrivals against the 0.25 ns.
+
+.. list-table:: Clock pins in the timing models
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - revision
+     - corner
+     - ``clk`` pin
+     - ``clk`` insertion
+     - ``axi_clk`` pin
+     - ``axi_clk`` insertion
+   * - base
+     - ss
+     - 19.6 fF
+     - 3.364 to 3.746 ns
+     - 5.9 fF
+     - 3.425 to 3.443 ns
+   * - base
+     - tt
+     - 18.5 fF
+     - 1.851 to 2.043 ns
+     - 5.7 fF
+     - 1.883 to 1.896 ns
+   * - base
+     - ff
+     - 17.6 fF
+     - 1.226 to 1.337 ns
+     - 5.6 fF
+     - 1.247 to 1.263 ns
+   * - B
+     - ss
+     - 12.3 fF
+     - 3.843 to 5.095 ns
+     - 7.8 fF
+     - 3.855 to 3.887 ns
+   * - B
+     - tt
+     - 11.8 fF
+     - 2.090 to 2.775 ns
+     - 7.3 fF
+     - 2.132 to 2.151 ns
+   * - B
+     - ff
+     - 11.5 fF
+     - 1.369 to 1.790 ns
+     - 7.0 fF
+     - 1.423 to 1.436 ns
+
+The insertion delays are the least and greatest clock tree path of the models
+of P5 and BP4, with an ideal edge at the pin. Sign-off found the mean arrival
+of ``clk`` at the registers at 3.733 ns at ss in R5, with a buf_4 on the pin.
+
+In scan shift both clocks run at 25 MHz (40 ns) and in phase. Both clocks must
+run while either reset is applied.
 
 Resets
 ------
 
 ``rst_n`` (core) and ``axi_rst_n`` (register side) are active low and may
-change at any time. Each is synchronized inside the block to its own clock, so
-the logic enters and leaves reset on a clock edge, two edges after the pin
-changes. The two resets are independent, and either can be applied alone.
-``test_mode`` bypasses both synchronizers and is only for scan.
+change at any time. Each passes a two-flop synchronizer of its own clock, so
+the logic enters and leaves reset at the second edge of that clock after the
+pin changes. The two resets are independent and either can be applied alone.
+``test_mode`` bypasses both synchronizers and is for scan only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - reset
+     - clock
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - the ring, the rows, the queue and the output buffer, the alignment and
+       the counters. ``pair_valid`` is low while it lasts.
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - the AXI slave, ``CONTROL`` and ``NEIGHBORS`` (and ``WIDE_CONTROL`` in
+       revision B), which stops pairing. The constants keep their values.
+
+We bring the block up in this order:
+
+#. Start both clocks and hold both resets low for at least two edges of each
+   clock.
+#. Release both resets, and wait for the AXI readies to rise before the
+   first transfer.
+#. Pulse ``bx_zero`` to align the crossing counter.
+#. Write the constants (``PROJECTION``, ``WINDOW``, ``ORIGIN_*``,
+   ``PT_SCALE``, ``PHI_*``), which have no reset, and ``NEIGHBORS`` if the
+   default is not wanted. In revision B, write ``WIDE_WINDOW`` before
+   setting ``WIDE_ENABLE``.
+#. Write ``CONTROL`` with the ring offset and ``ENABLE`` set. The offset must
+   exceed the largest lateness of the concentrators, in crossings, by two.
+
+The offset can only be changed with ``ENABLE`` clear.
 
 Crossing alignment
 ------------------
@@ -41,136 +263,373 @@ Crossing alignment
 the orbit. ``bx_zero`` must be high in the first cycle of crossing 0 and its
 pulses must be a multiple of 256 ``clk`` cycles apart. The LHC orbit of 3,564
 crossings is not a multiple of 128, so the orbit marker must not drive
-``bx_zero`` directly: a pulse that finds the block elsewhere than crossing 0
+``bx_zero`` directly. A pulse that finds the block elsewhere than crossing 0
 empties the ring and is counted as a misalignment.
 
-Bring-up
---------
+Port budgets
+------------
 
-#. Release both resets with both clocks running.
-#. Pulse ``bx_zero`` to align the crossing counter.
-#. Write the constants (``PROJECTION``, ``WINDOW``, ``ORIGIN_*``,
-   ``PT_SCALE``, ``PHI_*``), which have no reset, and ``NEIGHBORS`` if the
-   default is not wanted.
-#. Write ``CONTROL`` with the ring offset and ``ENABLE`` set. The offset must
-   exceed the largest lateness of the concentrators, in crossings, by two.
+The budgets are the delays that the chip may take outside the block. They
+count from the mean clock arrival at the block's registers, so in the
+sign-off constraints each port delay refers to the register nearest that
+mean. ``timing/<mode>/<corner>/effective.sdc`` in the hand-off folder shows
+the reference registers as they were timed.
 
-The offset can only be changed with ``ENABLE`` clear.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 16 26
+
+   * - ports
+     - delay outside the block
+     - clock
+     - share of the period
+   * - ``stub_valid``, ``stub_data``, ``stub_bx``, ``bx_zero``
+     - 5.6 ns input
+     - ``clk``
+     - 45%
+   * - ``pair_data``, ``pair_valid``
+     - 8.1 ns output
+     - ``clk``
+     - 65%
+   * - ``pair_ready``
+     - 8.1 ns input
+     - ``clk``
+     - 65%
+   * - ``s_axi_*``
+     - 12.5 ns input and output
+     - ``axi_clk``
+     - 50%
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
+     - 3.125 ns in ``func``, 10 ns in ``shift``
+     - ``clk``
+     - 25%
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - 6.25 ns in ``func``, 10 ns in ``shift``
+     - ``axi_clk``
+     - 25%
+   * - ``rst_n``, ``axi_rst_n``
+     - 10 ns maximum delay into the synchronizers
+     - asynchronous
+     - 
+
+The link formatter owns 65% of the cycle on the pair output. It gets 8.1 ns of
+the 12.5 ns for ``pair_data`` and ``pair_valid`` after they leave the block,
+and may take 8.1 ns before ``pair_ready`` reaches the block, so its own logic
+and the wires to it must fit in those 8.1 ns. On the block's side,
+``pair_data`` and ``pair_valid`` come from the output buffer's head register
+beside the east pins, and ``pair_ready`` only moves the buffer's read pointer
+and reloads that register.
+
+Every input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and every
+output to carry 10 fF. Hold is signed off with a minimum delay of 0 ns on
+every port. In ``shift`` the functional ports keep their functional budgets.
+
+Timing views against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We compared setup and hold arcs of a few inputs in each corner's timing model
+with sign-off's worst path from the same port in ``func``. For setup, the
+sign-off figure is the delay from the pin to the register plus the register's
+setup time, less the capture clock's arrival at the register. For hold, it is
+the capture clock's arrival plus the hold time, less the delay from the pin.
+Each is read from that path in ``setup.rpt`` or ``hold.rpt``. The model's
+figure is read at an ideal clock edge and at the slew that the path had at
+the pin.
+
+.. list-table:: Base, layout P5, run R5
+   :header-rows: 1
+   :widths: 10 20 16 18 18 18
+
+   * - corner
+     - port
+     - arc
+     - sign-off
+     - model
+     - model less sign-off
+   * - ss
+     - ``s_axi_awaddr[4]``
+     - setup, rise
+     - 6.466 ns
+     - 6.714 ns
+     - +0.248 ns
+   * - ss
+     - ``s_axi_rready``
+     - hold, fall
+     - 2.863 ns
+     - 2.747 ns
+     - -0.116 ns
+   * - tt
+     - ``s_axi_awaddr[4]``
+     - setup, rise
+     - 2.948 ns
+     - 3.066 ns
+     - +0.118 ns
+   * - tt
+     - ``pair_ready``
+     - setup, fall
+     - -0.402 ns
+     - -0.274 ns
+     - +0.128 ns
+   * - tt
+     - ``s_axi_rready``
+     - hold, rise
+     - 1.617 ns
+     - 1.555 ns
+     - -0.063 ns
+   * - ff
+     - ``s_axi_awaddr[2]``
+     - setup, fall
+     - 1.586 ns
+     - 1.668 ns
+     - +0.081 ns
+   * - ff
+     - ``pair_ready``
+     - setup, fall
+     - -0.357 ns
+     - -0.270 ns
+     - +0.087 ns
+   * - ff
+     - ``s_axi_awaddr[3]``
+     - hold, rise
+     - 1.090 ns
+     - 1.048 ns
+     - -0.042 ns
+
+.. list-table:: Revision B, layout BP4, run BR2
+   :header-rows: 1
+   :widths: 10 20 16 18 18 18
+
+   * - corner
+     - port
+     - arc
+     - sign-off
+     - model
+     - model less sign-off
+   * - ss
+     - ``s_axi_awaddr[5]``
+     - setup, rise
+     - 6.124 ns
+     - 6.442 ns
+     - +0.319 ns
+   * - ss
+     - ``s_axi_rready``
+     - hold, fall
+     - 3.261 ns
+     - 3.164 ns
+     - -0.097 ns
+   * - tt
+     - ``s_axi_awaddr[5]``
+     - setup, rise
+     - 2.824 ns
+     - 2.975 ns
+     - +0.152 ns
+   * - tt
+     - ``pair_ready``
+     - setup, rise
+     - -0.691 ns
+     - -0.559 ns
+     - +0.132 ns
+   * - tt
+     - ``s_axi_bready``
+     - hold, rise
+     - 1.858 ns
+     - 1.803 ns
+     - -0.055 ns
+   * - ff
+     - ``s_axi_awaddr[5]``
+     - setup, fall
+     - 1.601 ns
+     - 1.687 ns
+     - +0.086 ns
+   * - ff
+     - ``pair_ready``
+     - setup, rise
+     - -0.529 ns
+     - -0.443 ns
+     - +0.087 ns
+   * - ff
+     - ``s_axi_bready``
+     - hold, fall
+     - 1.254 ns
+     - 1.217 ns
+     - -0.037 ns
+   * - all
+     - (placeholder)
+     - 
+     - 
+     - 
+     - **To be filled** from the final sign-off runs on one commit and the
+       hand-off of the same layouts.
+
+The models ask for more setup time than sign-off, by 0.08 to 0.32 ns, and for
+less hold time, by 0.04 to 0.12 ns. Part of the difference is the clock pin's
+driver, which sign-off counts into the capture clock and the models leave
+out. The rest comes from the hand-off session's own extraction, which is not
+sign-off's. The setup side errs on the safe side. On hold, a chip timed with
+the models must keep 0.12 ns of margin at the block's inputs, or time the
+block flat from its netlist and parasitics.
 
 Pair output
 -----------
 
 The link formatter takes pairs on ``pair_valid`` and ``pair_ready`` with the
 usual valid/ready rules. ``pair_ready`` must not stay low for more than 16
-cycles in a row. Under that bound every pair leaves within 107 crossings of its
-read, so its 7-bit crossing number is unambiguous. A longer stall is not an
-error, but queued records of 64 crossings or older are then dropped and
+cycles in a row. Under that bound every pair leaves within 107 crossings of
+its read, so its 7-bit crossing number is unambiguous. A longer stall is not
+an error, but queued records of 64 crossings or older are then dropped and
 counted in ``STALE_DROP_COUNT``.
 
-Port budgets
-------------
+.. list-table:: Pair word
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - 6:0
+     - crossing number
+   * - 8:7, 10:9
+     - inner quarter and slot
+   * - 12:11, 14:13
+     - outer quarter and slot
+   * - 25:15
+     - inner position
+   * - 37:26
+     - phi
+   * - 46:38
+     - pT, signed, -255 to 255
+   * - 47
+     - 0 in the base. In revision B, set for a pair that matched the wide
+       window only, and always 0 while ``WIDE_ENABLE`` is clear.
+
+The formulas for phi and pT are in the interface document.
+
+Registers
+---------
+
+The register map is the same in both revisions except for the rows below. A
+driver written for the base runs unchanged on revision B, which behaves as the
+base while ``WIDE_ENABLE`` is clear.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 30 34
+   :widths: 12 44 44
 
-   * - ports
-     - delay outside the block
-     - clock
-   * - ``stub_valid``, ``stub_data``, ``stub_bx``, ``bx_zero``
-     - 5.6 ns input
-     - ``clk``
-   * - ``pair_ready``
-     - 8.1 ns input
-     - ``clk``
-   * - ``pair_data``, ``pair_valid``
-     - 8.1 ns output
-     - ``clk``
-   * - ``s_axi_*``
-     - 12.5 ns input and output
-     - ``axi_clk``
-   * - ``scan_in``, ``scan_out``
-     - 10 ns input and output, shift mode only
-     - ``clk`` (chains 0 to 6), ``axi_clk`` (chain 7)
-   * - ``rst_n``, ``axi_rst_n``
-     - asynchronous
-     - 
+   * - address
+     - base
+     - revision B
+   * - 0x00
+     - ``ID`` reads 0x53504600
+     - ``ID`` reads 0x53504601
+   * - 0x30
+     - spare, SLVERR
+     - ``WIDE_WINDOW``, [7:0] ``WIDE_BASE``, [10:8] ``WIDE_SHIFT``, no reset
+   * - 0x34
+     - spare, SLVERR
+     - ``WIDE_CONTROL``, [0] ``WIDE_ENABLE``, reset by ``axi_rst_n``
 
-Delays count from the mean clock arrival at the block's registers. Every input
-is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and every output to
-carry 10 fF. Hold is signed off with a minimum delay of 0 ns on every port.
-
-Pins
-----
+Pins, obstructions and layers
+-----------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 12 74
 
    * - edge
+     - layer
      - ports, each bus in bit order
    * - west
+     - met3
      - ``stub_valid[7:0]``, ``stub_data[127:0]``, ``stub_bx[55:0]`` (192 pins)
    * - east
+     - met3
      - ``pair_valid``, ``pair_ready``, ``pair_data[47:0]`` (50 pins)
    * - south
+     - met2
      - AXI4-Lite slave, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
        ``bx_zero``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
        ``scan_out[7:0]`` (121 pins)
 
-Signal pins and routing use met1 to met4. Revision B keeps every pin, its
-shape and its order.
+Every signal pin sits on the die edge. The abstract blocks every layer from
+the wells to met5 over the whole die, so the block leaves no routing layer to
+the chip over its area, and the chip's cells and wires stay outside the die.
+The chip reaches each pin from outside on the pin's layer and must leave
+itself room for those wires along the three pin edges. Inside, signals use
+met1 to met4 and power uses met4 and met5. Revision B keeps every pin, its
+shape and its order, and ``frozen.txt`` in its hand-off folder holds
+sign-off's comparison with the base.
 
-Supplies
---------
+Supplies and power
+------------------
 
 The block has one supply net, ``VDD``, and one ground net, ``VSS``, shared by
 the standard cells (``VPWR``, ``VGND``) and the SRAM macros (``vccd1``,
-``vssd1``). The block's
-grid ends in met5 straps, which the chip connects to. The static drop inside
-the block is held to 3% of the supply per rail, with 6 mW assumed for each SRAM
-macro. A chip that adds its own drop above the block must share the 3% with it.
+``vssd1``). Each rail has 26 met5 straps (1.6 um wide, four of them
+1.74 um) that run across the whole die, west edge to east edge, in power and
+ground pairs. The chip's grid meets them at their ends on the west and east
+edges. The abstract gives each strap as a pin shape, with the 10 um feed
+points at both ends, and also gives the met4 straps below as pin shapes of
+the same nets. Those lie inside the obstruction under met5 and cannot be
+reached from outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - base, R5
+     - B, BR2
+     - final
+   * - power, workload at tt (estimate)
+     - 127.0 mW
+     - 131.3 mW
+     - **placeholder**, final runs
+   * - of which in the SRAMs (estimate)
+     - 72.7 mW
+     - 72.7 mW
+     - **placeholder**, final runs
+   * - static drop per rail inside the block, at that power
+     - 0.76% (13.7 mV)
+     - 0.78% (14.1 mV)
+     - **placeholder**, final runs
+   * - left to the chip of the 3% limit
+     - 2.24% (40 mV)
+     - 2.22% (40 mV)
+     - **placeholder**, final runs
+
+The drop limit is 3% of the supply per rail, from the chip's supply to any
+pin inside the block, with 6 mW assumed for each SRAM macro. Sign-off computes
+the block's share with every one of the 104 met5 feed shapes of each rail held
+at the ideal supply. In a hierarchy the chip's own grid therefore may drop at
+most the rest, about 40 mV at 1.8 V, at every feed shape of the block, and
+must feed both the west and the east ends of every strap.
 
 Scan
 ----
 
-Eight chains, all of muxed scan flip-flops. Chains 0 to 6 are on ``clk`` and
-chain 7 is on ``axi_clk``. In shift, ``scan_en`` and ``test_mode`` are high and
-both clocks run at 25 MHz. ``scan_en`` is also the test enable of every clock
-gate, so the gated registers shift. The chain order is written by the layout
-flow with the routed database.
+The block has eight chains of muxed scan flip-flops. Chains 0 to 6 are on
+``clk`` and chain 7 on ``axi_clk``, so no chain crosses a clock, and none ends
+on a synchronizer's first stage. The order and length of each chain are in
+``scan_chains.txt`` of the hand-off folder, written by the layout flow with
+the routed database. ``make scan-shift`` flushed all eight chains on P5 and
+on BP4.
 
-Hand-off views
---------------
+In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz
+in phase. ``scan_en`` is also the test enable of every clock gate, so the
+gated registers shift. ``test_mode`` bypasses both reset synchronizers, and
+the tester holds both reset pins high while it shifts. Each ``scan_out`` bit
+is its chain's last flop ANDed with ``scan_en``, so it is low outside shift.
+In functional operation ``scan_en`` and ``test_mode`` must be held low.
 
-``make handoff`` writes the views of the final layout into ``build/handoff``.
-The timing views and parasitics are written for each corner in a session that
-loads that corner alone, because with several corners loaded the fast view
-would take the slow delays.
+Sign-off times ``func`` and ``shift``. Capture, with ``scan_en`` low and
+``test_mode`` high, is not a mode of its own and is not timed.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 42 58
+Estimates
+---------
 
-   * - file
-     - contents
-   * - ``stub_pair_filter.gds``
-     - the merged layout, SRAM macros included
-   * - ``stub_pair_filter.lef``
-     - abstract with every pin, its antenna figures, and each used layer
-       blocked over the die
-   * - ``stub_pair_filter.v``
-     - the final netlist, without tap and fill cells
-   * - ``stub_pair_filter_<corner>.lib``
-     - timing model in the functional mode for ``ss_100C_1v60``,
-       ``tt_025C_1v80`` and ``ff_n40C_1v95``
-   * - ``stub_pair_filter_<corner>.spef``
-     - parasitics extracted with the kit's maximum, nominal and minimum RC
-       rules, in that order of the corners
-   * - ``stub_pair_filter_func.sdc``, ``stub_pair_filter_shift.sdc``
-     - the block's constraints of each mode, written flat from the final
-       layout, with the port delays referred to its clock tree
-
-The SRAM macros have a typical view only, so the timing through them at the
-slow and fast corners is an estimate, with the derate of the block's own
-constraints (10% on their delays).
+The SRAM macro has a typical view only. Every path into or out of a bank is
+therefore timed at ss and ff from that view with a 10% derate, and is an
+estimate. The same holds for the minimum period in the timing models, the
+SRAM share of the power and the static drop, which also rests on the 6 mW
+assumed for each macro. The port arcs of the timing models start or end at
+registers next to the pins, so they do not rest on the SRAM's view. The clock
+insertion figures of ``make clock-report`` come from estimated parasitics.
