@@ -282,6 +282,96 @@ the standard-cell area without the SRAM macros.
      - 0
      - 522,185
      - `revision B sign-off BR2`_, 29 passed, slack failed
+   * - P6
+     - 7f01b73 (base flow rebuilt, tree skew limit from a hook)
+     - ECO database
+     - +0.12
+     - 
+     - +0.09
+     - 0
+     - 0
+     - 
+     - DEF equal to P5's, `timing correlation`_
+   * - BX8
+     - f335ea2 trial, full read copy in all banks
+     - routing, stopped
+     - 
+     - 
+     - 
+     - 1,872 edges short
+     - 1,687
+     - 
+     - `revision B closure`_
+   * - BX9
+     - f335ea2 trial, positions copy, four threads
+     - global route
+     - 
+     - 
+     - 
+     - 2,167 edges short
+     - 
+     - 
+     - `revision B closure`_
+   * - BQ1
+     - 16e20cf trial, BP4 with the ECO stage on OpenROAD's extraction, four threads
+     - ECO database
+     - +0.08
+     - 
+     - +0.09
+     - 
+     - 
+     - 
+     - `revision B closure`_
+   * - BP5
+     - f335ea2 without the ECO margin (positions copy, channel blockages)
+     - ECO database
+     - +0.05
+     - 
+     - +0.09
+     - 0 at the first route
+     - 0
+     - 
+     - `revision B closure`_
+   * - BP6
+     - f335ea2
+     - ECO database
+     - +0.20
+     - 
+     - +0.11
+     - 0 at the first route
+     - 0
+     - 
+     - `revision B closure`_
+   * - R7a
+     - f335ea2 with the uncommitted hand-off work
+     - sign-off of P6, not recorded
+     - +0.121
+     - 
+     - +0.090
+     - 0
+     - 0
+     - 512,821
+     - `revision B closure`_, SIGNOFF PASS, 31 passed
+   * - BR3a
+     - f335ea2 with the uncommitted hand-off work
+     - sign-off of BP6, not recorded
+     - -0.485 (shift)
+     - 
+     - +0.113
+     - 0
+     - 0
+     - 532,892
+     - `revision B closure`_, slack failed in shift, record failed
+   * - BP7
+     - 426bf0d
+     - ECO database
+     - +0.20
+     - 
+     - +0.11
+     - 0 at the first route
+     - 0
+     - 
+     - `revision B closure`_, shift +0.12
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
@@ -293,3 +383,5 @@ the standard-cell area without the SRAM macros.
 .. _revision B routing: revb_route.rst
 .. _revision B sign-off BR1: signoff_revb_r1.rst
 .. _revision B sign-off BR2: signoff_revb_r2.rst
+.. _timing correlation: timing_correlation.rst
+.. _revision B closure: revb_closure.rst
