@@ -27,16 +27,16 @@ stub_pair_filter_revb,bench_latency_word1_cycles,12
 stub_pair_filter_revb,bench_pairs_per_cycle,1
 stub_pair_filter_revb,bench_workload_pairs,2415
 stub_pair_filter_revb,bench_workload_queue_drops,2385
-stub_pair_filter_revb,cell_area_um2,522185
+stub_pair_filter_revb,cell_area_um2,532894
 stub_pair_filter_revb,core_area_um2,2.5649e+06
 stub_pair_filter_revb,die_area_um2,2.63747e+06
-stub_pair_filter_revb,excepted_endpoints,1960
+stub_pair_filter_revb,excepted_endpoints,1992
 stub_pair_filter_revb,exceptions,6
-stub_pair_filter_revb,hold_slack_ns,0.091101
+stub_pair_filter_revb,hold_slack_ns,0.112481
 stub_pair_filter_revb,max_delays_ns,10
 stub_pair_filter_revb,period_ns,12.5
-stub_pair_filter_revb,power_mw,131.292
-stub_pair_filter_revb,setup_slack_ns,-0.061441
-stub_pair_filter_revb,synth_cells,41586
-stub_pair_filter_revb,timed_endpoints,38006
-stub_pair_filter_revb,wire_length_um,3.37549e+06
+stub_pair_filter_revb,power_mw,132.998
+stub_pair_filter_revb,setup_slack_ns,0.115587
+stub_pair_filter_revb,synth_cells,41040
+stub_pair_filter_revb,timed_endpoints,38361
+stub_pair_filter_revb,wire_length_um,3.31952e+06
