@@ -72,7 +72,9 @@ signoff-level:
 	$(MAKE) final gds eco picture final-picture
 	$(MAKE) check-floorplan check-placed check-sram-slew check-final
 	$(MAKE) scan-shift xprop clock-report
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	@# Sign-off's faults run make in copies of the project, so the command
+	@# starts without this make's variables.
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 
 # The README's pictures, drawn from the final layout (make doc-picture
