@@ -62,6 +62,9 @@ check:
 # project's own checks of what the command does not judge, the command itself,
 # and the hand-off views. SIGNOFF_FLAGS passes --release or --record on.
 SIGNOFF_FLAGS ?=
+SIGNOFF_UNSET := RTL_FILES SIM_BENCH SIM_RUNS SYNTH_DIR PNR_DIR PNR_FLOW PLACED_DEF PLACED_NETLIST SIM_DIR \
+  DFT_DIR XPROP_RTL_DIR XPROP_TB EQUIVALENCE_DIR SIGNOFF_CONFIG SIGNOFF_EARLY_DIR HANDOFF_DIR HANDOFF_BASE \
+  DOC_PICTURE SIGNOFF_FLAGS SIGNOFF_CORES
 .PHONY: signoff signoff-level
 signoff:
 	$(MAKE) signoff-level
@@ -73,8 +76,10 @@ signoff-level:
 	$(MAKE) check-floorplan check-placed check-sram-slew check-final
 	$(MAKE) scan-shift xprop clock-report
 	@# Sign-off's faults run make in copies of the project, so the command
-	@# starts without this make's variables.
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	@# starts without this make's flags and command-line variables, which
+	@# make also exports.
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(SIGNOFF_UNSET)) \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) handoff
 
 # The README's pictures, drawn from the final layout (make doc-picture
