@@ -49,9 +49,15 @@ for metal in range(68, 73):
     if pins is not None:
         top.shapes(layout.layer(metal, 20)).insert(top.shapes(pins))
 
-for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
-        cell.prune_cell()
+# UNUSED CELLS
+# The kit's GDS brings every cell of the library. Those that the design does
+# not place are deleted, so the file has one top cell, the design's.
+used = set(top.called_cells()) | {top.cell_index()}
+layout.delete_cells([cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in used])
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [top.name]:
+    print("merge_gds: top cells %s, only %s expected" % (", ".join(sorted(tops)[:10]), top.name))
+    sys.exit(1)
 
 layout.write(gds)
-print("merge_gds: wrote %s, %d cells" % (gds, layout.cells()))
+print("merge_gds: wrote %s, top cell %s with %d cells below it" % (gds, top.name, len(used) - 1))
