@@ -372,6 +372,56 @@ the standard-cell area without the SRAM macros.
      - 0
      - 
      - `revision B closure`_, shift +0.12
+   * - BR3
+     - d3384a1 (clean clone)
+     - sign-off of BP7, recorded
+     - +0.116 (shift), +0.201 (func)
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 532,894
+     - `release 1.0`_ (pass 1), SIGNOFF PASS, 31 passed
+   * - R7
+     - a31080b (clean clone)
+     - sign-off of P6, release bars
+     - +0.121
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 512,821
+     - `release 1.0`_, SIGNOFF PASS, 31 passed
+   * - BR4
+     - a31080b (clean clone)
+     - sign-off of BP7, release bars
+     - +0.116 (shift), +0.201 (func)
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 532,894
+     - `release 1.0`_, SIGNOFF PASS, 32 passed
+   * - R8
+     - a31080b (release clone)
+     - sign-off of P6, recorded
+     - +0.121
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 512,821
+     - `release 1.0`_, SIGNOFF PASS, 30 passed, csv unchanged
+   * - BR5
+     - a31080b (release clone)
+     - sign-off of BP7, recorded
+     - +0.116 (shift), +0.201 (func)
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 532,894
+     - `release 1.0`_, SIGNOFF PASS, 31 passed, csv unchanged
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
@@ -385,3 +435,4 @@ the standard-cell area without the SRAM macros.
 .. _revision B sign-off BR2: signoff_revb_r2.rst
 .. _timing correlation: timing_correlation.rst
 .. _revision B closure: revb_closure.rst
+.. _release 1.0: release_1_0.rst

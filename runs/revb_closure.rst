@@ -190,3 +190,13 @@ repairs it in a second pass. It read the path at -0.48 ns, as sign-off did.
      - +0.11
      - +0.12
      - +0.11
+
+The base
+--------
+
+The base keeps its single read register. The base RTL changes only for a
+report's reason, here the same bank-to-row path within 0.1 ns of zero. In the
+release run R7 the five worst setup paths of ``clk`` at ss all run from
+``row_shift_b[1]`` to row 7's projection registers, at +0.121 to +0.201 ns,
+and no bank read register starts any of the reported paths.
+
