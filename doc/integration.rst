@@ -3,8 +3,8 @@ Integration notes
 
 ``stub_pair_filter`` is a flat hard block of 2054.36 x 1283.84 um with eight
 SRAM macros, closed at 80 MHz at the ss corner. These notes give what the chip
-around it must provide, what it can rely on, and how to load the views that
-we hand off. Port behaviour and the register map are specified in the
+around it must provide, what it can rely on, and how to load the views of the
+hand-off. Port behaviour and the register map are specified in the
 interface document (Interface of stub_pair_filter). Where the two revisions
 differ, both are given.
 
@@ -23,20 +23,18 @@ the same place. Revision B adds the wide window.
      - sign-off
      - state
    * - base
-     - P5
-     - R5
-     - SIGNOFF PASS, 29 checks passed
+     - P6 (the same DEF as P5)
+     - R7
+     - SIGNOFF PASS with the release bars, 31 checks passed
    * - B
-     - BP4
-     - BR2
-     - not signed off. Setup misses by 0.061 ns at ss on 6 of 18,130
-       endpoints, inside the block (bank 3's read register to row 7). The
-       ports are not involved.
-   * - both, final
-     - (placeholder)
-     - (placeholder)
-     - **To be filled** from the final sign-off runs of both revisions on one
-       commit, which also fill every other placeholder below.
+     - BP7
+     - BR4
+     - SIGNOFF PASS with the release bars, 32 checks passed, ``frozen``
+       against P6 among them
+
+Both runs judged layouts that ``make signoff`` built from a clean checkout of
+release 1.0 (README, Release 1.0; runs, Release 1.0), and every figure below
+comes from those runs and their hand-off folders unless it names another.
 
 Hand-off views
 --------------
@@ -153,64 +151,71 @@ and no slower clock cures it.
 Sign-off drives every input, the clock ports included, with a
 ``sky130_fd_sc_hd__buf_4``. The timing models leave the two clock ports
 undriven, since the chip's tree drives them. The two pins carry different
-loads (19.6 fF and 5.9 fF at ss in the base), so one kind of driver delays
-their edges differently. In the base's hand-off at ss, the session that keeps
-sign-off's drivers reports 0.12 ns of setup slack and the session with both
-clock pins undriven 0.06 ns, on a path from ``axi_clk`` to ``clk``. The skew
+loads (20.6 fF and 5.8 fF at ss in the base), so one kind of driver delays
+their edges differently. In the release hand-off at ss, the session that keeps
+sign-off's drivers reports 0.12 ns of setup slack for the base and 0.20 ns
+for revision B, and the session with both clock pins undriven 0.12 ns and
+0.18 ns. The skew
 limit therefore applies to the edges as they arrive at the pins, after the
 chip's own drivers, and the chip must count any difference between the two
 arrivals against the 0.25 ns.
 
-.. list-table:: Clock pins in the timing models
+.. list-table:: Clock pins, base, P6, R7
    :header-rows: 1
-   :widths: 14 14 18 18 18 18
+   :widths: 14 18 22 18 22
 
-   * - revision
-     - corner
+   * - corner
      - ``clk`` pin
      - ``clk`` insertion
      - ``axi_clk`` pin
      - ``axi_clk`` insertion
-   * - base
-     - ss
-     - 19.6 fF
-     - 3.364 to 3.746 ns
-     - 5.9 fF
-     - 3.425 to 3.443 ns
-   * - base
-     - tt
-     - 18.5 fF
-     - 1.851 to 2.043 ns
-     - 5.7 fF
-     - 1.883 to 1.896 ns
-   * - base
-     - ff
-     - 17.6 fF
-     - 1.226 to 1.337 ns
+   * - ss
+     - 20.6 fF
+     - 3.384 to 3.800 ns
+     - 5.8 fF
+     - 3.457 to 3.536 ns
+   * - tt
+     - 20.1 fF
+     - 1.864 to 2.091 ns
      - 5.6 fF
-     - 1.247 to 1.263 ns
-   * - B
-     - ss
-     - 12.3 fF
-     - 3.843 to 5.095 ns
-     - 7.8 fF
-     - 3.855 to 3.887 ns
-   * - B
-     - tt
-     - 11.8 fF
-     - 2.090 to 2.775 ns
-     - 7.3 fF
-     - 2.132 to 2.151 ns
-   * - B
-     - ff
-     - 11.5 fF
-     - 1.369 to 1.790 ns
-     - 7.0 fF
-     - 1.423 to 1.436 ns
+     - 1.905 to 1.926 ns
+   * - ff
+     - 19.1 fF
+     - 1.236 to 1.387 ns
+     - 5.5 fF
+     - 1.255 to 1.278 ns
 
-The insertion delays are the least and greatest clock tree path of the models
-of P5 and BP4, with an ideal edge at the pin. Sign-off found the mean arrival
-of ``clk`` at the registers at 3.733 ns at ss in R5, with a buf_4 on the pin.
+.. list-table:: Clock pins, revision B, BP7, BR4
+   :header-rows: 1
+   :widths: 14 18 22 18 22
+
+   * - corner
+     - ``clk`` pin
+     - ``clk`` insertion
+     - ``axi_clk`` pin
+     - ``axi_clk`` insertion
+   * - ss
+     - 11.0 fF
+     - 3.653 to 4.176 ns
+     - 6.2 fF
+     - 3.667 to 3.853 ns
+   * - tt
+     - 10.6 fF
+     - 2.051 to 2.319 ns
+     - 5.9 fF
+     - 2.055 to 2.165 ns
+   * - ff
+     - 10.3 fF
+     - 1.373 to 1.531 ns
+     - 5.7 fF
+     - 1.360 to 1.432 ns
+
+The insertion delays are the least and greatest clock tree path of the
+release models, with an ideal edge at the pin. Sign-off found the mean arrival
+of ``clk`` at the registers at 3.733 ns at ss in R7 and 3.977 ns in BR4, with
+a buf_4 on the pin. The base's ``clk`` pin carries more wire than revision
+B's, since the first buffer of its tree sits about 55 um from the pin and
+revision B's beside it.
 
 In scan shift both clocks run at 25 MHz (40 ns) and in phase. Both clocks must
 run while either reset is applied.
@@ -240,7 +245,7 @@ pin changes. The two resets are independent and either can be applied alone.
      - the AXI slave, ``CONTROL`` and ``NEIGHBORS`` (and ``WIDE_CONTROL`` in
        revision B), which stops pairing. The constants keep their values.
 
-We bring the block up in this order:
+The block comes up in this order:
 
 #. Start both clocks and hold both resets low for at least two edges of each
    clock.
@@ -327,16 +332,19 @@ every port. In ``shift`` the functional ports keep their functional budgets.
 Timing views against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We compared setup and hold arcs of a few inputs in each corner's timing model
-with sign-off's worst path from the same port in ``func``. For setup, the
-sign-off figure is the delay from the pin to the register plus the register's
-setup time, less the capture clock's arrival at the register. For hold, it is
-the capture clock's arrival plus the hold time, less the delay from the pin.
-Each is read from that path in ``setup.rpt`` or ``hold.rpt``. The model's
-figure is read at an ideal clock edge and at the slew that the path had at
-the pin.
+``scripts/compare_arcs.py`` sets each input port whose path is among
+sign-off's worst in ``func`` beside that port's arc in the same corner's
+timing model, and wrote the tables below and the clock-pin tables above from
+the two release hand-off folders. For setup, the sign-off figure is the delay
+from the pin to the register plus the register's setup time, less the capture
+clock's arrival at the register. For hold, it is the capture clock's arrival
+plus the hold time, less the delay from the pin. Each is read from the worst
+path of that port in ``setup.rpt`` or ``hold.rpt``. The model's figure is
+read at an ideal clock edge and at the slew that the path had at the pin.
+Only ports that appear in the reports are compared, which are AXI inputs and
+``pair_ready``; no stub lane input is among them.
 
-.. list-table:: Base, layout P5, run R5
+.. list-table:: Port arcs, base, P6, R7
    :header-rows: 1
    :widths: 10 20 16 18 18 18
 
@@ -350,52 +358,130 @@ the pin.
      - ``s_axi_awaddr[4]``
      - setup, rise
      - 6.466 ns
-     - 6.714 ns
-     - +0.248 ns
+     - 6.514 ns
+     - +0.049 ns
    * - ss
      - ``s_axi_rready``
      - hold, fall
      - 2.863 ns
-     - 2.747 ns
-     - -0.116 ns
+     - 2.811 ns
+     - -0.053 ns
+   * - ss
+     - ``s_axi_awaddr[2]``
+     - hold, rise
+     - 2.849 ns
+     - 2.798 ns
+     - -0.051 ns
+   * - ss
+     - ``s_axi_awaddr[3]``
+     - hold, rise
+     - 2.849 ns
+     - 2.798 ns
+     - -0.051 ns
+   * - ss
+     - ``s_axi_wvalid``
+     - hold, rise
+     - 2.844 ns
+     - 2.792 ns
+     - -0.052 ns
+   * - ss
+     - ``s_axi_awaddr[5]``
+     - hold, rise
+     - 2.841 ns
+     - 2.790 ns
+     - -0.051 ns
    * - tt
      - ``s_axi_awaddr[4]``
      - setup, rise
      - 2.948 ns
-     - 3.066 ns
-     - +0.118 ns
+     - 2.974 ns
+     - +0.026 ns
+   * - tt
+     - ``s_axi_awaddr[2]``
+     - setup, fall
+     - 2.939 ns
+     - 2.966 ns
+     - +0.026 ns
    * - tt
      - ``pair_ready``
      - setup, fall
      - -0.402 ns
-     - -0.274 ns
-     - +0.128 ns
+     - -0.335 ns
+     - +0.066 ns
    * - tt
      - ``s_axi_rready``
      - hold, rise
      - 1.617 ns
-     - 1.555 ns
-     - -0.063 ns
+     - 1.590 ns
+     - -0.028 ns
+   * - tt
+     - ``s_axi_awaddr[2]``
+     - hold, rise
+     - 1.611 ns
+     - 1.584 ns
+     - -0.027 ns
+   * - tt
+     - ``s_axi_awaddr[3]``
+     - hold, rise
+     - 1.612 ns
+     - 1.585 ns
+     - -0.027 ns
+   * - tt
+     - ``s_axi_bready``
+     - hold, rise
+     - 1.607 ns
+     - 1.580 ns
+     - -0.028 ns
+   * - tt
+     - ``s_axi_awaddr[5]``
+     - hold, rise
+     - 1.607 ns
+     - 1.580 ns
+     - -0.027 ns
    * - ff
      - ``s_axi_awaddr[2]``
      - setup, fall
      - 1.586 ns
-     - 1.668 ns
-     - +0.081 ns
+     - 1.603 ns
+     - +0.017 ns
    * - ff
      - ``pair_ready``
      - setup, fall
      - -0.357 ns
-     - -0.270 ns
-     - +0.087 ns
+     - -0.314 ns
+     - +0.043 ns
    * - ff
      - ``s_axi_awaddr[3]``
      - hold, rise
      - 1.090 ns
-     - 1.048 ns
-     - -0.042 ns
+     - 1.073 ns
+     - -0.017 ns
+   * - ff
+     - ``s_axi_awaddr[2]``
+     - hold, rise
+     - 1.087 ns
+     - 1.070 ns
+     - -0.017 ns
+   * - ff
+     - ``s_axi_rready``
+     - hold, fall
+     - 1.084 ns
+     - 1.066 ns
+     - -0.018 ns
+   * - ff
+     - ``s_axi_wvalid``
+     - hold, rise
+     - 1.087 ns
+     - 1.069 ns
+     - -0.018 ns
+   * - ff
+     - ``s_axi_awaddr[5]``
+     - hold, rise
+     - 1.085 ns
+     - 1.068 ns
+     - -0.018 ns
 
-.. list-table:: Revision B, layout BP4, run BR2
+.. list-table:: Port arcs, revision B, BP7, BR4
    :header-rows: 1
    :widths: 10 20 16 18 18 18
 
@@ -406,68 +492,135 @@ the pin.
      - model
      - model less sign-off
    * - ss
-     - ``s_axi_awaddr[5]``
+     - ``s_axi_araddr[3]``
      - setup, rise
-     - 6.124 ns
-     - 6.442 ns
-     - +0.319 ns
+     - 6.942 ns
+     - 6.994 ns
+     - +0.052 ns
    * - ss
-     - ``s_axi_rready``
-     - hold, fall
-     - 3.261 ns
-     - 3.164 ns
-     - -0.097 ns
-   * - tt
-     - ``s_axi_awaddr[5]``
+     - ``s_axi_awaddr[4]``
      - setup, rise
-     - 2.824 ns
-     - 2.975 ns
-     - +0.152 ns
-   * - tt
-     - ``pair_ready``
+     - 6.684 ns
+     - 6.739 ns
+     - +0.055 ns
+   * - ss
+     - ``stub_data[119]``
      - setup, rise
-     - -0.691 ns
-     - -0.559 ns
+     - 1.562 ns
+     - 1.694 ns
      - +0.132 ns
-   * - tt
-     - ``s_axi_bready``
+   * - ss
+     - ``pair_ready``
+     - setup, rise
+     - -0.414 ns
+     - -0.340 ns
+     - +0.074 ns
+   * - ss
+     - ``scan_in[7]``
      - hold, rise
-     - 1.858 ns
-     - 1.803 ns
-     - -0.055 ns
+     - 3.040 ns
+     - 2.984 ns
+     - -0.056 ns
+   * - ss
+     - ``s_axi_awaddr[2]``
+     - hold, rise
+     - 2.887 ns
+     - 2.832 ns
+     - -0.054 ns
+   * - ss
+     - ``scan_in[1]``
+     - hold, fall
+     - 3.317 ns
+     - 3.235 ns
+     - -0.083 ns
+   * - tt
+     - ``s_axi_araddr[3]``
+     - setup, rise
+     - 3.406 ns
+     - 3.432 ns
+     - +0.026 ns
+   * - tt
+     - ``pair_ready``
+     - setup, rise
+     - -0.419 ns
+     - -0.378 ns
+     - +0.040 ns
+   * - tt
+     - ``scan_in[7]``
+     - hold, rise
+     - 1.725 ns
+     - 1.697 ns
+     - -0.029 ns
+   * - tt
+     - ``s_axi_awaddr[2]``
+     - hold, rise
+     - 1.708 ns
+     - 1.681 ns
+     - -0.028 ns
+   * - tt
+     - ``s_axi_wvalid``
+     - hold, rise
+     - 1.690 ns
+     - 1.662 ns
+     - -0.028 ns
+   * - tt
+     - ``s_axi_awaddr[6]``
+     - hold, rise
+     - 1.684 ns
+     - 1.656 ns
+     - -0.028 ns
    * - ff
-     - ``s_axi_awaddr[5]``
+     - ``s_axi_araddr[3]``
      - setup, fall
-     - 1.601 ns
-     - 1.687 ns
-     - +0.086 ns
+     - 1.908 ns
+     - 1.925 ns
+     - +0.017 ns
+   * - ff
+     - ``s_axi_awaddr[4]``
+     - setup, fall
+     - 1.849 ns
+     - 1.867 ns
+     - +0.018 ns
    * - ff
      - ``pair_ready``
      - setup, rise
-     - -0.529 ns
-     - -0.443 ns
-     - +0.087 ns
+     - -0.362 ns
+     - -0.336 ns
+     - +0.026 ns
    * - ff
-     - ``s_axi_bready``
-     - hold, fall
-     - 1.254 ns
-     - 1.217 ns
-     - -0.037 ns
-   * - all
-     - (placeholder)
-     - 
-     - 
-     - 
-     - **To be filled** from the final sign-off runs on one commit and the
-       hand-off of the same layouts.
+     - ``s_axi_awaddr[2]``
+     - hold, rise
+     - 1.158 ns
+     - 1.139 ns
+     - -0.018 ns
+   * - ff
+     - ``s_axi_wvalid``
+     - hold, rise
+     - 1.152 ns
+     - 1.134 ns
+     - -0.018 ns
+   * - ff
+     - ``scan_in[7]``
+     - hold, rise
+     - 1.148 ns
+     - 1.129 ns
+     - -0.019 ns
+   * - ff
+     - ``s_axi_awaddr[6]``
+     - hold, rise
+     - 1.143 ns
+     - 1.125 ns
+     - -0.018 ns
 
-The models ask for more setup time than sign-off, by 0.08 to 0.32 ns, and for
-less hold time, by 0.04 to 0.12 ns. Part of the difference is the clock pin's
-driver, which sign-off counts into the capture clock and the models leave
-out. The rest comes from the hand-off session's own extraction, which is not
-sign-off's. The setup side errs on the safe side. On hold, a chip timed with
-the models must keep 0.12 ns of margin at the block's inputs, or time the
-block flat from its netlist and parasitics.
+The models ask for 0.02 to 0.07 ns more setup time than sign-off, which is
+on the safe side, and for 0.02 to 0.05 ns less hold time, which is not.
+Part of the difference is the clock pin's driver, which sign-off counts into
+the capture clock and the models leave out. Views written earlier from the
+layout tool's own extraction differed by up to 0.32 ns for setup and 0.12 ns
+for hold; the release views read the same OpenROAD extraction as the flow's
+routed reports. A chip timed with the models should keep at least 0.05 ns of
+hold margin at the block's inputs beyond its own, or time the block flat
+from its netlist and parasitics.
 
 Pair output
 -----------
@@ -573,28 +726,23 @@ reached from outside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 52 24 24
 
    * - figure
-     - base, R5
-     - B, BR2
-     - final
+     - base, R7
+     - B, BR4
    * - power, workload at tt (estimate)
      - 127.0 mW
-     - 131.3 mW
-     - **placeholder**, final runs
+     - 133.0 mW
    * - of which in the SRAMs (estimate)
      - 72.7 mW
      - 72.7 mW
-     - **placeholder**, final runs
    * - static drop per rail inside the block, at that power
      - 0.76% (13.7 mV)
-     - 0.78% (14.1 mV)
-     - **placeholder**, final runs
+     - 0.78% (14.0 mV)
    * - left to the chip of the 3% limit
      - 2.24% (40 mV)
      - 2.22% (40 mV)
-     - **placeholder**, final runs
 
 The drop limit is 3% of the supply per rail, from the chip's supply to any
 pin inside the block, with 6 mW assumed for each SRAM macro. Sign-off computes
@@ -610,8 +758,8 @@ The block has eight chains of muxed scan flip-flops. Chains 0 to 6 are on
 ``clk`` and chain 7 on ``axi_clk``, so no chain crosses a clock, and none ends
 on a synchronizer's first stage. The order and length of each chain are in
 ``scan_chains.txt`` of the hand-off folder, written by the layout flow with
-the routed database. ``make scan-shift`` flushed all eight chains on P5 and
-on BP4.
+the routed database. ``make scan-shift`` flushed all eight chains on P6 and
+on BP7 in the release run.
 
 In shift, ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz
 in phase. ``scan_en`` is also the test enable of every clock gate, so the
@@ -633,3 +781,13 @@ SRAM share of the power and the static drop, which also rests on the 6 mW
 assumed for each macro. The port arcs of the timing models start or end at
 registers next to the pins, so they do not rest on the SRAM's view. The clock
 insertion figures of ``make clock-report`` come from estimated parasitics.
+
+Not checked
+-----------
+
+The GDS holds filler cells (no decap cells) but no metal density fill, and
+sign-off's DRC deck did not check density in either release run. The chip's
+fill step must cover the block's area, which the abstract blocks on every
+layer. The GDS has one top cell, ``stub_pair_filter``, with the kit's cells
+and the SRAM macros below it. Its rule checks and LVS are sign-off's, run on
+the block alone; nothing was checked with the chip around it.
