@@ -7,7 +7,7 @@ DR-18, and a third, on revision B's rows and layout, DR-19 to DR-28. Each findin
 The fix is in the interface document or the design plan, and the last column
 names the testbench run (``+test=NAME``), the check or the run that shows it.
 The testbench runs named there pass in the release sign-off runs, R7 for
-the base and BR3 for revision B.
+the base and BR4 for revision B.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,7 @@ below.
        survived.
      - Resets asserted with ``test_mode`` high (verification notes,
        Testbench checks).
-     - ``resets``, mutants check of BR3
+     - ``resets``, mutants check of BR4
    * - IF-4
      - The two drop counters were checked only as a sum.
      - Each has its own range from the model.
@@ -294,4 +294,4 @@ below.
      - The README quoted the base from R5 and revision B from BR2, on
        different commits.
      - Every figure of the README comes from the release run, on one commit.
-     - R7 and BR3 (runs, Release 1.0)
+     - R7 and BR4 (runs, Release 1.0)
