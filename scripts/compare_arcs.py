@@ -13,9 +13,9 @@ setup or hold arc of that port in the corner's timing model:
                    slew that the path had at the pin
 
 It also lists each clock pin's capacitance and the least and greatest clock
-tree path of each model. The tables are written as reStructuredText on
-standard output, as list tables. The script stops with an error on any path or Liberty group
-that it can't read, so a missing figure never shows as a blank.
+tree path of each model. The tables are written as reStructuredText list
+tables on standard output. The script stops with an error on any path or
+Liberty group that it can't read, so a missing figure never shows as a blank.
 """
 import bisect
 import glob
@@ -166,9 +166,9 @@ def constraint(library, pin, kind, clock, data_edge, slew):
 
 
 def clock_pin(library, pin):
-    cap = float(pin.attrs["capacitance"]) if "capacitance" in pin.attrs else None
-    if cap is None:
+    if "capacitance" not in pin.attrs:
         raise ReadError(f"model: no capacitance on {pin.args[0]}")
+    cap = float(pin.attrs["capacitance"])
     tree = {}
     for kind in ("min", "max"):
         arcs = [t for t in pin.find("timing") if t.attrs.get("timing_type") == f"{kind}_clock_tree_path"]
@@ -186,9 +186,9 @@ def clock_pin(library, pin):
 
 
 # SIGN-OFF REPORTS
-# Each path runs from 'Startpoint:' to its slack line. Lines of a path are
-# increment, time, an optional edge and a description; the slew at the port
-# is read from the column headed 'Slew' where the report has one.
+# Each path runs from 'Startpoint:' to its slack line. Lines of a path hold
+# the columns of its header (fanout, cap, slew, delay, time), an optional
+# edge and a description.
 def parse_paths(path):
     text = open(path).read()
     blocks = re.split(r"(?m)^Startpoint: ", text)[1:]
@@ -211,11 +211,9 @@ def parse_paths(path):
                 rows.append(("slack", line))
                 break
             rows.append(("line", line))
-        if not port:
-            paths.append(None)
-            continue
-        paths.append(read_path(path, port.group(1), port.group(2), columns, rows))
-    return [p for p in paths if p]
+        if port:
+            paths.append(read_path(path, port.group(1), port.group(2), columns, rows))
+    return paths
 
 
 NUM = r"-?\d+\.\d+"
@@ -267,7 +265,6 @@ def read_path(report, port, clock, columns, rows):
         if key not in result:
             raise ReadError(f"{report}: path from {port} has no {key}")
     capture = result["clock_pin_time"] - result["edge_time"]
-    result["capture"] = capture
     delay = result["arrival"] - result["pin_time"]
     if result["check"] == "setup":
         # the report gives the setup time as a negative increment
@@ -287,10 +284,10 @@ def main(folders):
     for argument in folders:
         label, _, folder = argument.rpartition("=")
         label = label or os.path.normpath(folder)
-        top = os.path.basename(glob.glob(os.path.join(folder, "*.def"))[0])[:-4] \
-            if glob.glob(os.path.join(folder, "*.def")) else None
-        if not top:
+        defs = glob.glob(os.path.join(folder, "*.def"))
+        if not defs:
             raise ReadError(f"{folder}: no DEF")
+        top = os.path.basename(defs[0])[:-len(".def")]
         arcs, clocks = [], []
         for short, corner in CORNERS:
             lib_file = os.path.join(folder, f"{top}_{corner}.lib")
