@@ -177,12 +177,13 @@ What sign-off printed as left out or estimated, in both runs:
 * the RTL check is not a full proof: 382 of 26,421 compare points (base) and
   527 of 27,270 (revision B), in the rows' projection registers, rest on
   20,000 random cycles. The project's own equivalence step is not part
-  of ``make signoff``. After the release run it was run by hand in the same
-  clone on the final netlists, ``make equivalence
-  EQCHECK_NETLIST=build/pnr/7_eco.v`` and ``make revb-equivalence
-  EQCHECK_NETLIST=build/revb/pnr/7_eco.v``, and proved both equal to their
-  RTL (``EQUIVALENT``, exit 0, with ``scan_en`` and ``test_mode`` at 0), as
-  did the default targets on both placed netlists
+  of ``make signoff``. After the release run, ``make equivalence`` and
+  ``make revb-equivalence`` were run by hand in the same clone, once on the
+  placed netlists (their default) and once with the step's netlist set to
+  ``build/pnr/7_eco.v`` and ``build/revb/pnr/7_eco.v``, the final ones
+  (``tools/README.rst`` names the variable). All four proved the netlist
+  equal to its RTL (``EQUIVALENT``, exit 0, with ``scan_en`` and
+  ``test_mode`` at 0)
 * equivalence compares with ``scan_en`` at 0 and leaves out the scan outputs
 * the reset inputs are timed by their maximum delay alone; crossings checks
   structure only; the shift mode was not searched for crossings
