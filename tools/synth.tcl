@@ -39,6 +39,11 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp_*"]
 
+# The only tie cells before synthesis are those of the revision number. They
+# stay as they are, so a metal revision can change a bit by moving its
+# connection to the cell's other output.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__conb_*"]
+
 # SYNTHESIS
 synthesize -effort high -stages $out/stages
 
