@@ -13,6 +13,7 @@
     "rtl/match_selector.sv",
     "rtl/pair_arithmetic.sv",
     "rtl/pair_queue.sv",
+    "rtl/revision_id.sv",
     "rtl/axi_lite_registers.sv",
     "rtl/stub_pair_filter.sv"
   ],

@@ -56,7 +56,7 @@ module axi_lite_registers
   localparam logic [5:0] COUNTER_INDEX       = 6'h10;  // first of seven counters
 
   localparam int          NUM_COUNTERS    = 7;
-  localparam logic [31:0] ID_VALUE        = 32'h5350_4600;
+  localparam logic [23:0] ID_PREFIX       = 24'h53_5046;
   localparam logic [6:0]  OFFSET_RESET    = 7'h40;
   localparam logic [15:0] NEIGHBORS_RESET = 16'hCE73;
 
@@ -80,6 +80,13 @@ module axi_lite_registers
 
   assign core_reset = !rst_n;
 
+  // REVISION
+  logic [7:0] revision;
+
+  revision_id u_revision (
+    .revision (revision)
+  );
+
   // REGISTER VIEW
   logic [31:0] register_map [64];
 
@@ -87,7 +94,7 @@ module axi_lite_registers
     for (int index = 0; index < 64; index++) begin
       register_map[index] = '0;
     end
-    register_map[ID_INDEX] = ID_VALUE;
+    register_map[ID_INDEX] = {ID_PREFIX, revision};
     register_map[CONTROL_INDEX] = {17'b0, ring_offset, 6'b0, half_match, enable};
     register_map[STATUS_INDEX] = {30'b0, aligned, core_reset};
     register_map[NEIGHBORS_INDEX] = {16'b0, neighbors};
