@@ -323,12 +323,23 @@ Only control state is reset. Datapath registers are qualified by valid bits.
    * - ``shift``
      - ``clk`` and ``axi_clk`` 40 ns (25 MHz)
      - ``scan_en`` = 1, ``test_mode`` = 1
+   * - ``capture``
+     - ``clk`` and ``axi_clk`` 40 ns (25 MHz)
+     - ``scan_en`` = 0, ``test_mode`` = 1
 
 Scan is full, with eight chains stitched by location after the first global
 placement. Seven chains are on ``clk`` and one on ``axi_clk``, so no chain
 crosses a clock, and no chain ends on a synchronizer's first stage. The clock
 gates are the kit's ``sdlclkp`` behind ``clock_gate``, with the test enable on
 ``scan_en``.
+
+In ``capture`` the tester pulses both clocks in phase, as in ``shift``. Every
+flip-flop takes its functional input, and every clock gate follows its
+functional enable because its test enable is ``scan_en`` alone. The resets
+bypass their synchronizers and reach the registers from the pins, with the
+same 10 ns bound as in ``shift``. The functional ports keep their functional
+budgets and the scan ports keep the shift budget. Sign-off times the mode at
+every corner, as it does the other two.
 
 Timing budgets
 --------------
@@ -352,7 +363,7 @@ Timing budgets
    * - ``s_axi_*``
      - 12.5 ns in and out
      - ``axi_clk``
-   * - ``scan_in``, ``scan_out`` (shift)
+   * - ``scan_in``, ``scan_out`` (shift and capture)
      - 10 ns in and out
      - the chain's clock
    * - ``rst_n``, ``axi_rst_n``

@@ -16,9 +16,10 @@ modes = ["func"]
 period_ns = 25.0
 uncertainty_ns = [0.05, 0.375]
 
+# Scan capture runs on the tester's clock, as shift does.
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.375]
 

@@ -11,31 +11,36 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # PORT BUDGETS
-# bx_zero shares the stub lanes' budget. In shift every functional port keeps
-# its functional delay, and the scan ports have the shift budget. In func the
-# scan ports get a quarter of their clock's period, the share that the shift
-# budget takes of 40 ns.
+# bx_zero shares the stub lanes' budget. In shift and capture the tester drives
+# and strobes every port at 40 ns, so the functional ports keep their
+# functional delays and the scan ports have the shift budget. In func the scan
+# ports get a quarter of their clock's period, the share that the shift budget
+# takes of 40 ns.
 
 [[timing.port]]
 name = "bx_zero"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 5.6]
 
 [[timing.port]]
 name = "stub_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 5.6]
 
 [[timing.port]]
 name = "pair_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 8.1]
 output_ns = [0.0, 8.1]
 
 [[timing.port]]
 name = "s_axi_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 12.5]
 output_ns = [0.0, 12.5]
 
@@ -52,13 +57,13 @@ input_ns = [0.0, 3.125]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "test_mode"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 
 # MACROS
@@ -96,8 +101,8 @@ reason = "Each reset pin is sampled by a two-flop synchronizer of its own clock,
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both synchronizers for scan, and the tester holds both resets inactive while it shifts."
+modes = ["shift", "capture"]
+reason = "test_mode bypasses both synchronizers for scan, so in shift and capture each reset pin reaches its registers directly. The tester holds both resets inactive while it shifts. In capture it drives them as test inputs, and their paths keep the SDC's 10 ns bound."
 
 # SCAN
 
