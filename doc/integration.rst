@@ -44,9 +44,9 @@ Hand-off views
 folder can be taken as it is, and its ``README.txt`` (written by make) lists
 the files with the layout they came from, the checksum of its DEF and the
 verdict of the sign-off run whose reports it holds. Its last line tells
-whether the GDS is the file that run checked. A GDS merged again after the
-run can differ in its bytes even from the same DEF, and should be handed on
-only after a sign-off run has read it.
+whether the GDS is the file that run checked. The merge writes no time stamps,
+so a GDS merged again from the same DEF and kit views repeats that file byte
+for byte.
 
 .. list-table::
    :header-rows: 1
@@ -58,9 +58,8 @@ only after a sign-off run has read it.
      - the routed database, for the layout tool, and the same layout as DEF
        for every other tool
    * - ``stub_pair_filter.gds``
-     - the merged layout with the kit's cells and the SRAM macros, top cell
-       ``stub_pair_filter``. Unused kit cells stand beside it as further top
-       cells, so name the top cell when reading the file.
+     - the merged layout with the kit's cells and the SRAM macros below its
+       only top cell, ``stub_pair_filter``
    * - ``stub_pair_filter.v``
      - the final netlist, without tap and fill cells
    * - ``scan_chains.txt``
@@ -74,9 +73,11 @@ only after a sign-off run has read it.
      - parasitics of the same session, with the kit's maximum, nominal and
        minimum RC rules, in that order of the corners, and every coupling
        counted to ground
-   * - ``stub_pair_filter_func.sdc``, ``stub_pair_filter_shift.sdc``
-     - the block's constraints of each mode, written flat at ss from the
-       final layout, as sign-off reads them
+   * - ``stub_pair_filter_func.sdc``, ``stub_pair_filter_shift.sdc``,
+       ``stub_pair_filter_capture.sdc``
+     - the block's constraints of each mode (functional, scan shift and scan
+       capture), written flat at ss from the final layout, as sign-off reads
+       them
    * - ``timing/<mode>/<corner>/``
      - sign-off's ``setup.rpt`` and ``hold.rpt`` (the worst paths of each
        path group) and ``effective.sdc`` (the constraints as timed, with the
@@ -149,16 +150,16 @@ more breaks hold on the paths from the counters to the register read-back,
 and no slower clock cures it.
 
 Sign-off drives every input, the clock ports included, with a
-``sky130_fd_sc_hd__buf_4``. The timing models leave the two clock ports
-undriven, since the chip's tree drives them. The two pins carry different
-loads (20.6 fF and 5.8 fF at ss in the base), so one kind of driver delays
-their edges differently. In the release hand-off at ss, the session that keeps
-sign-off's drivers reports 0.12 ns of setup slack for the base and 0.20 ns
-for revision B, and the session with both clock pins undriven 0.12 ns and
-0.18 ns. The skew
-limit therefore applies to the edges as they arrive at the pins, after the
-chip's own drivers, and the chip must count any difference between the two
-arrivals against the 0.25 ns.
+``sky130_fd_sc_hd__buf_4``, and the session that writes the timing models
+keeps those drivers. The models themselves hold no driver, and their arcs
+count from the clock pins, where the chip's own tree drives them. The two pins
+carry different loads (20.6 fF and 5.8 fF at ss in the base), so one kind of
+driver delays their edges differently. In the release hand-off at ss, a
+session with sign-off's drivers reported 0.12 ns of setup slack for the base
+and 0.20 ns for revision B, and the release models' session, which left both
+clock pins undriven, 0.12 ns and 0.18 ns. The skew limit therefore applies to
+the edges as they arrive at the pins, after the chip's own drivers, and the
+chip must count any difference between the two arrivals against the 0.25 ns.
 
 .. list-table:: Clock pins, base, P6, R7
    :header-rows: 1
@@ -305,11 +306,11 @@ the reference registers as they were timed.
      - ``axi_clk``
      - 50%
    * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
-     - 3.125 ns in ``func``, 10 ns in ``shift``
+     - 3.125 ns in ``func``, 10 ns in ``shift`` and ``capture``
      - ``clk``
      - 25%
    * - ``scan_in[7]``, ``scan_out[7]``
-     - 6.25 ns in ``func``, 10 ns in ``shift``
+     - 6.25 ns in ``func``, 10 ns in ``shift`` and ``capture``
      - ``axi_clk``
      - 25%
    * - ``rst_n``, ``axi_rst_n``
@@ -327,300 +328,537 @@ and reloads that register.
 
 Every input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and every
 output to carry 10 fF. Hold is signed off with a minimum delay of 0 ns on
-every port. In ``shift`` the functional ports keep their functional budgets.
+every port. In ``shift`` and ``capture`` the functional ports keep their
+functional budgets.
 
 Timing views against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/compare_arcs.py`` sets each input port whose path is among
-sign-off's worst in ``func`` beside that port's arc in the same corner's
-timing model, and wrote the tables below and the clock-pin tables above from
-the two release hand-off folders. For setup, the sign-off figure is the delay
-from the pin to the register plus the register's setup time, less the capture
-clock's arrival at the register. For hold, it is the capture clock's arrival
-plus the hold time, less the delay from the pin. Each is read from the worst
-path of that port in ``setup.rpt`` or ``hold.rpt``. The model's figure is
-read at an ideal clock edge and at the slew that the path had at the pin.
-Only ports that appear in the reports are compared, which are AXI inputs and
-``pair_ready``; no stub lane input is among them.
+We write the timing model of each corner in a session of ``flow/handoff.tcl``
+that times the block as sign-off does. It reads the mode's SDC whole, with a
+``sky130_fd_sc_hd__buf_4`` on every input including the clock ports, 10 fF
+loads and 5% derates, and reads the corner's parasitics again once the SDC
+has set the loads. The layout tool's model writer takes no driver into the
+model. A model written with the clock ports' drivers kept, left out, or with
+no driver at all is the same file byte for byte, and each arc is tabled by the
+slew at the pin.
 
-.. list-table:: Port arcs, base, P6, R7
+The written models fall short of sign-off in two ways, which the session
+corrects after writing the file:
+
+* The clock-to-output arcs carry no derate, while the port checks do. At the
+  SDC's 5% they came out 0.21 to 0.27 ns short of sign-off's late arrival at
+  ss, and as much beyond its early one, so both setup and hold at a chip's
+  registers behind the block's outputs read better than sign-off's. We scale
+  their late tables by the SDC's late derate and their early ones (the
+  groups with an ``sdf_cond``, as the file's head says) by its early derate.
+* Each arc is characterized with an ideal ramp at the pin. On an input with
+  a long wire inside the block, such as ``stub_data[24]`` (139 fF from the
+  pin to a delay cell), a timer puts part of the delay ahead of the pin or
+  behind it depending on how it models the driver. With the same arrival at
+  the register to 1 ps, sign-off's OpenROAD put 0.09 ns more of it ahead of
+  the pin than the layout tool, and the models' hold arcs of such inputs
+  were up to 0.10 ns short at ss.
+
+We therefore hold every port check and clock-to-output table against the
+session's own worst path of that port, edge and clock, counted from the clock
+pin. The table is read at the slews that the path had at the clock and data
+pins, and at the pin's capacitance plus the SDC's load. A setup check or a
+late delay is raised to at least the session's figure plus 2 ps, and an early
+delay is lowered to at most the figure less 2 ps. A hold check is raised in
+the same way, with the delay from the pin counted short by the input driver's
+own delay, which covers any split of a port net between driver and wire. A
+table is moved as a whole, and one that already lies on the safe side stays.
+Each session's log ends with the number of tables moved and the largest move
+(0.56 ns, ``stub_data[21]`` hold, at ss in the base's P6). The clock tree
+paths and pin loads are left as written, so the clock-pin tables above hold
+for these models too.
+
+``scripts/compare_arcs.py`` compares each port of the stub lanes
+(``stub_*``, ``bx_zero``), of the pair output (``pair_valid``,
+``pair_data``, ``pair_ready``) and of the AXI slave, for setup and hold, for
+a rising and a falling edge at the pin, at each corner. Both sides count from
+the block's clock pin, because sign-off's driver on the clock port stands for
+the chip's, which the chip counts itself.
+
+.. list-table::
    :header-rows: 1
-   :widths: 10 20 16 18 18 18
+   :widths: 16 46 38
+
+   * - arc
+     - sign-off's figure
+     - model read at
+   * - input setup
+     - delay from the pin to the register plus the register's setup time,
+       less the capture clock's arrival at the register from the clock pin
+     - the slews that the path had at the clock and data pins
+   * - input hold
+     - the capture clock's arrival plus the hold time, less the delay from
+       the pin
+     - the slews that the path had at the clock and data pins
+   * - output
+     - arrival at the pin from the launch clock's arrival at the clock pin,
+       late for setup and early for hold
+     - the clock pin's slew, and the pin's capacitance (the block's own wire)
+       plus 10 fF
+
+The pin's capacitance is counted into the output load because OpenSTA counts
+it into the net. The margin is the model's pessimism, which is the model's
+figure less sign-off's, or sign-off's less the model's for output hold. A
+negative margin is optimistic.
+
+Sign-off's ``setup.rpt`` and ``hold.rpt`` hold only the worst paths of each
+group, so the script repeats sign-off's timing session in OpenROAD and
+reports each port's worst path of each edge. The session reads sign-off's
+libraries, the hand-off's DEF and SPEF and the project's SDC with sign-off's
+variables, times with propagated clocks and on-chip variation, and reads the
+SPEF again after the SDC. Every path of sign-off's reports from or to a
+compared port must come out of that run the same to 1 ps, or the script
+stops. Each row names whether its figures come from sign-off's reports or
+from the script's own run. For the base (P6, R7) all 23 such paths came out
+the same to 0.1 ps, and for revision B (BP7, BR4) all 18. Outside the script,
+the same session gave every one of the 36,826 endpoint slacks of R7 at each
+of the three corners, setup and hold, with the same start, equal to the slack
+in sign-off's own records (``sta.tsv``) to 1e-6 ns.
+
+Read in this way, the release models of P6 were optimistic on 1,854 of their
+4,008 arcs. The output arcs were optimistic by 0.21 to 0.27 ns at ss, 0.12 to
+0.14 ns at tt and 0.08 to 0.09 ns at ff, the inputs' hold arcs by up to
+0.10 ns (``stub_data[24]``) at ss, and setup arcs by up to 3 ps. The tables
+of release 1.0 (0.02 to 0.05 ns of hold below sign-off on AXI inputs) counted
+the capture clock from the ideal edge ahead of sign-off's ``buf_4`` on the
+clock port, and read the model at a zero clock slew. Counted from the pin,
+those AXI inputs were within 2 ps of sign-off, on the safe side. The rest was
+the driver's delay (0.03 ns on ``axi_clk`` at ss) and the slew it gives
+(0.05 ns), both of which the chip counts itself.
+
+The tables below come from models that ``flow/handoff.tcl`` wrote from copies
+of the release layouts P6 and BP7 (the Makefile's command, one corner a
+session), compared with the reports of R7 and BR4 and with the script's own
+run. No arc is optimistic, and a least margin shown as -0.000 ns lies less
+than half a picosecond below zero. The greatest margins are all on inputs'
+hold arcs, and are mostly the driver's delay that those arcs count short.
+Seven AXI inputs have no path in ``func`` (``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:29]``), which leaves 28 arcs at
+each corner without a figure.
+
+.. list-table:: Port arcs by group, base, P6, R7
+   :header-rows: 1
+   :widths: 7 12 13 25 25 10 8
 
    * - corner
-     - port
-     - arc
-     - sign-off
-     - model
-     - model less sign-off
+     - ports
+     - arcs (own run)
+     - setup, least margin
+     - hold, least margin
+     - greatest margin
+     - optimistic
    * - ss
-     - ``s_axi_awaddr[4]``
-     - setup, rise
-     - 6.466 ns
-     - 6.514 ns
-     - +0.049 ns
+     - stub_valid
+     - 32 (32)
+     - +0.001 ns, ``stub_valid[4]`` fall
+     - +0.019 ns, ``stub_valid[7]`` fall
+     - +0.298 ns
+     - 0
    * - ss
-     - ``s_axi_rready``
-     - hold, fall
-     - 2.863 ns
-     - 2.811 ns
-     - -0.053 ns
+     - stub_data
+     - 512 (512)
+     - -0.000 ns, ``stub_data[34]`` fall
+     - +0.017 ns, ``stub_data[46]`` fall
+     - +0.507 ns
+     - 0
    * - ss
-     - ``s_axi_awaddr[2]``
-     - hold, rise
-     - 2.849 ns
-     - 2.798 ns
-     - -0.051 ns
+     - stub_bx
+     - 224 (224)
+     - +0.001 ns, ``stub_bx[16]`` fall
+     - +0.016 ns, ``stub_bx[53]`` fall
+     - +0.321 ns
+     - 0
    * - ss
-     - ``s_axi_awaddr[3]``
-     - hold, rise
-     - 2.849 ns
-     - 2.798 ns
-     - -0.051 ns
+     - bx_zero
+     - 4 (4)
+     - +0.002 ns, ``bx_zero`` fall
+     - +0.051 ns, ``bx_zero`` fall
+     - +0.063 ns
+     - 0
    * - ss
-     - ``s_axi_wvalid``
-     - hold, rise
-     - 2.844 ns
-     - 2.792 ns
-     - -0.052 ns
+     - pair_ready
+     - 4 (4)
+     - +0.002 ns, ``pair_ready`` fall
+     - +0.067 ns, ``pair_ready`` fall
+     - +0.085 ns
+     - 0
    * - ss
-     - ``s_axi_awaddr[5]``
-     - hold, rise
-     - 2.841 ns
-     - 2.790 ns
-     - -0.051 ns
+     - s_axi inputs
+     - 200 (194), 28 without a path
+     - +0.001 ns, ``s_axi_wdata[14]`` fall
+     - +0.020 ns, ``s_axi_rready`` fall
+     - +0.272 ns
+     - 0
+   * - ss
+     - pair_valid
+     - 4 (4)
+     - +0.004 ns, ``pair_valid`` rise
+     - +0.001 ns, ``pair_valid`` fall
+     - +0.004 ns
+     - 0
+   * - ss
+     - pair_data
+     - 192 (192)
+     - +0.003 ns, ``pair_data[36]`` fall
+     - +0.000 ns, ``pair_data[33]`` fall
+     - +0.005 ns
+     - 0
+   * - ss
+     - s_axi outputs
+     - 164 (164)
+     - +0.003 ns, ``s_axi_bvalid`` fall
+     - +0.000 ns, ``s_axi_rresp[1]`` rise
+     - +0.009 ns
+     - 0
    * - tt
-     - ``s_axi_awaddr[4]``
-     - setup, rise
-     - 2.948 ns
-     - 2.974 ns
-     - +0.026 ns
+     - stub_valid
+     - 32 (32)
+     - +0.001 ns, ``stub_valid[7]`` fall
+     - +0.012 ns, ``stub_valid[7]`` fall
+     - +0.167 ns
+     - 0
    * - tt
-     - ``s_axi_awaddr[2]``
-     - setup, fall
-     - 2.939 ns
-     - 2.966 ns
-     - +0.026 ns
+     - stub_data
+     - 512 (512)
+     - +0.001 ns, ``stub_data[35]`` fall
+     - +0.010 ns, ``stub_data[46]`` fall
+     - +0.280 ns
+     - 0
    * - tt
-     - ``pair_ready``
-     - setup, fall
-     - -0.402 ns
-     - -0.335 ns
-     - +0.066 ns
+     - stub_bx
+     - 224 (224)
+     - +0.001 ns, ``stub_bx[16]`` fall
+     - +0.010 ns, ``stub_bx[29]`` fall
+     - +0.189 ns
+     - 0
    * - tt
-     - ``s_axi_rready``
-     - hold, rise
-     - 1.617 ns
-     - 1.590 ns
-     - -0.028 ns
+     - bx_zero
+     - 4 (4)
+     - +0.003 ns, ``bx_zero`` fall
+     - +0.029 ns, ``bx_zero`` fall
+     - +0.036 ns
+     - 0
    * - tt
-     - ``s_axi_awaddr[2]``
-     - hold, rise
-     - 1.611 ns
-     - 1.584 ns
-     - -0.027 ns
+     - pair_ready
+     - 4 (2)
+     - +0.002 ns, ``pair_ready`` fall
+     - +0.038 ns, ``pair_ready`` fall
+     - +0.048 ns
+     - 0
    * - tt
-     - ``s_axi_awaddr[3]``
-     - hold, rise
-     - 1.612 ns
-     - 1.585 ns
-     - -0.027 ns
+     - s_axi inputs
+     - 200 (193), 28 without a path
+     - +0.002 ns, ``s_axi_arvalid`` fall
+     - +0.012 ns, ``s_axi_rready`` fall
+     - +0.152 ns
+     - 0
    * - tt
-     - ``s_axi_bready``
-     - hold, rise
-     - 1.607 ns
-     - 1.580 ns
-     - -0.028 ns
+     - pair_valid
+     - 4 (4)
+     - +0.002 ns, ``pair_valid`` rise
+     - +0.002 ns, ``pair_valid`` fall
+     - +0.002 ns
+     - 0
    * - tt
-     - ``s_axi_awaddr[5]``
-     - hold, rise
-     - 1.607 ns
-     - 1.580 ns
-     - -0.027 ns
+     - pair_data
+     - 192 (192)
+     - +0.002 ns, ``pair_data[41]`` rise
+     - +0.001 ns, ``pair_data[18]`` fall
+     - +0.003 ns
+     - 0
+   * - tt
+     - s_axi outputs
+     - 164 (164)
+     - +0.002 ns, ``s_axi_bresp[1]`` rise
+     - +0.001 ns, ``s_axi_rdata[23]`` fall
+     - +0.003 ns
+     - 0
    * - ff
-     - ``s_axi_awaddr[2]``
-     - setup, fall
-     - 1.586 ns
-     - 1.603 ns
-     - +0.017 ns
+     - stub_valid
+     - 32 (32)
+     - +0.002 ns, ``stub_valid[7]`` fall
+     - +0.008 ns, ``stub_valid[7]`` fall
+     - +0.108 ns
+     - 0
    * - ff
-     - ``pair_ready``
-     - setup, fall
-     - -0.357 ns
-     - -0.314 ns
-     - +0.043 ns
+     - stub_data
+     - 512 (512)
+     - +0.001 ns, ``stub_data[122]`` rise
+     - +0.007 ns, ``stub_data[46]`` fall
+     - +0.181 ns
+     - 0
    * - ff
-     - ``s_axi_awaddr[3]``
-     - hold, rise
-     - 1.090 ns
-     - 1.073 ns
-     - -0.017 ns
+     - stub_bx
+     - 224 (224)
+     - +0.002 ns, ``stub_bx[43]`` rise
+     - +0.008 ns, ``stub_bx[29]`` fall
+     - +0.123 ns
+     - 0
    * - ff
-     - ``s_axi_awaddr[2]``
-     - hold, rise
-     - 1.087 ns
-     - 1.070 ns
-     - -0.017 ns
+     - bx_zero
+     - 4 (4)
+     - +0.003 ns, ``bx_zero`` rise
+     - +0.020 ns, ``bx_zero`` fall
+     - +0.024 ns
+     - 0
    * - ff
-     - ``s_axi_rready``
-     - hold, fall
-     - 1.084 ns
-     - 1.066 ns
-     - -0.018 ns
+     - pair_ready
+     - 4 (2)
+     - +0.002 ns, ``pair_ready`` fall
+     - +0.027 ns, ``pair_ready`` fall
+     - +0.034 ns
+     - 0
    * - ff
-     - ``s_axi_wvalid``
-     - hold, rise
-     - 1.087 ns
-     - 1.069 ns
-     - -0.018 ns
+     - s_axi inputs
+     - 200 (194), 28 without a path
+     - +0.002 ns, ``s_axi_arvalid`` fall
+     - +0.009 ns, ``s_axi_rready`` fall
+     - +0.098 ns
+     - 0
    * - ff
-     - ``s_axi_awaddr[5]``
-     - hold, rise
-     - 1.085 ns
-     - 1.068 ns
-     - -0.018 ns
+     - pair_valid
+     - 4 (4)
+     - +0.002 ns, ``pair_valid`` rise
+     - +0.002 ns, ``pair_valid`` fall
+     - +0.002 ns
+     - 0
+   * - ff
+     - pair_data
+     - 192 (192)
+     - +0.002 ns, ``pair_data[8]`` rise
+     - +0.001 ns, ``pair_data[17]`` fall
+     - +0.003 ns
+     - 0
+   * - ff
+     - s_axi outputs
+     - 164 (164)
+     - +0.002 ns, ``s_axi_rdata[11]`` rise
+     - +0.002 ns, ``s_axi_rdata[20]`` fall
+     - +0.003 ns
+     - 0
 
-.. list-table:: Port arcs, revision B, BP7, BR4
+.. list-table:: Port arcs by group, revision B, BP7, BR4
    :header-rows: 1
-   :widths: 10 20 16 18 18 18
+   :widths: 7 12 13 25 25 10 8
 
    * - corner
-     - port
-     - arc
-     - sign-off
-     - model
-     - model less sign-off
+     - ports
+     - arcs (own run)
+     - setup, least margin
+     - hold, least margin
+     - greatest margin
+     - optimistic
    * - ss
-     - ``s_axi_araddr[3]``
-     - setup, rise
-     - 6.942 ns
-     - 6.994 ns
-     - +0.052 ns
+     - stub_valid
+     - 32 (32)
+     - +0.000 ns, ``stub_valid[7]`` rise
+     - +0.017 ns, ``stub_valid[3]`` fall
+     - +0.134 ns
+     - 0
    * - ss
-     - ``s_axi_awaddr[4]``
-     - setup, rise
-     - 6.684 ns
-     - 6.739 ns
-     - +0.055 ns
+     - stub_data
+     - 512 (511)
+     - -0.000 ns, ``stub_data[80]`` fall
+     - +0.018 ns, ``stub_data[121]`` fall
+     - +0.426 ns
+     - 0
    * - ss
-     - ``stub_data[119]``
-     - setup, rise
-     - 1.562 ns
-     - 1.694 ns
-     - +0.132 ns
+     - stub_bx
+     - 224 (224)
+     - +0.000 ns, ``stub_bx[53]`` fall
+     - +0.017 ns, ``stub_bx[22]`` fall
+     - +0.102 ns
+     - 0
    * - ss
-     - ``pair_ready``
-     - setup, rise
-     - -0.414 ns
-     - -0.340 ns
-     - +0.074 ns
+     - bx_zero
+     - 4 (4)
+     - +0.001 ns, ``bx_zero`` fall
+     - +0.034 ns, ``bx_zero`` fall
+     - +0.039 ns
+     - 0
    * - ss
-     - ``scan_in[7]``
-     - hold, rise
-     - 3.040 ns
-     - 2.984 ns
-     - -0.056 ns
+     - pair_ready
+     - 4 (3)
+     - +0.001 ns, ``pair_ready`` fall
+     - +0.028 ns, ``pair_ready`` fall
+     - +0.032 ns
+     - 0
    * - ss
-     - ``s_axi_awaddr[2]``
-     - hold, rise
-     - 2.887 ns
-     - 2.832 ns
-     - -0.054 ns
+     - s_axi inputs
+     - 200 (196), 28 without a path
+     - +0.000 ns, ``s_axi_araddr[3]`` fall
+     - +0.020 ns, ``s_axi_araddr[7]`` fall
+     - +0.148 ns
+     - 0
    * - ss
-     - ``scan_in[1]``
-     - hold, fall
-     - 3.317 ns
-     - 3.235 ns
-     - -0.083 ns
+     - pair_valid
+     - 4 (4)
+     - +0.007 ns, ``pair_valid`` rise
+     - +0.001 ns, ``pair_valid`` fall
+     - +0.009 ns
+     - 0
+   * - ss
+     - pair_data
+     - 192 (192)
+     - +0.004 ns, ``pair_data[35]`` fall
+     - -0.000 ns, ``pair_data[33]`` rise
+     - +0.008 ns
+     - 0
+   * - ss
+     - s_axi outputs
+     - 164 (164)
+     - +0.005 ns, ``s_axi_rdata[19]`` fall
+     - +0.001 ns, ``s_axi_rdata[18]`` rise
+     - +0.009 ns
+     - 0
    * - tt
-     - ``s_axi_araddr[3]``
-     - setup, rise
-     - 3.406 ns
-     - 3.432 ns
-     - +0.026 ns
+     - stub_valid
+     - 32 (32)
+     - +0.001 ns, ``stub_valid[7]`` fall
+     - +0.011 ns, ``stub_valid[3]`` fall
+     - +0.077 ns
+     - 0
    * - tt
-     - ``pair_ready``
-     - setup, rise
-     - -0.419 ns
-     - -0.378 ns
-     - +0.040 ns
+     - stub_data
+     - 512 (512)
+     - +0.001 ns, ``stub_data[108]`` fall
+     - +0.011 ns, ``stub_data[0]`` fall
+     - +0.238 ns
+     - 0
    * - tt
-     - ``scan_in[7]``
-     - hold, rise
-     - 1.725 ns
-     - 1.697 ns
-     - -0.029 ns
+     - stub_bx
+     - 224 (224)
+     - +0.001 ns, ``stub_bx[25]`` rise
+     - +0.011 ns, ``stub_bx[13]`` fall
+     - +0.058 ns
+     - 0
    * - tt
-     - ``s_axi_awaddr[2]``
-     - hold, rise
-     - 1.708 ns
-     - 1.681 ns
-     - -0.028 ns
+     - bx_zero
+     - 4 (4)
+     - +0.002 ns, ``bx_zero`` fall
+     - +0.019 ns, ``bx_zero`` fall
+     - +0.021 ns
+     - 0
    * - tt
-     - ``s_axi_wvalid``
-     - hold, rise
-     - 1.690 ns
-     - 1.662 ns
-     - -0.028 ns
-   * - tt
-     - ``s_axi_awaddr[6]``
-     - hold, rise
-     - 1.684 ns
-     - 1.656 ns
-     - -0.028 ns
-   * - ff
-     - ``s_axi_araddr[3]``
-     - setup, fall
-     - 1.908 ns
-     - 1.925 ns
-     - +0.017 ns
-   * - ff
-     - ``s_axi_awaddr[4]``
-     - setup, fall
-     - 1.849 ns
-     - 1.867 ns
+     - pair_ready
+     - 4 (3)
+     - +0.002 ns, ``pair_ready`` fall
+     - +0.016 ns, ``pair_ready`` fall
      - +0.018 ns
+     - 0
+   * - tt
+     - s_axi inputs
+     - 200 (195), 28 without a path
+     - +0.001 ns, ``s_axi_araddr[7]`` fall
+     - +0.013 ns, ``s_axi_wstrb[1]`` fall
+     - +0.082 ns
+     - 0
+   * - tt
+     - pair_valid
+     - 4 (4)
+     - +0.002 ns, ``pair_valid`` fall
+     - +0.002 ns, ``pair_valid`` rise
+     - +0.003 ns
+     - 0
+   * - tt
+     - pair_data
+     - 192 (192)
+     - +0.002 ns, ``pair_data[17]`` fall
+     - +0.001 ns, ``pair_data[35]`` fall
+     - +0.003 ns
+     - 0
+   * - tt
+     - s_axi outputs
+     - 164 (164)
+     - +0.002 ns, ``s_axi_rdata[21]`` rise
+     - +0.001 ns, ``s_axi_rdata[14]`` fall
+     - +0.003 ns
+     - 0
    * - ff
-     - ``pair_ready``
-     - setup, rise
-     - -0.362 ns
-     - -0.336 ns
-     - +0.026 ns
+     - stub_valid
+     - 32 (32)
+     - +0.002 ns, ``stub_valid[2]`` fall
+     - +0.008 ns, ``stub_valid[3]`` fall
+     - +0.050 ns
+     - 0
    * - ff
-     - ``s_axi_awaddr[2]``
-     - hold, rise
-     - 1.158 ns
-     - 1.139 ns
-     - -0.018 ns
+     - stub_data
+     - 512 (512)
+     - +0.001 ns, ``stub_data[20]`` rise
+     - +0.008 ns, ``stub_data[108]`` fall
+     - +0.159 ns
+     - 0
    * - ff
-     - ``s_axi_wvalid``
-     - hold, rise
-     - 1.152 ns
-     - 1.134 ns
-     - -0.018 ns
+     - stub_bx
+     - 224 (224)
+     - +0.002 ns, ``stub_bx[43]`` fall
+     - +0.008 ns, ``stub_bx[22]`` fall
+     - +0.039 ns
+     - 0
    * - ff
-     - ``scan_in[7]``
-     - hold, rise
-     - 1.148 ns
-     - 1.129 ns
-     - -0.019 ns
+     - bx_zero
+     - 4 (4)
+     - +0.002 ns, ``bx_zero`` fall
+     - +0.013 ns, ``bx_zero`` fall
+     - +0.015 ns
+     - 0
    * - ff
-     - ``s_axi_awaddr[6]``
-     - hold, rise
-     - 1.143 ns
-     - 1.125 ns
-     - -0.018 ns
+     - pair_ready
+     - 4 (3)
+     - +0.002 ns, ``pair_ready`` fall
+     - +0.011 ns, ``pair_ready`` fall
+     - +0.013 ns
+     - 0
+   * - ff
+     - s_axi inputs
+     - 200 (195), 28 without a path
+     - +0.002 ns, ``s_axi_wdata[5]`` fall
+     - +0.009 ns, ``s_axi_araddr[7]`` fall
+     - +0.054 ns
+     - 0
+   * - ff
+     - pair_valid
+     - 4 (4)
+     - +0.002 ns, ``pair_valid`` rise
+     - +0.002 ns, ``pair_valid`` rise
+     - +0.002 ns
+     - 0
+   * - ff
+     - pair_data
+     - 192 (192)
+     - +0.002 ns, ``pair_data[38]`` rise
+     - +0.001 ns, ``pair_data[35]`` fall
+     - +0.003 ns
+     - 0
+   * - ff
+     - s_axi outputs
+     - 164 (164)
+     - +0.002 ns, ``s_axi_rdata[21]`` fall
+     - +0.002 ns, ``s_axi_rdata[14]`` fall
+     - +0.002 ns
+     - 0
 
-The models ask for 0.02 to 0.07 ns more setup time than sign-off, which is
-on the safe side, and for 0.02 to 0.05 ns less hold time, which is not.
-Part of the difference is the clock pin's driver, which sign-off counts into
-the capture clock and the models leave out. Views written earlier from the
-layout tool's own extraction differed by up to 0.32 ns for setup and 0.12 ns
-for hold; the release views read the same OpenROAD extraction as the flow's
-routed reports. A chip timed with the models should keep at least 0.05 ns of
-hold margin at the block's inputs beyond its own, or time the block flat
-from its netlist and parasitics.
+The models ask for 0 to 0.11 ns more setup time than sign-off, and for up to
+0.51 ns more hold time on inputs with long wires inside the block (about
+0.02 ns where a buffer sits at the pin). Their output delays lie 0 to 9 ps on
+the safe side. Two things are left to the chip:
+
+* The models keep the early times of each clock-to-output arc in a separate
+  group marked by an ``sdf_cond``. OpenSTA 3.1.0 reads those groups the
+  other way round. A model in a small test netlist gave the ``sdf_cond``
+  group for max and the other for min, which with the derated tables makes
+  every output 10% optimistic both ways. A chip timed in OpenSTA must
+  therefore not read the models' output arcs as they stand. It should time
+  the block flat from its netlist and parasitics, or read each corner's model
+  once for setup and once for hold with the other group removed.
+* A chip that derates the block's instance as well counts the 5% twice on
+  the output arcs, which is pessimistic.
 
 Pair output
 -----------
@@ -768,8 +1006,11 @@ the tester holds both reset pins high while it shifts. Each ``scan_out`` bit
 is its chain's last flop ANDed with ``scan_en``, so it is low outside shift.
 In functional operation ``scan_en`` and ``test_mode`` must be held low.
 
-Sign-off times ``func`` and ``shift``. Capture, with ``scan_en`` low and
-``test_mode`` high, is not a mode of its own and is not timed.
+Sign-off times ``func``, ``shift`` and ``capture``. In capture ``scan_en`` is
+low, ``test_mode`` is high and both clocks run at 25 MHz in phase. Every
+flip-flop takes its functional input, and every clock gate follows its
+functional enable because ``scan_en`` alone drives its test enable. The resets
+reach the registers from the pins, with the same 10 ns bound as in shift.
 
 Estimates
 ---------

@@ -34,36 +34,276 @@ if {"timing" in $views} {
 }
 
 # CONSTRAINTS
-# The timing model leaves the clock ports without a driving cell. The model
-# would otherwise count the cell's delay into every arc, where the chip's own
-# clock tree drives these pins, so set_driving_cell of the mode's SDC is
-# narrowed to the other inputs while the SDC is read. The SDC view keeps the
-# constraints as sign-off reads them.
-if {"timing" in $views} {
-  rename set_driving_cell set_driving_cell_of_sdc
-  proc set_driving_cell {args} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-      lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
-    }
-    set ports [lmap port [lindex $args end] {
-      if {[get_full_name $port] in $clock_ports} continue
-      set port
-    }]
-    set_driving_cell_of_sdc {*}[lrange $args 0 end-1] $ports
+# The SDC is read whole, clock port drivers included, so the session times
+# the block as sign-off does. The written model holds no driver either way.
+
+# Derates and loads of the SDC
+set sdc_derate {early 1.0 late 1.0}
+set sdc_load {}
+rename set_timing_derate set_timing_derate_of_sdc
+proc set_timing_derate {args} {
+  set flags [lsearch -all -inline -glob $args -*]
+  set plain [lsearch -all -inline -not -glob $args -*]
+  if {[llength $plain] == 1 && [llength $flags] == 1 && [lindex $flags 0] in {-early -late}} {
+    dict set ::sdc_derate [string range [lindex $flags 0] 1 end] [lindex $plain 0]
   }
+  set_timing_derate_of_sdc {*}$args
+}
+rename set_load set_load_of_sdc
+proc set_load {args} {
+  set plain [lsearch -all -inline -not -glob $args -*]
+  if {[llength $plain] == 2} {
+    foreach port [lindex $plain 1] {
+      catch { dict set ::sdc_load [get_full_name $port] [lindex $plain 0] }
+    }
+  }
+  set_load_of_sdc {*}$args
 }
 
 # Port delays count from the built tree's mean arrival, as in the layout.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+read_spef $spef   ;# again, after the SDC's loads, as sign-off does
 report_worst_slack -max
 report_worst_slack -min
 
+# CALIBRATION
+# The written model's output arcs carry no derate, and its ideal ramp at each
+# pin leaves the hold arcs of inputs with long nets short of sign-off. Its
+# output tables are therefore scaled by the SDC's derates, and every port check
+# and output table is then moved as a whole to the safe side of this session's
+# worst path of that port, edge and clock, counted from the clock pin.
+set calibration_guard 0.002   ;# ns, report rounding and the other timer's delays
+
+proc interpolate {axis values x} {
+  set n [llength $axis]
+  if {$n == 1} { return [lindex $values 0] }
+  set i 1
+  while {$i < $n - 1 && [lindex $axis $i] < $x} { incr i }
+  set x0 [lindex $axis $i-1]
+  set x1 [lindex $axis $i]
+  set v0 [lindex $values $i-1]
+  set v1 [lindex $values $i]
+  return [expr {$v0 + ($v1 - $v0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# Value of a table at point, a dict from the template's variables to values.
+proc table_value {template values point} {
+  lassign $template variables axes
+  foreach variable $variables {
+    if {![dict exists $point $variable]} { error "calibration: no value for $variable" }
+  }
+  if {[llength $variables] == 1} {
+    return [interpolate [lindex $axes 0] $values [dict get $point [lindex $variables 0]]]
+  }
+  set width [llength [lindex $axes 1]]
+  set column {}
+  for {set row 0} {$row < [llength [lindex $axes 0]]} {incr row} {
+    lappend column [interpolate [lindex $axes 1] [lrange $values [expr {$row * $width}] [expr {($row + 1) * $width - 1}]] \
+      [dict get $point [lindex $variables 1]]]
+  }
+  return [interpolate [lindex $axes 0] $column [dict get $point [lindex $variables 0]]]
+}
+
+# Worst path of a port for each clock: {clock {figure F clock_slew S slew S}}
+proc port_paths {port direction edge side} {
+  set from [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
+  sta::redirect_string_begin
+  set failed [catch {
+    report_checks -path_delay $side $from [get_ports $port] -format full_clock_expanded -fields {slew} -digits 6
+  } message]
+  set text [sta::redirect_string_end]
+  if {$failed} { error "calibration: no report of $port ($direction $edge $side): $message" }
+  set found {}
+  set starts [regexp -all -indices -inline {(?n)^Startpoint: } $text]
+  lappend starts [list [string length $text] 0]
+  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+    set block [string range $text [lindex $starts $i 0] [lindex $starts $i+1 0]-1]
+    if {![regexp {Endpoint: (\S+)\s+\(([^)]*)\)} $block -> end_name end_kind]} { error "calibration: unreadable path of $port" }
+    if {![regexp {^Startpoint: \S+\s+\(([^)]*)\)} $block -> start_kind]} { error "calibration: unreadable path of $port" }
+    # A reset's bound (set_max_delay) lacks a clock and is skipped.
+    if {![regexp {clocked by (\S+)$} $start_kind -> launch] || ![regexp {clocked by (\S+)$} $end_kind -> capture]} continue
+    set clock [expr {$direction eq "input" ? $capture : $launch}]
+    set section launch
+    set path [dict create]
+    foreach line [split $block \n] {
+      set numbers [regexp -all -inline {(?:^|\s)(-?\d+\.\d+)(?=\s)} "$line "]
+      set numbers [lmap {all number} $numbers { set number }]
+      set edge_mark ""
+      regexp {^\s*(?:-?\d+\.\d+\s+)*([\^v])\s+(.*)$} $line -> edge_mark description
+      if {$edge_mark eq ""} { set description [string trim [regsub {^\s*(?:-?\d+\.\d+\s+)*} $line ""]] }
+      if {[string match "data arrival time*" $description]} {
+        if {$section eq "launch"} { dict set path arrival [lindex $numbers end]; set section capture; continue }
+        break
+      }
+      if {[string match "data required time*" $description] || [string match "*slack*" $description]} break
+      if {[regexp {^clock \S+ \((rise|fall) edge\)} $description]} { dict set path edge_$section [lindex $numbers end]; continue }
+      if {[string match "library * time" $description]} { dict set path library_time [lindex $numbers 0]; continue }
+      if {[regexp {^clock (uncertainty|reconvergence)} $description]} { set section checks; continue }
+      if {$edge_mark eq ""} continue
+      if {$description eq "$port (in)" || $description eq "$port (out)"} {
+        dict set path pin_time [lindex $numbers end]
+        dict set path slew [lindex $numbers 0]
+        dict set path driver [lindex $numbers end-1]
+        continue
+      }
+      # In the clock's own part (capture for an input, launch for an output)
+      # the first line with an edge is the clock port. The last one of the
+      # capture part is the register's clock pin.
+      set clock_part [expr {$direction eq "input" ? "capture" : "launch"}]
+      if {$section eq $clock_part && ![dict exists $path clock_port]} {
+        if {![string match "* (in)" $description]} { error "calibration: the clock of $port starts at $description" }
+        dict set path clock_port [lindex $numbers end]
+        dict set path clock_slew [lindex $numbers 0]
+      } elseif {$section eq "capture"} {
+        dict set path clock_pin [lindex $numbers end]
+      }
+    }
+    foreach key [expr {$direction eq "input" ? {arrival pin_time slew clock_port clock_slew clock_pin library_time}
+                                              : {pin_time clock_port clock_slew}}] {
+      if {![dict exists $path $key]} { error "calibration: a path of $port without $key" }
+    }
+    if {$direction eq "input"} {
+      set capture [expr {[dict get $path clock_pin] - [dict get $path clock_port]}]
+      set delay [expr {[dict get $path arrival] - [dict get $path pin_time]}]
+      # The report gives a setup time as a negative increment. The hold
+      # figure counts the delay from the pin short by the driver's own delay,
+      # because timers split a long port net between driver and wire
+      # differently and that split moves the pin's time.
+      if {$side eq "max"} {
+        set figure [expr {$delay - [dict get $path library_time] - $capture}]
+      } else {
+        set figure [expr {$capture + [dict get $path library_time] - $delay + [dict get $path driver]}]
+      }
+    } else {
+      set figure [expr {[dict get $path pin_time] - [dict get $path clock_port]}]
+    }
+    set worse [expr {$direction eq "output" && $side eq "min" ? "<" : ">"}]
+    if {![dict exists $found $clock] || [expr "$figure $worse [dict get $found $clock figure]"]} {
+      dict set found $clock [dict create figure $figure clock_slew [dict get $path clock_slew] slew [dict get $path slew]]
+    }
+  }
+  return $found
+}
+
+# Templates, and the lines of each port check and output table
+proc calibrate_model {lib_file derates loads} {
+  set lines [split [string trimright [read [set f [open $lib_file]]] \n] \n]
+  close $f
+  # The early times of a clock-to-output arc stand in a second timing group,
+  # the one marked by an sdf_cond.
+  if {[lsearch -regexp $lines {^\s*sdf_cond :}] < 0} {
+    error "calibration: $lib_file marks no early times with an sdf_cond"
+  }
+  set templates {}
+  set tables {}
+  set pin ""
+  set template_name ""
+  for {set n 0} {$n < [llength $lines]} {incr n} {
+    set line [lindex $lines $n]
+    if {[regexp {^\s*lu_table_template\((\S+)\)} $line -> template_name]} {
+      dict set templates $template_name {{} {}}
+      continue
+    }
+    if {$template_name ne "" && [regexp {^\s*variable_\d : (\S+);} $line -> variable]} {
+      lassign [dict get $templates $template_name] variables axes
+      dict set templates $template_name [list [concat $variables $variable] $axes]
+      continue
+    }
+    if {$template_name ne "" && [regexp {^\s*index_\d\("([^"]*)"\);} $line -> axis]} {
+      lassign [dict get $templates $template_name] variables axes
+      dict set templates $template_name [list $variables [concat $axes [list [split $axis ,]]]]
+      continue
+    }
+    if {[regexp {^\s*cell\(} $line]} { set template_name "" }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set capacitance ""
+      set direction ""
+      continue
+    }
+    if {[regexp {^\s*direction : (\S+);} $line -> direction]} continue
+    if {[regexp {^\s*capacitance : (\S+);} $line -> capacitance]} continue
+    if {[regexp {^\s*timing\(\)} $line]} { set related ""; set type ""; set sdf_cond 0; continue }
+    if {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} continue
+    if {[regexp {^\s*timing_type : (\S+);} $line -> type]} continue
+    if {[regexp {^\s*sdf_cond :} $line]} { set sdf_cond 1; continue }
+    if {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\((\S+)\)} $line -> kind template]} {
+      set role ""
+      if {$type in {setup_rising hold_rising} && $direction eq "input"} { set role [string range $type 0 end-7] }
+      if {$type eq "rising_edge" && $direction eq "output"} { set role [expr {$sdf_cond ? "early" : "late"}] }
+      if {$role eq ""} continue
+      if {[regexp {index_} [lindex $lines $n+1]]} { error "calibration: a table of $pin with its own index" }
+      set first [expr {$n + 1}]
+      set last $first
+      while {![string match "*);*" [lindex $lines $last]]} { incr last }
+      set values [regexp -all -inline -- {-?\d+(?:\.\d+)?(?:e-?\d+)?} [join [lrange $lines $first $last] " "]]
+      lappend tables [dict create pin $pin direction $direction capacitance $capacitance clock $related role $role \
+        edge [expr {[string match *rise* $kind] ? "rise" : "fall"}] template $template first $first last $last values $values]
+    }
+  }
+
+  # Move of each table
+  set moved 0
+  set largest 0.0
+  set largest_at ""
+  set measured {}
+  set edited $lines
+  foreach table $tables {
+    dict with table {
+      if {![dict exists $templates $template]} { error "calibration: no template $template" }
+      set side [expr {$role in {setup late} ? "max" : "min"}]
+      set key [list $pin $edge $side]
+      if {![dict exists $measured $key]} { dict set measured $key [port_paths $pin $direction $edge $side] }
+      set paths [dict get $measured $key]
+      set scale 1.0
+      if {$role eq "late"} { set scale [dict get $derates late] }
+      if {$role eq "early"} { set scale [dict get $derates early] }
+      set values [lmap value $values { expr {$value * $scale} }]
+      set offset 0.0
+      if {[dict exists $paths $clock]} {
+        set path [dict get $paths $clock]
+        if {$direction eq "input"} {
+          set point [dict create related_pin_transition [dict get $path clock_slew] \
+            constrained_pin_transition [dict get $path slew]]
+        } else {
+          set load [expr {[dict exists $loads $pin] ? [dict get $loads $pin] : 0.0}]
+          set point [dict create input_net_transition [dict get $path clock_slew] \
+            total_output_net_capacitance [expr {$capacitance + $load}]]
+        }
+        set model [table_value [dict get $templates $template] $values $point]
+        set figure [dict get $path figure]
+        if {$role eq "early"} {
+          set offset [expr {min(0.0, $figure - $::calibration_guard - $model)}]
+        } else {
+          set offset [expr {max(0.0, $figure + $::calibration_guard - $model)}]
+        }
+      }
+      if {$offset != 0.0} {
+        incr moved
+        if {abs($offset) > abs($largest)} { set largest $offset; set largest_at "$pin $role $edge" }
+      }
+      set values [lmap value $values { format %.5f [expr {$value + $offset}] }]
+      set width [llength [lindex [dict get $templates $template] 1 end]]
+      set rows {}
+      for {set i 0} {$i < [llength $values]} {incr i $width} { lappend rows [join [lrange $values $i [expr {$i + $width - 1}]] ,] }
+      set text [split " values(\"[join $rows "\",\\\n \""]\");" \n]
+      if {[llength $text] != $last - $first + 1} { error "calibration: table of $pin changed its lines" }
+      set edited [lreplace $edited $first $last {*}$text]
+    }
+  }
+  set f [open $lib_file w]
+  puts $f [join $edited \n]
+  close $f
+  puts "calibration: [llength $tables] tables, output arcs scaled by [dict get $derates late] and [dict get $derates early],\
+ $moved moved, the most by [format %+.3f $largest] ns at $largest_at"
+}
+
 # VIEWS
 if {"timing" in $views} {
-  write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+  set lib_file $out_dir/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner $lib_file
+  calibrate_model $lib_file $sdc_derate $sdc_load
 }
 if {"sdc" in $views} {
   write_sdc -no_timestamp $out_dir/${design}_$mode.sdc

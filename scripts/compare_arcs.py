@@ -1,31 +1,26 @@
-"""Compare port arcs of a hand-off's timing models with sign-off's paths.
-
-Usage: compare_arcs.py [LABEL=]HANDOFF_DIR [[LABEL=]HANDOFF_DIR ...]
-
-For each corner of each hand-off folder, every worst path of sign-off's
-setup.rpt and hold.rpt in func that starts at an input port is set beside the
-setup or hold arc of that port in the corner's timing model:
-
-  setup, sign-off: delay from the pin to the register, plus the register's
-                   setup time, less the capture clock's arrival there
-  hold, sign-off:  capture clock arrival plus hold time, less that delay
-  model:           the arc's constraint at an ideal clock edge and at the
-                   slew that the path had at the pin
-
-It also lists each clock pin's capacitance and the least and greatest clock
-tree path of each model. The tables are written as reStructuredText list
-tables on standard output. The script stops with an error on any path or
-Liberty group that it can't read, so a missing figure never shows as a blank.
-"""
 import bisect
+import concurrent.futures
 import glob
+import hashlib
 import os
 import re
+import subprocess
 import sys
 
 
 class ReadError(Exception):
     pass
+
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TOP = "stub_pair_filter"
+CORNERS = [("ss", "ss_100C_1v60", "slow"), ("tt", "tt_025C_1v80", "typical"), ("ff", "ff_n40C_1v95", "fast")]
+INPUTS = "stub_* bx_zero pair_ready s_axi_*"
+OUTPUTS = "pair_valid pair_data* s_axi_*"
+GROUPS = [("stub_valid", "stub_valid*"), ("stub_data", "stub_data*"), ("stub_bx", "stub_bx*"),
+          ("bx_zero", "bx_zero"), ("pair_ready", "pair_ready"), ("s_axi inputs", "s_axi_*:in"),
+          ("pair_valid", "pair_valid"), ("pair_data", "pair_data*"), ("s_axi outputs", "s_axi_*:out")]
+TOLERANCE = 0.001   # ns, own run against sign-off
 
 
 # LIBERTY
@@ -58,7 +53,17 @@ class Group:
 
 
 def parse_liberty(path):
-    toks = list(tokens(open(path).read()))
+    try:
+        return read_liberty(path)
+    except IndexError:
+        raise ReadError(f"Liberty {path}: ends inside a group")
+    except ReadError as error:
+        raise ReadError(f"{path}: {error}")
+
+
+def read_liberty(path):
+    text = open(path).read()
+    toks = list(tokens(text))
     pos = 0
 
     def unquote(t):
@@ -101,6 +106,9 @@ def parse_liberty(path):
     kind, library = statement()
     if kind != "group" or library.kind != "library":
         raise ReadError(f"Liberty {path}: no library group")
+    # The model keeps the early times of a clock-to-output arc in a second
+    # timing group, the one marked by an sdf_cond.
+    library.early_in_sdf_cond = re.search(r"^\s*sdf_cond\s*:", text, re.M) is not None
     return library
 
 
@@ -154,7 +162,7 @@ def model_pins(library):
     return pins
 
 
-def constraint(library, pin, kind, clock, data_edge, slew):
+def constraint(library, pin, kind, clock, data_edge, clock_slew, slew):
     arcs = [t for t in pin.find("timing")
             if t.attrs.get("timing_type") == f"{kind}_rising" and t.attrs.get("related_pin") == clock]
     if len(arcs) != 1:
@@ -162,7 +170,21 @@ def constraint(library, pin, kind, clock, data_edge, slew):
     tables = arcs[0].find(f"{data_edge}_constraint")
     if len(tables) != 1:
         raise ReadError(f"model: no {data_edge}_constraint of {kind} on {pin.args[0]}")
-    return table_value(library, tables[0], {"related_pin_transition": 0.0, "constrained_pin_transition": slew})
+    return table_value(library, tables[0], {"related_pin_transition": clock_slew, "constrained_pin_transition": slew})
+
+
+def output_delay(library, pin, side, clock, data_edge, clock_slew, load):
+    if not library.early_in_sdf_cond:
+        raise ReadError("model: no word on where the early times of its output arcs stand")
+    arcs = [t for t in pin.find("timing")
+            if t.attrs.get("timing_type") == "rising_edge" and t.attrs.get("related_pin") == clock
+            and ("sdf_cond" in t.attrs) == (side == "min")]
+    if len(arcs) != 1:
+        raise ReadError(f"model: {len(arcs)} {side} rising_edge arcs on {pin.args[0]} from {clock}")
+    tables = arcs[0].find(f"cell_{data_edge}")
+    if len(tables) != 1:
+        raise ReadError(f"model: no cell_{data_edge} of {side} on {pin.args[0]}")
+    return table_value(library, tables[0], {"input_net_transition": clock_slew, "total_output_net_capacitance": load})
 
 
 def clock_pin(library, pin):
@@ -185,61 +207,104 @@ def clock_pin(library, pin):
     return cap, tree["min"], tree["max"]
 
 
-# SIGN-OFF REPORTS
-# Each path runs from 'Startpoint:' to its slack line. Lines of a path hold
-# the columns of its header (fanout, cap, slew, delay, time), an optional
-# edge and a description.
-def parse_paths(path):
-    text = open(path).read()
+# TIMING REPORTS
+# Each path runs from 'Startpoint:' to its slack line. A line holds the
+# columns of the header, an optional edge and a description.
+def split_paths(text, report):
     blocks = re.split(r"(?m)^Startpoint: ", text)[1:]
-    if not blocks:
-        raise ReadError(f"{path}: no path")
     paths = []
     for block in blocks:
-        start = block.split("\n", 1)[0]
-        port = re.match(r"(\S+) \(input port clocked by (\S+)\)", start)
+        # A long name puts the startpoint's kind on a line of its own.
+        start = " ".join(block.split("Endpoint: ", 1)[0].split())
+        end = re.search(r"(?m)^Endpoint: (\S+)(.*)$", block)
+        path_type = re.search(r"(?m)^Path Type: (max|min)$", block)
         header = re.search(r"(?m)^(.*Delay.*Time.*Description.*)$", block)
+        if not end or not path_type:
+            raise ReadError(f"{report}: a path without its endpoint or type")
         if not header:
-            raise ReadError(f"{path}: a path without a column header")
+            raise ReadError(f"{report}: a path without a column header")
         columns = header.group(1).split()
-        lines = block[header.end():].splitlines()
         rows = []
-        for line in lines:
+        for line in block[header.end():].splitlines():
             if re.match(r"^\s*-+\s*$", line) or not line.strip():
                 continue
             if re.search(r"\bslack\b", line):
                 rows.append(("slack", line))
                 break
             rows.append(("line", line))
-        if port:
-            paths.append(read_path(path, port.group(1), port.group(2), columns, rows))
+        else:
+            raise ReadError(f"{report}: a path without a slack line")
+        endpoint_line = end.group(2)
+        if endpoint_line.strip() == "":
+            endpoint_line = block[end.end():].split("\n", 2)[1]
+        paths.append((start, end.group(1), endpoint_line, path_type.group(1), columns, rows))
     return paths
+
+
+# Paths from a clocked input port or to an output port
+def parse_paths(path):
+    text = open(path).read()
+    blocks = split_paths(text, path)
+    if not blocks:
+        raise ReadError(f"{path}: no path")
+    return [p for p in (read_block(path, *b) for b in blocks) if p]
+
+
+def read_block(report, start, end, endpoint_line, path_type, columns, rows):
+    port_in = re.match(r"(\S+) \(input port clocked by (\S+)\)", start)
+    port_out = re.match(r"\(output port clocked by (\S+)\)", endpoint_line.strip())
+    if port_in and not port_out:
+        capture = re.search(r"clocked by (\S+)\)", endpoint_line)
+        if not capture:
+            raise ReadError(f"{report}: path from {port_in.group(1)} ends at {end}, which no clock captures")
+        return read_input_path(report, port_in.group(1), capture.group(1), columns, rows)
+    if port_out and not port_in:
+        launch = re.search(r"clocked by (\S+)\)", start)
+        if not launch:
+            return None
+        return read_output_path(report, end, launch.group(1), path_type, columns, rows)
+    if port_in and port_out:
+        raise ReadError(f"{report}: a path from {port_in.group(1)} straight to {end}, which the comparison does not cover")
+    return None
 
 
 NUM = r"-?\d+\.\d+"
 
 
-def read_path(report, port, clock, columns, rows):
-    """The figures of one path from an input port, by the line's description.
-
-    The launch part runs to 'data arrival time'. The capture part starts at
-    the capture edge ('clock NAME (rise edge)'); its last line with an edge
-    before the uncertainty is the register's clock pin.
-    """
+def path_lines(report, columns, rows):
     if columns[-3:] != ["Delay", "Time", "Description"] or "Slew" not in columns:
         raise ReadError(f"{report}: columns {columns}, expected ... Slew Delay Time Description")
-    slew_column = columns.index("Slew") - len(columns) + 1   # counted from Time
-    result = {"port": port, "clock": clock}
-    section = "launch"
+    lines = []
     for kind, line in rows:
-        if kind == "slack":
-            break
         nums = re.findall(rf"(?<![\w\[]){NUM}(?![\w\]])", line)
         desc = re.sub(rf"^\s*(({NUM}|\d+)\s+)*", "", line).strip()
         edge = None
         m = re.match(r"^([\^v])\s+(.*)$", desc)
         if m:
             edge, desc = m.group(1), m.group(2)
+        lines.append((kind, nums, edge, desc))
+    return lines
+
+
+def slack_of(lines):
+    slack = [nums for kind, nums, edge, desc in lines if kind == "slack"]
+    if len(slack) != 1 or not slack[0]:
+        return {}
+    return {"slack": float(slack[0][0])}
+
+
+# The launch part runs to 'data arrival time'. In the capture part the first
+# line with an edge is the clock port, and the last one before the uncertainty
+# is the register's clock pin.
+def read_input_path(report, port, clock, columns, rows):
+    slew_column = columns.index("Slew") - len(columns) + 1   # counted from Time
+    result = {"port": port, "clock": clock, "direction": "in"}
+    lines = path_lines(report, columns, rows)
+    result.update(slack_of(lines))
+    section = "launch"
+    for kind, nums, edge, desc in lines:
+        if kind == "slack":
+            break
         if desc.startswith("data arrival time"):
             result["arrival"] = float(nums[-1])
             section = "capture"
@@ -260,11 +325,17 @@ def read_path(report, port, clock, columns, rows):
         elif desc.startswith("clock uncertainty") or desc.startswith("clock reconvergence"):
             section = "checks"
         elif edge and section == "capture":
+            if "clock_port_time" not in result:
+                if not desc.endswith(" (in)"):
+                    raise ReadError(f"{report}: path from {port}: the capture clock starts at '{desc}', no port")
+                result["clock_port_time"] = float(nums[-1])
+                result["clock_slew"] = float(nums[slew_column])
             result["clock_pin_time"] = float(nums[-1])
-    for key in ("arrival", "pin_time", "edge", "slew", "edge_time", "clock_pin_time", "lib", "check"):
+    for key in ("arrival", "pin_time", "edge", "slew", "edge_time", "clock_port_time", "clock_slew",
+                "clock_pin_time", "lib", "check", "slack"):
         if key not in result:
             raise ReadError(f"{report}: path from {port} has no {key}")
-    capture = result["clock_pin_time"] - result["edge_time"]
+    capture = result["clock_pin_time"] - result["clock_port_time"]
     delay = result["arrival"] - result["pin_time"]
     if result["check"] == "setup":
         # the report gives the setup time as a negative increment
@@ -274,57 +345,322 @@ def read_path(report, port, clock, columns, rows):
     return result
 
 
-CORNERS = [("ss", "ss_100C_1v60"), ("tt", "tt_025C_1v80"), ("ff", "ff_n40C_1v95")]
+# The first line with an edge is the launch clock's arrival at the clock port.
+def read_output_path(report, port, clock, path_type, columns, rows):
+    slew_column = columns.index("Slew") - len(columns) + 1
+    result = {"port": port, "clock": clock, "direction": "out",
+              "check": "setup" if path_type == "max" else "hold"}
+    lines = path_lines(report, columns, rows)
+    result.update(slack_of(lines))
+    for kind, nums, edge, desc in lines:
+        if kind == "slack" or desc.startswith("data arrival time"):
+            break
+        if re.match(r"clock \S+ \((rise|fall) edge\)", desc):
+            result.setdefault("edge_time", float(nums[-1]))
+        elif edge and "clock_port_time" not in result:
+            if not desc.endswith(" (in)"):
+                raise ReadError(f"{report}: path to {port}: the launch clock starts at '{desc}', no port")
+            result["clock_port_time"] = float(nums[-1])
+            result["clock_slew"] = float(nums[slew_column])
+        elif edge and desc == f"{port} (out)":
+            result["out_time"] = float(nums[-1])
+            result["edge"] = "rise" if edge == "^" else "fall"
+    for key in ("edge_time", "clock_port_time", "clock_slew", "out_time", "edge", "slack"):
+        if key not in result:
+            raise ReadError(f"{report}: path to {port} has no {key}")
+    result["signoff"] = result["out_time"] - result["clock_port_time"]
+    return result
 
 
-def main(folders):
+# A line 'Request: CHECK DIRECTION PORT EDGE' stands before the paths of each
+# request, which give {(check, port, edge): paths}, or the port's direction
+# where the answer is 'No paths found.'.
+def read_own(path):
+    text = open(path).read()
+    parts = re.split(r"(?m)^Request: ", text)
+    if parts[0].strip():
+        raise ReadError(f"{path}: text ahead of the first request")
+    found = {}
+    for part in parts[1:]:
+        head, _, body = part.partition("\n")
+        words = head.split()
+        if len(words) != 4 or words[0] not in ("setup", "hold") or words[1] not in ("in", "out") \
+                or words[3] not in ("rise", "fall"):
+            raise ReadError(f"{path}: unreadable request '{head}'")
+        check, direction, port, edge = words
+        if body.strip() == "No paths found.":
+            found[(check, port, edge)] = direction
+            continue
+        paths = [read_block(path, *b) for b in split_paths(body, path)]
+        if not paths or None in paths:
+            raise ReadError(f"{path}: request '{head}' without a path of the port")
+        for p in paths:
+            if p["port"] != port or p["edge"] != edge or p["check"] != check or p["direction"] != direction:
+                raise ReadError(f"{path}: request '{head}' answered by a {p['check']} path of {p['port']} {p['edge']}")
+        found[(check, port, edge)] = paths
+    if not found:
+        raise ReadError(f"{path}: no request")
+    return found
+
+
+# OWN RUN
+# Sign-off's timing session (timing/func/CORNER/sta.tcl of its run folder)
+# without its audit.
+OWN_TCL = r"""
+set env_names {LEFS DEF SPEF LIBS SDC ROOT OUT CORNER ROLE INPUTS OUTPUTS}
+foreach name $env_names { set [string tolower $name] $::env(ARCS_$name) }
+suppress_message STA 1212
+foreach lib $libs { read_liberty $lib }
+foreach lef $lefs { read_lef $lef }
+read_def $def
+proc read_parasitics {spef} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
+}
+read_parasitics $spef
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+# As sign-off: a latency on a pin is dropped, and no load goes on a supply port.
+rename ::sta::set_clock_latency_cmd ::sta::real_clock_latency_cmd
+proc ::sta::set_clock_latency_cmd {clock pin args} {
+  if {$pin eq "NULL"} { real_clock_latency_cmd $clock $pin {*}$args }
+}
+foreach command {port_ext_pin_cap port_ext_wire_cap} {
+  rename ::sta::set_$command ::sta::real_$command
+  proc ::sta::set_$command {port args} [format {if {[port_direction $port] ni {power ground}} { real_%s $port {*}$args }} $command]
+}
+foreach {name value} [list SIGNOFF_CORNER $corner SIGNOFF_ROLE $role SIGNOFF_MODE func] {
+  set ::$name $value
+  set ::env($name) $value
+}
+set here [pwd]
+cd $root
+foreach file $sdc { uplevel #0 [list source $file] }
+cd $here
+foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_parasitics $spef
+set_cmd_units -time ns -capacitance fF -resistance kohm
+sta::worst_slack_cmd max
+
+set fields {-format full_clock_expanded -fields {slew cap fanout} -digits 4 -group_path_count 1}
+set input_ports [lsort [lmap port [get_ports -filter "direction == input" $inputs] { get_full_name $port }]]
+set output_ports [lsort [lmap port [get_ports -filter "direction == output" $outputs] { get_full_name $port }]]
+foreach {side check} {max setup min hold} {
+  set file $out/$check.rpt.new
+  close [open $file w]
+  foreach {ports from direction} [list $input_ports from in $output_ports to out] {
+    foreach port $ports {
+      foreach edge {rise fall} {
+        set f [open $file a]; puts $f "Request: $check $direction $port $edge"; close $f
+        report_checks -path_delay $side -${edge}_$from [get_ports $port] {*}$fields >> $file
+      }
+    }
+  }
+  file rename -force $file $out/$check.rpt
+}
+puts "own run: [llength $input_ports] inputs, [llength $output_ports] outputs"
+"""
+
+
+def digest(paths, extra):
+    checksum = hashlib.sha256(extra.encode())
+    for path in paths:
+        checksum.update(path.encode())
+        with open(path, "rb") as f:
+            for chunk in iter(lambda: f.read(1 << 20), b""):
+                checksum.update(chunk)
+    return checksum.hexdigest()
+
+
+# Reports reused while their inputs' checksum matches
+def own_run(folder, work, corner, role):
+    pdk, flow = os.environ.get("PDK_ROOT", "/opt/pdk"), os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    platform = os.path.join(flow, "platforms", "sky130hd")
+    kit = os.path.join(pdk, "sky130A", "libs.ref")
+    sram = "sky130_sram_1kbyte_1rw1r_32x256_8"
+    lefs = [os.path.join(platform, "lef", "sky130_fd_sc_hd.tlef"),
+            os.path.join(platform, "lef", "sky130_fd_sc_hd_merged.lef"),
+            os.path.join(kit, "sky130_sram_macros", "lef", f"{sram}.lef")]
+    libs = [os.path.join(kit, "sky130_fd_sc_hd", "lib", f"sky130_fd_sc_hd__{corner}.lib"),
+            os.path.join(kit, "sky130_sram_macros", "lib", f"{sram}_TT_1p8V_25C.lib")]
+    def_file = os.path.join(folder, f"{TOP}.def")
+    spef = os.path.join(folder, f"{TOP}_{corner}.spef")
+    sdc = ["constraints/func.sdc"]
+    sdc_files = sorted(glob.glob(os.path.join(ROOT, "constraints", "*.sdc"))) + ["/opt/signoff/sdc.tcl"]
+    for f in lefs + libs + [def_file, spef] + sdc_files:
+        if not os.path.exists(f):
+            raise ReadError(f"own run: no {f}")
+    out = os.path.join(work, corner)
+    os.makedirs(out, exist_ok=True)
+    stamp = digest(lefs + libs + [def_file, spef] + sdc_files, OWN_TCL + INPUTS + OUTPUTS + corner + role)
+    stamp_file = os.path.join(out, "inputs.sha256")
+    reports = [os.path.join(out, f"{c}.rpt") for c in ("setup", "hold")]
+    if os.path.exists(stamp_file) and open(stamp_file).read().strip() == stamp and all(map(os.path.exists, reports)):
+        return out
+    for f in reports + [stamp_file]:
+        if os.path.exists(f):
+            os.remove(f)
+    script = os.path.join(out, "ports.tcl")
+    with open(script, "w") as f:
+        f.write(OWN_TCL)
+    env = dict(os.environ, ARCS_LEFS=" ".join(lefs), ARCS_DEF=def_file, ARCS_SPEF=spef, ARCS_LIBS=" ".join(libs),
+               ARCS_SDC=" ".join(sdc), ARCS_ROOT=ROOT, ARCS_OUT=out, ARCS_CORNER=corner, ARCS_ROLE=role,
+               ARCS_INPUTS=INPUTS, ARCS_OUTPUTS=OUTPUTS)
+    with open(os.path.join(out, "run.log"), "w") as log:
+        rc = subprocess.call(["openroad", "-no_splash", "-no_init", "-threads", "4", "-exit", script],
+                             cwd=out, env=env, stdout=log, stderr=subprocess.STDOUT)
+    if rc != 0 or not all(map(os.path.exists, reports)):
+        raise ReadError(f"own run: openroad failed at {corner}, see {out}/run.log")
+    with open(stamp_file, "w") as f:
+        f.write(stamp + "\n")
+    return out
+
+
+# COMPARISON
+def group_of(port, direction):
+    for name, pattern in GROUPS:
+        glob_part, _, side = pattern.partition(":")
+        if re.fullmatch(re.escape(glob_part).replace(r"\*", ".*"), port) and side in ("", direction):
+            return name
+    raise ReadError(f"port {port} is in no group")
+
+
+def model_figure(library, pins, p, load):
+    if p["port"] not in pins:
+        raise ReadError(f"model: no pin {p['port']}")
+    pin = pins[p["port"]]
+    if p["direction"] == "in":
+        return constraint(library, pin, p["check"], p["clock"], p["edge"], p["clock_slew"], p["slew"])
+    side = "max" if p["check"] == "setup" else "min"
+    # The load axis starts at the pin's own capacitance, the net inside the
+    # block. OpenSTA counts that capacitance into the net's load, so the chip's
+    # total is the pin's capacitance plus the load outside.
+    if "capacitance" not in pin.attrs:
+        raise ReadError(f"model: no capacitance on {p['port']}")
+    return output_delay(library, pin, side, p["clock"], p["edge"], p["clock_slew"],
+                        float(pin.attrs["capacitance"]) + load)
+
+
+# The model's pessimism, negative where it is optimistic
+def margin(p, model):
+    if p["direction"] == "out" and p["check"] == "hold":
+        return p["signoff"] - model
+    return model - p["signoff"]
+
+
+# pF, from the SDC
+def output_load():
+    text = open(os.path.join(ROOT, "constraints", "common.sdc")).read()
+    m = re.search(r"(?m)^set_load\s+(\S+)\s+\[all_outputs\]", text)
+    if not m:
+        raise ReadError("constraints/common.sdc: no set_load on [all_outputs]")
+    return float(m.group(1))
+
+
+def compare_folder(label, folder, work):
+    defs = glob.glob(os.path.join(folder, "*.def"))
+    if len(defs) != 1:
+        raise ReadError(f"{folder}: {len(defs)} DEF files, one expected")
+    if os.path.basename(defs[0]) != f"{TOP}.def":
+        raise ReadError(f"{folder}: the DEF is no {TOP}.def")
+    load = output_load()
+    libraries = {}
+    for short, corner, _ in CORNERS:
+        lib_file = os.path.join(folder, f"{TOP}_{corner}.lib")
+        if not os.path.exists(lib_file):
+            raise ReadError(f"{folder}: no {TOP}_{corner}.lib")
+        library = parse_liberty(lib_file)
+        if library.attrs.get("capacitive_load_unit") != ["1", "pF"] or library.attrs.get("time_unit") != "1ns":
+            raise ReadError(f"{lib_file}: units other than 1 pF and 1 ns")
+        libraries[corner] = library
+        for check in ("setup", "hold"):
+            if not os.path.exists(os.path.join(folder, "timing", "func", corner, f"{check}.rpt")):
+                raise ReadError(f"{folder}: no timing/func/{corner}/{check}.rpt")
+    # Sign-off's worst path of each port, check, edge and clock. The reports
+    # are read ahead of the own run, so a broken one stops the script at once.
+    signoff_paths = {}
+    for short, corner, _ in CORNERS:
+        signoff_paths[corner] = {}
+        for check in ("setup", "hold"):
+            report = os.path.join(folder, "timing", "func", corner, f"{check}.rpt")
+            for p in parse_paths(report):
+                if p["check"] != check:
+                    raise ReadError(f"{report}: a {p['check']} path")
+                key = (p["check"], p["port"], p["edge"], p["clock"])
+                if key not in signoff_paths[corner] or p["slack"] < signoff_paths[corner][key]["slack"]:
+                    signoff_paths[corner][key] = p
+    with concurrent.futures.ThreadPoolExecutor(3) as pool:
+        runs = dict(zip([c for _, c, _ in CORNERS],
+                        pool.map(lambda c: own_run(folder, os.path.join(work, label), c[1], c[2]), CORNERS)))
+    arcs, clocks, checked = [], [], []
+    for short, corner, _ in CORNERS:
+        library = libraries[corner]
+        pins = model_pins(library)
+        for clock in ("clk", "axi_clk"):
+            if clock not in pins:
+                raise ReadError(f"{folder}: no clock pin {clock}")
+        clocks.append((short, clock_pin(library, pins["clk"]), clock_pin(library, pins["axi_clk"])))
+        own = {}
+        for check in ("setup", "hold"):
+            own.update(read_own(os.path.join(runs[corner], f"{check}.rpt")))
+        reported = {key: p for key, p in signoff_paths[corner].items() if key[:3] in own}
+        # Sign-off's paths found again, or beaten by a worse one
+        for key, p in sorted(reported.items()):
+            found = own[key[:3]]
+            mine = [] if isinstance(found, str) else [q for q in found if q["clock"] == key[3]]
+            if not mine:
+                raise ReadError(f"own run at {corner}: no {key[0]} path of {key[1]} {key[2]}, which sign-off reports")
+            q = min(mine, key=lambda q: q["slack"])
+            same = abs(q["signoff"] - p["signoff"]) < TOLERANCE and abs(q["slack"] - p["slack"]) < TOLERANCE
+            if not same and not q["slack"] < p["slack"] - TOLERANCE:
+                raise ReadError(f"own run at {corner}: {key[0]} of {key[1]} {key[2]} gives {q['signoff']:.4f} ns "
+                                f"(slack {q['slack']:.4f}), sign-off {p['signoff']:.4f} ns (slack {p['slack']:.4f})")
+            checked.append((short, key, p, q, same))
+        for (check, port, edge), paths in sorted(own.items()):
+            if isinstance(paths, str):
+                arcs.append((short, check, port, edge, paths, None, None))
+                continue
+            for clock in sorted({q["clock"] for q in paths}):
+                q = min((q for q in paths if q["clock"] == clock), key=lambda q: q["slack"])
+                key = (check, port, edge, clock)
+                source = "own run"
+                if key in reported and abs(reported[key]["signoff"] - q["signoff"]) < TOLERANCE:
+                    q, source = reported[key], "sign-off"
+                model = model_figure(library, pins, q, load)
+                arcs.append((short, check, port, edge, q, model, source))
+    return arcs, clocks, checked
+
+
+def main(argv):
+    work, detail, folders = os.path.join(ROOT, "build", "compare_arcs"), False, []
+    args = list(argv)
+    while args:
+        option = args.pop(0)
+        if option == "--work":
+            if not args:
+                raise ReadError("--work without a folder")
+            work = os.path.abspath(args.pop(0))
+        elif option == "--detail":
+            detail = True
+        else:
+            folders.append(option)
     if not folders:
         raise ReadError("no hand-off folder given")
-    out = []
+    results = []
     for argument in folders:
         label, _, folder = argument.rpartition("=")
         label = label or os.path.normpath(folder)
-        defs = glob.glob(os.path.join(folder, "*.def"))
-        if not defs:
-            raise ReadError(f"{folder}: no DEF")
-        top = os.path.basename(defs[0])[:-len(".def")]
-        arcs, clocks = [], []
-        for short, corner in CORNERS:
-            lib_file = os.path.join(folder, f"{top}_{corner}.lib")
-            if not os.path.exists(lib_file):
-                raise ReadError(f"{folder}: no {top}_{corner}.lib")
-            library = parse_liberty(lib_file)
-            if library.attrs.get("capacitive_load_unit") != ["1", "pF"] or library.attrs.get("time_unit") != "1ns":
-                raise ReadError(f"{lib_file}: units other than 1 pF and 1 ns")
-            pins = model_pins(library)
-            for clock in ("clk", "axi_clk"):
-                if clock not in pins:
-                    raise ReadError(f"{lib_file}: no clock pin {clock}")
-            clocks.append((short, clock_pin(library, pins["clk"]), clock_pin(library, pins["axi_clk"])))
-            seen = set()
-            for check in ("setup", "hold"):
-                report = os.path.join(folder, "timing", "func", corner, f"{check}.rpt")
-                if not os.path.exists(report):
-                    raise ReadError(f"{folder}: no timing/func/{corner}/{check}.rpt")
-                for p in parse_paths(report):
-                    key = (p["port"], p["check"])
-                    if key in seen:
-                        continue
-                    seen.add(key)
-                    if p["port"] not in pins:
-                        raise ReadError(f"{lib_file}: no pin {p['port']}")
-                    model = constraint(library, pins[p["port"]], p["check"], p["clock"], p["edge"], p["slew"])
-                    arcs.append((short, p, model))
-        out.append((label, arcs, clocks))
-    for name, arcs, clocks in out:
-        print(f".. list-table:: Port arcs, {name}")
-        print("   :header-rows: 1")
-        print("   :widths: 10 20 16 18 18 18\n")
-        row("corner", "port", "arc", "sign-off", "model", "model less sign-off")
-        for short, p, model in arcs:
-            row(short, f"``{p['port']}``", f"{p['check']}, {p['edge']}", f"{p['signoff']:.3f} ns",
-                f"{model:.3f} ns", f"{model - p['signoff']:+.3f} ns")
-        print()
+        slug = re.sub(r"[^\w.-]+", "_", label)
+        results.append((label, *compare_folder(slug, os.path.abspath(folder), work)))
+    for name, arcs, clocks, checked in results:
+        print_checked(name, checked)
+        print_summary(name, arcs)
+        if detail:
+            print_detail(name, arcs)
         print(f".. list-table:: Clock pins, {name}")
         print("   :header-rows: 1")
         print("   :widths: 14 18 22 18 22\n")
@@ -333,6 +669,63 @@ def main(folders):
             row(short, f"{c[0] * 1000:.1f} fF", f"{c[1]:.3f} to {c[2]:.3f} ns",
                 f"{a[0] * 1000:.1f} fF", f"{a[1]:.3f} to {a[2]:.3f} ns")
         print()
+
+
+def print_checked(name, checked):
+    print(f".. list-table:: Own run against sign-off's reported port paths, {name}")
+    print("   :header-rows: 1")
+    print("   :widths: 10 22 16 18 18 16\n")
+    row("corner", "port", "arc", "sign-off", "own run", "result")
+    for short, key, p, q, same in checked:
+        row(short, f"``{key[1]}``", f"{key[0]}, {key[2]}", f"{p['signoff']:.4f} ns", f"{q['signoff']:.4f} ns",
+            "same" if same else "worse path found")
+    print()
+
+
+def print_summary(name, arcs):
+    print(f".. list-table:: Port arcs by group, {name}")
+    print("   :header-rows: 1")
+    print("   :widths: 7 12 13 25 25 10 8\n")
+    row("corner", "ports", "arcs (own run)", "setup, least margin", "hold, least margin", "greatest margin",
+        "optimistic")
+    optimistic = 0
+    for short in [c[0] for c in CORNERS]:
+        for group, _ in GROUPS:
+            rows = [a for a in arcs if a[0] == short and not isinstance(a[4], str)
+                    and group_of(a[2], a[4]["direction"]) == group]
+            none = [a for a in arcs if a[0] == short and isinstance(a[4], str) and group_of(a[2], a[4]) == group]
+            if not rows and not none:
+                continue
+            cells = []
+            for check in ("setup", "hold"):
+                m = [(margin(a[4], a[5]), a) for a in rows if a[1] == check]
+                if not m:
+                    cells.append("no path")
+                    continue
+                least = min(m, key=lambda x: x[0])
+                cells.append(f"{least[0]:+.3f} ns, ``{least[1][2]}`` {least[1][3]}")
+            cells.append(f"{max(margin(a[4], a[5]) for a in rows):+.3f} ns" if rows else "")
+            bad = sum(1 for a in rows if margin(a[4], a[5]) < -0.0005)
+            optimistic += bad
+            own = sum(1 for a in rows if a[6] == "own run")
+            count = f"{len(rows)} ({own})" + (f", {len(none)} without a path" if none else "")
+            row(short, group, count, *cells, str(bad))
+    print()
+    print(f"Optimistic arcs (margin below -0.0005 ns), {name}: {optimistic}\n")
+
+
+def print_detail(name, arcs):
+    print(f".. list-table:: Port arcs, {name}")
+    print("   :header-rows: 1")
+    print("   :widths: 8 18 12 12 12 12 12 14\n")
+    row("corner", "port", "arc", "sign-off", "model", "margin", "clock pin slew", "figure from")
+    for short, check, port, edge, p, model, source in arcs:
+        if isinstance(p, str):
+            row(short, f"``{port}``", f"{check}, {edge}", "no path", "", "", "", "own run")
+            continue
+        row(short, f"``{port}``", f"{check}, {edge}", f"{p['signoff']:.3f} ns", f"{model:.3f} ns",
+            f"{margin(p, model):+.3f} ns", f"{p['clock_slew']:.3f} ns", source)
+    print()
 
 
 def row(*cells):

@@ -59,5 +59,16 @@ if tops != [top.name]:
     print("merge_gds: top cells %s, only %s expected" % (", ".join(sorted(tops)[:10]), top.name))
     sys.exit(1)
 
-layout.write(gds)
+# WRITING
+# Times are written as zero, the library takes the design's name instead of
+# the last view's, and no context or property records are written, so the same
+# DEF and views give the same bytes.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+save.gds2_libname = top.name
+save.gds2_write_cell_properties = False
+save.gds2_write_file_properties = False
+save.write_context_info = False
+layout.write(gds, save)
 print("merge_gds: wrote %s, top cell %s with %d cells below it" % (gds, top.name, len(used) - 1))
