@@ -24,3 +24,10 @@ equivalence: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	  -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL_S@|$(EQCHECK_WALL_S)|' \
 	  tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml
+
+# FINAL NETLIST
+# The same proof on the layout's final netlist, in a folder of its own, for
+# every level that make signoff builds.
+.PHONY: equivalence-final
+equivalence-final:
+	$(MAKE) equivalence EQCHECK_NETLIST=$(PNR_DIR)/7_eco.v EQUIVALENCE_DIR=$(EQUIVALENCE_DIR)-final

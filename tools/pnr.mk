@@ -22,13 +22,19 @@ PNR_SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 PNR_LOGS    := $(PNR_DIR)/logs
 PNR_REPORTS := $(PNR_DIR)/reports
+PNR_METAL_LAYERS ?= tools/pnr_metal_layers.tcl
 PNR_ENV := PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_REPORTS) \
   NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) DESIGN_NAME=$(TOP) \
   PNR_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) PNR_NET_LAYERS=$(PNR_NET_LAYERS) PNR_CLOCK_TREE=$(PNR_CLOCK_TREE)
+ifneq ($(METAL_BASE),)
+PNR_ENV += METAL_BASE_DB=$(METAL_BASE)/7_eco.odb PNR_METAL_LAYERS=$(PNR_METAL_LAYERS)
+endif
 
 PNR_COMMON := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/query.tcl \
   $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-PNR_SDC_FILES := $(wildcard $(dir $(PNR_SDC))*.sdc)
+# The constraints that the stages read: the flow's own, what it sources, and
+# the functional mode's for the routed reports.
+PNR_SDC_FILES := $(PNR_SDC) $(dir $(PNR_SDC))common.sdc $(PNR_REPORT_SDC)
 PNR_MACROS := $(PNR_DIR)/macros/$(PNR_SRAM).lef $(PNR_DIR)/macros/$(PNR_SRAM)_slow.lib \
   $(PNR_DIR)/macros/$(PNR_SRAM)_fast.lib
 
@@ -40,15 +46,22 @@ PNR_INPUTS_1_floorplan := $(PNR_COMMON) $(PNR_MACROS) $(SYNTH_NETLIST) $(PNR_FLO
 PNR_INPUTS_2_pdn       := $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb $(PNR_FLOW)/pdn.tcl \
   $(PNR_FLOW)/settings/floorplan.tcl $(PNR_FLOW)/settings/power.tcl
 PNR_INPUTS_3_place     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/2_pdn.odb $(PNR_FLOW)/place.tcl \
-  $(PNR_FLOW)/scan.tcl $(PNR_FLOW)/settings/floorplan.tcl $(PNR_FLOW)/settings/place.tcl
+  $(PNR_FLOW)/scan.tcl $(PNR_FLOW)/spares.tcl $(PNR_FLOW)/settings/floorplan.tcl $(PNR_FLOW)/settings/place.tcl
 PNR_INPUTS_4_cts       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/3_place.odb $(PNR_FLOW)/cts.tcl \
   $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/cts.tcl $(PNR_CLOCK_TREE)
 PNR_INPUTS_5_route     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/4_cts.odb $(PNR_FLOW)/route.tcl \
+  $(PNR_FLOW)/scan.tcl $(PNR_FLOW)/spares.tcl \
   $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl $(PNR_ROUTED_REPAIR) $(PNR_NET_LAYERS)
 PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb $(PNR_FLOW)/final.tcl
+ifeq ($(METAL_BASE),)
 PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb $(PNR_FLOW)/eco.tcl \
   $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl $(PNR_FLOW)/settings/eco.tcl \
   $(PNR_DIR)/parasitics/6_final/slow.spef $(PNR_DIR)/parasitics/6_final/fast.spef
+else
+PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(METAL_BASE)/7_eco.odb $(PNR_DIR)/base.checked \
+  $(PNR_FLOW)/metal.tcl $(PNR_FLOW)/scan.tcl $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl \
+  $(PNR_METAL_LAYERS)
+endif
 
 .PHONY: floorplan pdn place cts route final gds eco picture final-picture check-floorplan \
   check-sram-slew check-final check-placed crossings doc-picture pnr-clean FORCE
@@ -75,8 +88,12 @@ $(PNR_DIR)/3_place.inputs: $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/4_cts.inputs:   $(PNR_DIR)/3_place.odb
 $(PNR_DIR)/5_route.inputs: $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/6_final.inputs: $(PNR_DIR)/5_route.odb
+ifeq ($(METAL_BASE),)
 $(PNR_DIR)/7_eco.inputs:   $(PNR_DIR)/6_final.odb $(PNR_DIR)/parasitics/6_final/slow.spef \
   $(PNR_DIR)/parasitics/6_final/fast.spef
+else
+$(PNR_DIR)/7_eco.inputs:   $(METAL_BASE)/7_eco.odb $(PNR_DIR)/base.checked $(PNR_MACROS)
+endif
 $(PNR_DIR)/1_floorplan.inputs: $(PNR_MACROS) $(SYNTH_NETLIST)
 
 # STAGES
@@ -95,14 +112,30 @@ PNR_SCRIPT_3_place     := place.tcl
 PNR_SCRIPT_4_cts       := cts.tcl
 PNR_SCRIPT_5_route     := route.tcl
 PNR_SCRIPT_6_final     := final.tcl
-PNR_SCRIPT_7_eco       := eco.tcl
+PNR_SCRIPT_7_eco       := $(if $(METAL_BASE),metal.tcl,eco.tcl)
 
 # The stage writes these beside its database. The recipe makes make read
 # their new times, so the GDS and pictures follow a rerun stage.
+ifeq ($(METAL_BASE),)
 $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
 	@test -f $@
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
 	@test -f $@
+else
+# A metal revision keeps the base's floorplan, placement and chains.
+$(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: \
+  $(PNR_DIR)/%: $(METAL_BASE)/% $(PNR_DIR)/base.checked
+	cp $< $@
+
+# The base must be the one whose final DEF the digest names, so that the
+# metal change fits the released base layers.
+$(PNR_DIR)/base.checked: $(METAL_BASE)/7_eco.def $(METAL_DIGEST)
+	@mkdir -p $(@D)
+	@test "$$(sha256sum < $< | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(METAL_DIGEST))" \
+	  || { echo "metal: $< differs from the released base named in $(METAL_DIGEST)"; exit 1; }
+	@echo "metal: $< is the released base"
+	@touch $@
+endif
 $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb
 	@test -f $@
 $(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco.v: $(PNR_DIR)/7_eco.odb
