@@ -10,36 +10,6 @@
  # A hook may add the layout tool's own options to the tree command.
  set cts_tool_args {}
  if {[info exists ::env(PNR_CLOCK_TREE)] && $::env(PNR_CLOCK_TREE) ne ""} {
---- a/flow/eco.tcl
-+++ b/flow/eco.tcl
-@@ -34,6 +34,17 @@
- set violations [expr {([sta::worst_slack -max] < $eco_setup_margin) + ([sta::worst_slack -min] < 0.0)
-   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-   + [sta::max_fanout_violation_count]}]
-+
-+# With test_mode high the resets bypass their synchronizers and reach data
-+# pins within their 10 ns bound, which sign-off times in the shift mode. The
-+# flow's constraints hold test_mode low, so the stage also judges and repairs
-+# setup with it held high.
-+set_case_analysis 1 [get_ports test_mode]
-+report_worst_slack -max
-+if {[sta::worst_slack -max] < $eco_setup_margin} {
-+  incr violations
-+}
-+set_case_analysis 0 [get_ports test_mode]
- puts "eco: $violations kinds of violation and pins over a limit"
- set block [ord::get_db_block]
- if {$violations > 0} {
-@@ -48,6 +59,9 @@
-   global_route -start_incremental
-   repair_design -slew_margin $eco_slew_margin
-   repair_timing -setup -setup_margin $route_setup_margin
-+  set_case_analysis 1 [get_ports test_mode]
-+  repair_timing -setup -setup_margin $route_setup_margin
-+  set_case_analysis 0 [get_ports test_mode]
-   repair_timing -hold -hold_margin $route_hold_margin
- 
-   # Only new and resized cells may move, so every other cell is locked while
 --- a/flow/floorplan.tcl
 +++ b/flow/floorplan.tcl
 @@ -106,6 +106,18 @@
@@ -63,7 +33,7 @@
    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 --- a/flow/route.tcl
 +++ b/flow/route.tcl
-@@ -22,8 +22,12 @@
+@@ -25,8 +25,12 @@
  dict for {layer adjustment} $layer_adjustments {
    set_global_routing_layer_adjustment $layer $adjustment
  }
@@ -77,7 +47,7 @@
  puts "route: global route [expr {[clock seconds] - $start}] s"
  
  # REPAIR
-@@ -46,6 +50,11 @@
+@@ -52,6 +56,11 @@
  detailed_route -output_drc $reports_dir/5_route_drc.rpt \
    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
  puts "route: detailed route [expr {[clock seconds] - $start}] s"
@@ -99,14 +69,6 @@
  
  # TREE BALANCE
  set balance_corner    slow
---- a/flow/settings/eco.tcl
-+++ b/flow/settings/eco.tcl
-@@ -1,2 +1,4 @@
- # ECO REPAIR
--set eco_setup_margin 0.0      ;# ns; the stage repairs setup slack below it
-+# Small changes to the netlist or the placement moved revision B's setup
-+# slack by up to 0.3 ns, so the stage leaves it a margin.
-+set eco_setup_margin 0.10     ;# ns; the stage repairs setup slack below it
 --- a/flow/settings/floorplan.tcl
 +++ b/flow/settings/floorplan.tcl
 @@ -2,7 +2,7 @@
@@ -130,7 +92,7 @@
 +set place_density 0.66
  set tie_padding   1           ;# sites beside conb_1, which breaks npc.2 on some neighbours
  
- # PORT BUFFERS
+ # SPARE CELLS
 --- a/flow/settings/route.tcl
 +++ b/flow/settings/route.tcl
 @@ -7,6 +7,10 @@

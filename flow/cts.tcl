@@ -55,6 +55,14 @@ detailed_placement
 estimate_parasitics -placement
 set start [clock seconds]
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# With test_mode high the resets bypass their synchronizers and reach data
+# pins within their 10 ns bound, which sign-off times in shift and capture.
+# The flow's constraints hold test_mode low, so these paths are repaired with
+# it held high as well.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup -setup_margin $cts_setup_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin $cts_hold_margin
 puts "clock: timing repair [expr {[clock seconds] - $start}] s"
 detailed_placement

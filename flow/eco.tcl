@@ -34,6 +34,17 @@ report_check_types -max_slew -max_capacitance -violators
 set violations [expr {([sta::worst_slack -max] < $eco_setup_margin) + ([sta::worst_slack -min] < 0.0)
   + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
   + [sta::max_fanout_violation_count]}]
+
+# With test_mode high the resets bypass their synchronizers and reach data
+# pins within their 10 ns bound, which sign-off times in the shift mode. The
+# flow's constraints hold test_mode low, so the stage also judges and repairs
+# setup with it held high.
+set_case_analysis 1 [get_ports test_mode]
+report_worst_slack -max
+if {[sta::worst_slack -max] < $eco_setup_margin} {
+  incr violations
+}
+set_case_analysis 0 [get_ports test_mode]
 puts "eco: $violations kinds of violation and pins over a limit"
 set block [ord::get_db_block]
 if {$violations > 0} {
@@ -48,6 +59,9 @@ if {$violations > 0} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $route_setup_margin
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing -setup -setup_margin $route_setup_margin
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -hold -hold_margin $route_hold_margin
 
   # Only new and resized cells may move, so every other cell is locked while

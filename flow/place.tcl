@@ -3,6 +3,7 @@ source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/query.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 load_stage 2_pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -13,6 +14,19 @@ set_placement_padding -masters $tie_master -left $tie_padding -right $tie_paddin
 set start [clock seconds]
 global_placement -density $place_density -skip_io
 puts "place: first placement [expr {[clock seconds] - $start}] s"
+
+# REGISTER-BLOCK SPARE FLOPS
+# They join the axi_clk chain when the chains are stitched.
+add_register_block_flops
+[[ord::get_db_block] findInst spare_register_tie] setDoNotTouch 1
+
+# The revision number's tie cells keep their places and loads, so a metal
+# revision finds each bit on its own cell.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_registers.u_revision.* [plain_name $inst]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # SCAN CHAINS
 stitch_scan_chains $results_dir/scan_chains.txt
@@ -55,6 +69,15 @@ set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin
 puts "place: timing repair [expr {[clock seconds] - $start}] s"
 detailed_placement
+check_placement
+
+# SPARE CELLS
+set free_sites [free_site_map]
+add_register_block_gates free_sites
+add_spare_clusters free_sites
+set protected [protect_spares]
+lassign [spare_count] count area
+puts [format "spares: %d cells, %.0f um2, %d kept from repair" $count $area $protected]
 check_placement
 
 # REPORTS

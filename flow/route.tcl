@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/query.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 set ::clock_tree_built 1
 load_stage 4_cts
@@ -13,7 +15,8 @@ set_placement_padding -masters $tie_master -left $tie_padding -right $tie_paddin
 # Sign-off's antenna check credits no diffusion to the wire on an SRAM input
 # pin, so all met4 of such a net counts against the pin's gate alone. These
 # nets keep below met4 but for the way into the pin, where the router offers a
-# way to ask for that.
+# way to ask for that. So do the nets that a metal revision taps.
+set metal_revision_nets [metal_revision_nets]
 if {[info exists ::env(PNR_NET_LAYERS)] && $::env(PNR_NET_LAYERS) ne ""} {
   source $::env(PNR_NET_LAYERS)
 }
@@ -33,6 +36,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup -setup_margin $route_setup_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -2,6 +2,36 @@
 set place_density 0.62
 set tie_padding   1           ;# sites beside conb_1, which breaks npc.2 on some neighbours
 
+# SPARE CELLS
+# The register-block group is sized by a trial of the lane mask on the base
+# netlist. Clusters hold one cell of each kind that a small fix needs, and the
+# strong buffer repeats a long net.
+set spare_register_pattern  u_registers.*
+set spare_register_flops {
+  sky130_fd_sc_hd__sdfrtp_1 8
+}
+set spare_register_gates {
+  sky130_fd_sc_hd__mux2_1   32
+  sky130_fd_sc_hd__nand2_1  8
+  sky130_fd_sc_hd__nor2_1   8
+  sky130_fd_sc_hd__inv_1    8
+  sky130_fd_sc_hd__buf_8    8
+}
+set spare_cluster_contents {
+  sky130_fd_sc_hd__dfrtp_1  2
+  sky130_fd_sc_hd__nand2_1  1
+  sky130_fd_sc_hd__nor2_1   1
+  sky130_fd_sc_hd__a21oi_1  1
+  sky130_fd_sc_hd__o21ai_1  1
+  sky130_fd_sc_hd__mux2_1   1
+  sky130_fd_sc_hd__inv_1    2
+  sky130_fd_sc_hd__buf_8    1
+}
+set spare_gap_names      {west A B C east}   ;# gaps between bank columns
+set spare_cluster_strips {west B east band}  ;# where combiners, lanes and output stand
+set spare_cluster_pitch  200   ;# um
+set spare_band_rows      2
+
 # PORT BUFFERS
 set case_ports       {test_mode}   ;# held by case analysis in the flow's constraints
 set case_port_buffer sky130_fd_sc_hd__buf_4

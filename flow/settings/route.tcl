@@ -12,6 +12,16 @@ set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set sram_net_layers met1-met3   ;# nets into SRAM inputs, whose pins are on met4
 
+# METAL-REVISION NETS
+# Kept below met4 like the SRAM nets, from a trial of the lane mask (design
+# plan, Spare cells).
+set metal_revision_registers {
+  u_registers.held_* u_registers.data_held u_registers.address_held u_registers.running
+  u_registers.s_axi_rvalid u_registers.s_axi_rdata* u_lane_*.stub_valid
+}
+set metal_revision_loads {u_registers.enable u_registers.half_match u_registers.ring_offset*}
+set metal_revision_ports s_axi_*
+
 # REPAIR
 # Extraction after routing read long nets up to 1.8 times the slew that the
 # global routes gave, so slew and load are repaired here with room to spare.
