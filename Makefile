@@ -46,9 +46,9 @@ signoff-early: $(PLACED_DEF)
 
 # The landing check: the testbench, the flow through global placement, the
 # floorplan rules, macros and supplies, equivalence of the placed netlist and
-# the constraints on the placed design, in that order, then revision B's
-# testbench runs. Equivalence runs in full every time, and a miss lets the
-# check go on only while signoff/pending lists it.
+# the constraints on the placed design, in that order, then the testbench
+# runs of revisions B and A1. Equivalence runs in full every time, and a miss
+# lets the check go on only while signoff/pending lists it.
 check:
 	$(MAKE) signoff-bench
 	$(MAKE) place
@@ -57,6 +57,7 @@ check:
 	$(MAKE) equivalence || grep -q '^equivalence ' signoff/pending
 	$(MAKE) signoff-early
 	$(MAKE) revb-signoff-bench SIGNOFF_BENCH_CHECKS=lock,design,bench
+	$(MAKE) a1-signoff-bench SIGNOFF_BENCH_CHECKS=lock,design,bench
 
 # The full sign-off of both revisions: every result from a clean checkout, the
 # project's own checks of what the command does not judge, the command itself,
@@ -64,17 +65,23 @@ check:
 SIGNOFF_FLAGS ?=
 SIGNOFF_UNSET := RTL_FILES SIM_BENCH SIM_RUNS SYNTH_DIR PNR_DIR PNR_FLOW PLACED_DEF PLACED_NETLIST SIM_DIR \
   DFT_DIR XPROP_RTL_DIR XPROP_TB EQUIVALENCE_DIR SIGNOFF_CONFIG SIGNOFF_EARLY_DIR HANDOFF_DIR HANDOFF_BASE \
-  DOC_PICTURE SIGNOFF_FLAGS SIGNOFF_CORES
+  DOC_PICTURE SIGNOFF_FLAGS SIGNOFF_CORES METAL_BASE METAL_DIGEST
 .PHONY: signoff signoff-level
 signoff:
 	$(MAKE) signoff-level
 	$(MAKE) revb-signoff-level
+	$(MAKE) a1-signoff-level
+
+# A metal revision builds only its last stage on the base's layout, so the
+# stages and checks of the earlier layout stages are left out there.
+LEVEL_LAYOUT := $(if $(METAL_BASE),eco,final gds eco picture final-picture)
+LEVEL_CHECKS := $(if $(METAL_BASE),check-floorplan check-final,check-floorplan check-placed check-sram-slew check-final)
 
 signoff-level:
 	$(MAKE) synth
-	$(MAKE) final gds eco picture final-picture
-	$(MAKE) check-floorplan check-placed check-sram-slew check-final
-	$(MAKE) scan-shift xprop clock-report
+	$(MAKE) $(LEVEL_LAYOUT)
+	$(MAKE) $(LEVEL_CHECKS)
+	$(MAKE) scan-shift xprop clock-report equivalence-final
 	@# Sign-off's faults run make in copies of the project, so the command
 	@# starts without this make's flags and command-line variables, which
 	@# make also exports.
@@ -100,7 +107,7 @@ HANDOFF_SIGNOFF  ?= build/signoff/$(HANDOFF_NAME)
 HANDOFF_BASE     ?=
 REVB_HANDOFF_DIR ?= build/revb/handoff
 HANDOFF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES    := func shift
+HANDOFF_MODES    := func shift capture
 HANDOFF_REPORTS  := setup.rpt hold.rpt effective.sdc
 
 HANDOFF_LAYOUT_FILES := $(foreach view,odb def gds v,$(HANDOFF_DIR)/$(TOP).$(view))
@@ -148,7 +155,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).odb $(PNR_FLOW)/handoff.tcl $
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=constraints/func.sdc HANDOFF_VIEWS="$(HANDOFF_VIEWS)" \
 	  $(PNR_TOOL) -exit $(PNR_FLOW)/handoff.tcl > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
-	@grep -h "^worst slack" $(HANDOFF_DIR)/logs/$*.log || true
+	@grep -h "^worst slack\|^calibration:" $(HANDOFF_DIR)/logs/$*.log || true
 
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP)_%.lib
 	@test -f $@
@@ -220,9 +227,9 @@ $(TOP).lef
     abstract with every pin, every layer blocked over the die, and VDD and
     VSS on the met4 and met5 straps
 $(TOP)_<corner>.lib, $(TOP)_<corner>.spef
-    timing model in func with the clock ports undriven, and parasitics with
+    timing model in func, derated and held against sign-off's port paths, and parasitics with
     that corner's RC rules
-$(TOP)_func.sdc, $(TOP)_shift.sdc
+$(TOP)_func.sdc, $(TOP)_shift.sdc, $(TOP)_capture.sdc
     constraints of each mode, flat, at ss
 timing/<mode>/<corner>/
     sign-off's setup.rpt and hold.rpt (worst paths of each group) and
@@ -250,7 +257,7 @@ export HANDOFF_INDEX HANDOFF_INDEX_BASE
 REVB_DIR     := build/revb
 REVB_SRC     := $(REVB_DIR)/src
 REVB_PATCHES := $(sort $(wildcard eco/revb_*.patch))
-REVB_BASE    := $(RTL_FILES) $(SIM_BENCH) $(wildcard tests/*.sv flow/*.tcl flow/settings/*.tcl)
+BASE_SOURCES    := $(RTL_FILES) $(SIM_BENCH) $(wildcard tests/*.sv flow/*.tcl flow/settings/*.tcl)
 REVB_VARS = RTL_FILES="$(addprefix $(REVB_SRC)/,$(RTL_FILES))" SIM_BENCH="$(addprefix $(REVB_SRC)/,$(SIM_BENCH))" \
   SIM_RUNS="$(SIM_RUNS) wide" SYNTH_DIR=$(REVB_DIR)/synth PNR_DIR=$(REVB_DIR)/pnr PNR_FLOW=$(REVB_SRC)/flow \
   PLACED_DEF=$(REVB_DIR)/pnr/3_place.def PLACED_NETLIST=$(REVB_DIR)/pnr/3_place.v SIM_DIR=$(REVB_DIR)/sim \
@@ -259,19 +266,56 @@ REVB_VARS = RTL_FILES="$(addprefix $(REVB_SRC)/,$(RTL_FILES))" SIM_BENCH="$(addp
   HANDOFF_DIR=$(REVB_HANDOFF_DIR) HANDOFF_BASE=$(HANDOFF_DIR) \
   DOC_PICTURE=doc/layout_revb.png
 
-$(REVB_DIR)/src.applied: $(REVB_PATCHES) $(REVB_BASE)
-	rm -rf $(REVB_DIR)/patching
-	mkdir -p $(REVB_DIR)/patching $(REVB_SRC)
-	cp -r rtl model tb tests flow $(REVB_DIR)/patching/
-	for patch in $(REVB_PATCHES); do patch -p1 -s -d $(REVB_DIR)/patching < $$patch; done
-	cd $(REVB_DIR)/patching && find . -type f | while read -r file; do \
-	  cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; \
-	done
-	cd $(REVB_SRC) && find . -type f | while read -r file; do \
-	  test -f "../patching/$$file" || rm "$$file"; \
-	done
-	rm -rf $(REVB_DIR)/patching
-	touch $@
+# Copies the base sources into a revision's folder, applies its patches and
+# adds its own files (FROM:TO), then keeps every copied file whose content is
+# unchanged as it was.
+define apply_revision
+rm -rf $(1)/patching
+mkdir -p $(1)/patching $(1)/src
+cp -r rtl model tb tests flow $(1)/patching/
+for patch in $(2); do patch -p1 -s -d $(1)/patching < $$patch; done
+for pair in $(3); do cp "$${pair%%:*}" "$(1)/patching/$${pair#*:}"; done
+cd $(1)/patching && find . -type f | while read -r file; do \
+  cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; \
+done
+cd $(1)/src && find . -type f | while read -r file; do \
+  test -f "../patching/$$file" || rm "$$file"; \
+done
+rm -rf $(1)/patching
+touch $(1)/src.applied
+endef
+
+$(REVB_DIR)/src.applied: $(REVB_PATCHES) $(BASE_SOURCES)
+	$(call apply_revision,$(REVB_DIR),$(REVB_PATCHES),)
 
 revb-%: $(REVB_DIR)/src.applied
 	$(MAKE) $(REVB_VARS) $*
+
+# REVISION A1
+# The base's first metal revision: the lane mask made of spare cells by a
+# script on the base's final database (eco/a1_metal.tcl), with its RTL and
+# testbench as patches on a copy of the base (make a1-synth, a1-eco, a1-sim,
+# a1-handoff and so on). Its layout stage stops unless the base's final DEF is
+# the released one, whose digest eco/a1_base.sha256 holds.
+A1_DIR     := build/a1
+A1_SRC     := $(A1_DIR)/src
+A1_PATCHES := $(sort $(wildcard eco/a1_*.patch))
+A1_FILES   := eco/a1_metal.tcl:flow/metal.tcl
+A1_HANDOFF_DIR ?= build/a1/handoff
+A1_VARS = RTL_FILES="$(addprefix $(A1_SRC)/,$(RTL_FILES))" SIM_BENCH="$(addprefix $(A1_SRC)/,$(SIM_BENCH))" \
+  SIM_RUNS="$(SIM_RUNS) mask" SYNTH_DIR=$(A1_DIR)/synth PNR_DIR=$(A1_DIR)/pnr PNR_FLOW=$(A1_SRC)/flow \
+  METAL_BASE=$(PNR_DIR) METAL_DIGEST=eco/a1_base.sha256 \
+  PLACED_DEF=$(A1_DIR)/pnr/3_place.def PLACED_NETLIST=$(A1_DIR)/pnr/3_place.v SIM_DIR=$(A1_DIR)/sim \
+  DFT_DIR=$(A1_DIR)/dft XPROP_RTL_DIR=$(A1_SRC)/rtl XPROP_TB=$(A1_SRC)/tests/xprop_tb.sv EQUIVALENCE_DIR=$(A1_DIR)/equivalence \
+  SIGNOFF_CONFIG=signoff/$(TOP)_a1.toml SIGNOFF_EARLY_DIR=$(A1_DIR)/signoff-early \
+  HANDOFF_DIR=$(A1_HANDOFF_DIR) HANDOFF_BASE=$(HANDOFF_DIR) \
+  DOC_PICTURE=doc/layout_a1.png
+
+$(A1_DIR)/src.applied: $(A1_PATCHES) $(BASE_SOURCES) $(firstword $(subst :, ,$(A1_FILES)))
+	$(call apply_revision,$(A1_DIR),$(A1_PATCHES),$(A1_FILES))
+
+a1-%: $(A1_DIR)/src.applied
+	$(MAKE) $(A1_VARS) $*
+
+# The targets that reach the layout build the base's first.
+a1-eco a1-signoff-level a1-handoff a1-doc-picture: $(PNR_DIR)/7_eco.def

@@ -313,7 +313,7 @@ The AXI4-Lite slave decodes ``awaddr[7:2]`` and ``araddr[7:2]``. Address bits
      - ``ID``
      - RO
      - 0x53504600
-     - block identifier, revision in bits 7:0 (0 for the base)
+     - block identifier, revision in bits 7:0 (0 for the base, 2 for revision A1, 1 for revision B)
    * - 0x04
      - ``CONTROL``
      - RW
@@ -508,12 +508,62 @@ at edge ``k + 3``. With ``test_mode`` high both pins act directly.
 
 The two clocks must run while either reset is applied.
 
+Revision A1
+-----------
+
+Revision A1 is the base revision with a lane mask, made by a change of the
+metal layers alone. It keeps every port, the pin order, the outline and all
+timing of the base. ``ID`` reads 0x53504602.
+
+Lane mask
+~~~~~~~~~
+
+``CONTROL[23:16]`` is ``LANE_MASK``, read and write. Bit ``l`` masks stub lane
+``l``. A stub on a masked lane is dropped before its combiner, exactly as if
+its ``stub_valid`` had been low. It is neither stored nor paired, and it is
+not counted in ``LATE_COUNT`` or ``EXCESS_COUNT``. The other lanes are judged
+as before. A crossing can therefore be stored with only some of a lane's
+stubs, and it is then paired like a crossing that had fewer stubs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 12 14 47
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0x00004000
+     - [0] ``ENABLE``, [1] ``HALF_MATCH``, [14:8] ``RING_OFFSET``, [23:16] ``LANE_MASK``
+
+* ``LANE_MASK`` is written by a ``CONTROL`` write with ``wstrb[2]`` set, under
+  the same response rules as the other fields, so a write that gets SLVERR
+  leaves the mask as it was. A write whose ``wstrb[2]`` is clear keeps the
+  mask, and a write with only ``wstrb[2]`` set changes only the mask.
+* A read of ``CONTROL`` returns the mask in bits 23:16. A read and a write of
+  ``CONTROL`` in the same cycle return the mask from before the write.
+* The register-side reset clears the mask. A core reset keeps it.
+* The new mask applies from the ``axi_clk`` edge that takes the write. A stub
+  presented in the ``clk`` cycle that ends at that edge, or in any later cycle,
+  is judged with the new mask. A stub presented in an earlier cycle is judged
+  with the old mask, even where its crossing is read later.
+* The mask may be written at any time, while pairing runs and in the first
+  cycle in which the slave takes a transfer after either reset. A stub in the
+  cycle that ends at the edge taking the first write after a register-side
+  reset is the first one judged with the written mask. After a core reset the
+  first stub taken is judged with the mask as it stands.
+
 Revision B
 ----------
 
 Revision B keeps every port, the pin order and the outline, and adds a second
 window that is wider than the base window and shares the base window's edge
-nearer to the inner stub's own position. ``ID`` reads 0x53504601.
+nearer to the inner stub's own position. It also has the lane mask of
+revision A1, with the same rules. ``ID`` reads 0x53504601.
 
 .. code-block:: text
 

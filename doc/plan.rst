@@ -549,6 +549,132 @@ Utilization at the floorplan is 45.7%. The least feasible placement density
 rises from 0.51 to 0.54, so the placement target rises from 0.62 to 0.66 to
 keep the base's headroom between the two (run record, Revision B routing).
 
+Spare cells
+-----------
+
+Both revisions carry spare cells, so that the base layers can take later
+fixes by metal alone. The placement stage adds them by query from the placed
+design (``flow/spares.tcl``, settings in ``flow/settings/place.tcl``). Every
+spare input is tied through a tie cell of its group, and every output is
+open. Spares change no function, so each revision stays equal to its RTL.
+
+* The register-block group stands at the centre of the register block's
+  ``axi_clk`` flops. Its eight scan flip-flops with reset are created after
+  the first global placement, on the net that clocks most of those flops, so
+  they are stitched into the ``axi_clk`` chain and the tree balances them with
+  the registers they will serve. Their reset is tied inactive, so scan shifts
+  through them. The rest of the group goes into the free sites nearest to the
+  flops once the placement is legal.
+* General clusters stand on a 200 um grid along the centre lines of the west
+  margin, channel B and the east margin (three in each bank row of each
+  strip), which hold the combiners, and in two rows along the band, which
+  holds the lane inputs at its west end and the output at its east end. A
+  cluster goes into the free sites nearest to its grid point, so it takes no
+  room that the placer gave to logic. Cluster flops have their clocks tied
+  low, so the tree builder does not take them as sinks.
+* The combinational spares are kept from every repair. Spare flops stay
+  free, because the tree builder stops on a flop that it may not touch.
+
+The register-block group is sized from a trial of revision A1's lane mask on
+the base netlist (the A1 script run on the base's final database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - cells
+     - register-block group
+     - each cluster
+     - lane mask uses
+   * - ``sdfrtp_1`` (scan flip-flop with reset)
+     - 8
+     - 
+     - 8 of the group
+   * - ``dfrtp_1``
+     - 
+     - 2
+     - 
+   * - ``mux2_1``
+     - 32
+     - 1
+     - 25 of the group, 9 of clusters
+   * - ``nand2_1``, ``nor2_1``
+     - 8 each
+     - 1 each
+     - 3 and 6 of the group
+   * - ``inv_1``
+     - 8
+     - 2
+     - 2 of the group
+   * - ``a21oi_1``, ``o21ai_1``
+     - 
+     - 1 each
+     - 
+   * - ``buf_8``
+     - 8
+     - 1
+     - 8 of the group, 8 of clusters
+   * - tie cell
+     - 1
+     - 1
+     - 
+
+The lane mask needs 25 of the group's muxes: eight for the write data (held
+or from the port), one for the strobe of byte 2, eight to hold the mask and
+eight for the readback into ``rdata[23:16]``. The readback decode of
+``araddr[7:2] = 1`` with ``arvalid``, ``running`` and ``rvalid`` takes six
+two-input gates and an inverter, and the load enable two gates. The carry
+registers of all eight lanes sit at the west end of the band, some 500 to
+900 um from the register block, so each mask bit leaves the group through a
+``buf_8`` and ends on a cluster's ``buf_8`` beside its lane, whose large gate
+keeps the long wire within the antenna rule. After the lane mask the group
+keeps 7 muxes, 5 NAND2, 2 NOR2 and 6 inverters, and the 40 clusters keep 31
+muxes, 32 strong buffers and 80 flops. A second change of the lane mask's
+size in the band fits in the clusters along it, and its register-side part
+in the rest of the group with the six clusters of channel B.
+
+
+Revision A1
+-----------
+
+Revision A1 is the base's first metal revision (interface document, Revision
+A1). It adds the lane mask and sets ``ID[7:0]`` to 0x02 by rewiring spare
+cells of the base on met1 to met3 alone. ``make a1-<target>`` builds it in
+``build/a1``.
+
+* ``eco/a1_rtl.patch`` and ``eco/a1_bench.patch`` give the RTL, the model and
+  the testbench of the revision, applied to a copy of the base. Synthesis of
+  the patched RTL is the reference of sign-off's ``equiv`` check.
+* ``eco/a1_metal.tcl`` is the layout stage. It reads the base's final
+  database, finds every object by query, takes the spare nearest to each
+  function, rewires, and routes the changed nets again below met4 while every
+  other wire stays fixed. No cell is added, removed or moved, fill included.
+  The stage fails on a route that does not close or on an antenna violation.
+* ``eco/a1_base.sha256`` holds the digest of the released base's final DEF.
+  The stage stops if the base it starts from differs.
+* ``signoff/stub_pair_filter_a1.toml`` is the sign-off configuration, with the
+  same locked limits and a ``frozen`` table against the base's final layout:
+  base layers, pins, pin order and outline kept, and via3, met4, via4 and met5
+  held.
+
+The mask register is the register-block group's eight flops, so it is on the
+balanced ``axi_clk`` tree and in the ``axi_clk`` chain. Its hold muxes load
+the write data when the ``CONTROL`` write is applied with byte 2 strobed. The
+base's select for the ``CONTROL`` fields is found as the one net that feeds
+the data gate of every ``CONTROL`` register, and its sense by propagating
+constants through one of those gates. Each lane's carry register takes its
+valid through a mux with its other input tied low, so a masked lane's stub is
+dropped one register before the combiner, and the mask applies from the
+``axi_clk`` edge that takes the write. Revision number bit 1 moves from the
+low to the high output of its own tie cell.
+
+The router moves neighbours to make way and lifts a detour to met4 where
+met1 to met3 are full. The base therefore keeps below met4, from its first
+route, every net that the lane mask taps (the register block's holding, read
+and control nets, the AXI inputs behind their buffers and the lanes' carry
+inputs), and revision A1 routes with met3 as its top layer and every other
+wire fixed.
+
 Verification
 ------------
 

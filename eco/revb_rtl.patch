@@ -1,6 +1,14 @@
 --- a/rtl/axi_lite_registers.sv
 +++ b/rtl/axi_lite_registers.sv
-@@ -53,10 +53,12 @@
+@@ -28,6 +28,7 @@
+ 
+   // CONFIGURATION AND STATUS
+   output spf_config_t   config_values,
++  output logic [7:0]    lane_mask,
+   input  logic          aligned,
+ 
+   // CORE EVENTS OF THIS CYCLE
+@@ -53,6 +54,8 @@
    localparam logic [5:0] PHI_PITCH_INDEX     = 6'h09;
    localparam logic [5:0] PHI_ORIGIN_01_INDEX = 6'h0A;
    localparam logic [5:0] PHI_ORIGIN_23_INDEX = 6'h0B;
@@ -9,12 +17,7 @@
    localparam logic [5:0] COUNTER_INDEX       = 6'h10;  // first of seven counters
  
    localparam int          NUM_COUNTERS    = 7;
--  localparam logic [31:0] ID_VALUE        = 32'h5350_4600;
-+  localparam logic [31:0] ID_VALUE        = 32'h5350_4601;
-   localparam logic [6:0]  OFFSET_RESET    = 7'h40;
-   localparam logic [15:0] NEIGHBORS_RESET = 16'hCE73;
- 
-@@ -74,6 +76,8 @@
+@@ -74,6 +77,8 @@
    logic [15:0]                   pt_scale;
    logic [7:0]                    phi_pitch;
    logic [NUM_QUARTERS-1:0][11:0] phi_origin;
@@ -23,7 +26,16 @@
    logic [NUM_COUNTERS-1:0][15:0] counters;
  
    logic core_reset;
-@@ -99,6 +103,8 @@
+@@ -95,7 +100,7 @@
+       register_map[index] = '0;
+     end
+     register_map[ID_INDEX] = {ID_PREFIX, revision};
+-    register_map[CONTROL_INDEX] = {17'b0, ring_offset, 6'b0, half_match, enable};
++    register_map[CONTROL_INDEX] = {8'b0, lane_mask, 1'b0, ring_offset, 6'b0, half_match, enable};
+     register_map[STATUS_INDEX] = {30'b0, aligned, core_reset};
+     register_map[NEIGHBORS_INDEX] = {16'b0, neighbors};
+     register_map[PROJECTION_INDEX] = {24'b0, projection};
+@@ -106,6 +111,8 @@
      register_map[PHI_PITCH_INDEX] = {24'b0, phi_pitch};
      register_map[PHI_ORIGIN_01_INDEX] = {4'b0, phi_origin[1], 4'b0, phi_origin[0]};
      register_map[PHI_ORIGIN_23_INDEX] = {4'b0, phi_origin[3], 4'b0, phi_origin[2]};
@@ -32,7 +44,7 @@
      for (int index = 0; index < NUM_COUNTERS; index++) begin
        register_map[int'(COUNTER_INDEX) + index] = {16'b0, counters[index]};
      end
-@@ -109,7 +115,7 @@
+@@ -116,7 +123,7 @@
    endfunction
  
    function automatic logic is_mapped(input logic [5:0] index);
@@ -41,7 +53,7 @@
    endfunction
  
    // SLAVE RUNNING
-@@ -211,13 +217,14 @@
+@@ -218,22 +225,28 @@
      end
    end
  
@@ -52,12 +64,16 @@
        enable <= 1'b0;
        half_match <= 1'b0;
        ring_offset <= OFFSET_RESET;
++      lane_mask <= '0;
        neighbors <= NEIGHBORS_RESET;
 +      wide_enable <= 1'b0;
      end else if (write_apply) begin
        if (write_index == CONTROL_INDEX) begin
          enable <= merged[0];
-@@ -227,6 +234,9 @@
+         half_match <= merged[1];
+         ring_offset <= new_offset;
++        lane_mask <= merged[23:16];
+       end
        if (write_index == NEIGHBORS_INDEX) begin
          neighbors <= merged[15:0];
        end
@@ -67,7 +83,7 @@
      end
    end
  
-@@ -262,6 +272,9 @@
+@@ -269,6 +282,9 @@
            phi_origin[2] <= merged[11:0];
            phi_origin[3] <= merged[27:16];
          end
@@ -77,7 +93,7 @@
          default: begin
          end
        endcase
-@@ -314,6 +327,9 @@
+@@ -321,6 +337,9 @@
    assign config_values.shift_b_en = projection[7];
    assign config_values.win_base = window[7:0];
    assign config_values.win_shift = window[10:8];
@@ -87,6 +103,30 @@
    assign config_values.origin = origin;
    assign config_values.pt_scale = pt_scale;
    assign config_values.phi_pitch = phi_pitch;
+--- a/rtl/lane_input.sv
++++ b/rtl/lane_input.sv
+@@ -7,6 +7,7 @@
+ 
+   // PINS
+   input  logic              pin_valid,
++  input  logic              masked,            // LANE_MASK bit of this lane
+   input  logic [STUB_W-1:0] pin_stub,
+   input  logic [BX_W-1:0]   pin_crossing,
+ 
+@@ -35,11 +36,12 @@
+   end
+ 
+   // CARRY REGISTER
++  // A masked lane's stub is dropped here, so the combiner never sees it.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       stub_valid <= 1'b0;
+     end else begin
+-      stub_valid <= held_valid;
++      stub_valid <= held_valid & !masked;
+     end
+   end
+ 
 --- a/rtl/match_selector.sv
 +++ b/rtl/match_selector.sv
 @@ -12,6 +12,7 @@
@@ -414,6 +454,17 @@
 +  );
  
  endmodule
+--- a/rtl/revision_id.sv
++++ b/rtl/revision_id.sv
+@@ -3,7 +3,7 @@
+   output logic [7:0] revision
+ );
+ 
+-  localparam logic [7:0] REVISION = 8'h00;
++  localparam logic [7:0] REVISION = 8'h01;
+ 
+   logic [7:0] tie_high;
+   logic [7:0] tie_low;
 --- a/rtl/spf_pkg.sv
 +++ b/rtl/spf_pkg.sv
 @@ -7,6 +7,7 @@
@@ -488,7 +539,15 @@
  endmodule
 --- a/rtl/stub_pair_filter.sv
 +++ b/rtl/stub_pair_filter.sv
-@@ -93,8 +93,10 @@
+@@ -67,6 +67,7 @@
+ 
+   // SIGNALS
+   spf_config_t                                  config_values;
++  logic [NUM_LANES-1:0]                         lane_mask;
+   logic                                         aligned;
+   logic [BX_W-1:0]                              crossing;
+   logic                                         phase;
+@@ -93,8 +94,10 @@
    logic [NUM_LANES-1:0]                         late_event;
    logic [NUM_LANES-1:0]                         excess_event;
    logic [NUM_LANES-1:0][31:0]                   read_data;
@@ -499,7 +558,79 @@
    logic [1:0]                                   record_valid;
    spf_record_t [1:0]                            record;
    logic [3:0]                                   late_events;
-@@ -442,7 +444,7 @@
+@@ -134,6 +137,7 @@
+     .s_axi_rdata       (s_axi_rdata),
+     .s_axi_rresp       (s_axi_rresp),
+     .config_values     (config_values),
++    .lane_mask         (lane_mask),
+     .aligned           (aligned),
+     .late_events       (late_events),
+     .excess_events     (excess_events),
+@@ -180,6 +184,7 @@
+     .clk           (clk),
+     .rst_n         (core_reset_n),
+     .pin_valid     (stub_valid[0]),
++    .masked        (lane_mask[0]),
+     .pin_stub      (stub_data[15:0]),
+     .pin_crossing  (stub_bx[6:0]),
+     .stub_valid    (lane_valid[0]),
+@@ -191,6 +196,7 @@
+     .clk           (clk),
+     .rst_n         (core_reset_n),
+     .pin_valid     (stub_valid[1]),
++    .masked        (lane_mask[1]),
+     .pin_stub      (stub_data[31:16]),
+     .pin_crossing  (stub_bx[13:7]),
+     .stub_valid    (lane_valid[1]),
+@@ -202,6 +208,7 @@
+     .clk           (clk),
+     .rst_n         (core_reset_n),
+     .pin_valid     (stub_valid[2]),
++    .masked        (lane_mask[2]),
+     .pin_stub      (stub_data[47:32]),
+     .pin_crossing  (stub_bx[20:14]),
+     .stub_valid    (lane_valid[2]),
+@@ -213,6 +220,7 @@
+     .clk           (clk),
+     .rst_n         (core_reset_n),
+     .pin_valid     (stub_valid[3]),
++    .masked        (lane_mask[3]),
+     .pin_stub      (stub_data[63:48]),
+     .pin_crossing  (stub_bx[27:21]),
+     .stub_valid    (lane_valid[3]),
+@@ -224,6 +232,7 @@
+     .clk           (clk),
+     .rst_n         (core_reset_n),
+     .pin_valid     (stub_valid[4]),
++    .masked        (lane_mask[4]),
+     .pin_stub      (stub_data[79:64]),
+     .pin_crossing  (stub_bx[34:28]),
+     .stub_valid    (lane_valid[4]),
+@@ -235,6 +244,7 @@
+     .clk           (clk),
+     .rst_n         (core_reset_n),
+     .pin_valid     (stub_valid[5]),
++    .masked        (lane_mask[5]),
+     .pin_stub      (stub_data[95:80]),
+     .pin_crossing  (stub_bx[41:35]),
+     .stub_valid    (lane_valid[5]),
+@@ -246,6 +256,7 @@
+     .clk           (clk),
+     .rst_n         (core_reset_n),
+     .pin_valid     (stub_valid[6]),
++    .masked        (lane_mask[6]),
+     .pin_stub      (stub_data[111:96]),
+     .pin_crossing  (stub_bx[48:42]),
+     .stub_valid    (lane_valid[6]),
+@@ -257,6 +268,7 @@
+     .clk           (clk),
+     .rst_n         (core_reset_n),
+     .pin_valid     (stub_valid[7]),
++    .masked        (lane_mask[7]),
+     .pin_stub      (stub_data[127:112]),
+     .pin_crossing  (stub_bx[55:49]),
+     .stub_valid    (lane_valid[7]),
+@@ -442,7 +454,7 @@
    );
  
    // BANKS
@@ -508,7 +639,7 @@
      .clk            (clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
-@@ -455,10 +457,11 @@
+@@ -455,10 +467,11 @@
      .fetch_crossing (fetch_crossing[0]),
      .fetch_count    (fetch_count[0]),
      .read_data      (read_data[0]),
@@ -521,7 +652,7 @@
      .clk            (clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
-@@ -471,10 +474,11 @@
+@@ -471,10 +484,11 @@
      .fetch_crossing (fetch_crossing[1]),
      .fetch_count    (fetch_count[1]),
      .read_data      (read_data[1]),
@@ -534,7 +665,7 @@
      .clk            (clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
-@@ -487,10 +491,11 @@
+@@ -487,10 +501,11 @@
      .fetch_crossing (fetch_crossing[2]),
      .fetch_count    (fetch_count[2]),
      .read_data      (read_data[2]),
@@ -547,7 +678,7 @@
      .clk            (clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
-@@ -503,6 +508,7 @@
+@@ -503,6 +518,7 @@
      .fetch_crossing (fetch_crossing[3]),
      .fetch_count    (fetch_count[3]),
      .read_data      (read_data[3]),
@@ -555,7 +686,7 @@
      .read_occupied  (read_occupied[3])
    );
  
-@@ -519,6 +525,7 @@
+@@ -519,6 +535,7 @@
      .fetch_crossing (fetch_crossing[4]),
      .fetch_count    (fetch_count[4]),
      .read_data      (read_data[4]),
@@ -563,7 +694,7 @@
      .read_occupied  (read_occupied[4])
    );
  
-@@ -535,6 +542,7 @@
+@@ -535,6 +552,7 @@
      .fetch_crossing (fetch_crossing[5]),
      .fetch_count    (fetch_count[5]),
      .read_data      (read_data[5]),
@@ -571,7 +702,7 @@
      .read_occupied  (read_occupied[5])
    );
  
-@@ -551,6 +559,7 @@
+@@ -551,6 +569,7 @@
      .fetch_crossing (fetch_crossing[6]),
      .fetch_count    (fetch_count[6]),
      .read_data      (read_data[6]),
@@ -579,7 +710,7 @@
      .read_occupied  (read_occupied[6])
    );
  
-@@ -567,6 +576,7 @@
+@@ -567,6 +586,7 @@
      .fetch_crossing (fetch_crossing[7]),
      .fetch_count    (fetch_count[7]),
      .read_data      (read_data[7]),
@@ -587,7 +718,7 @@
      .read_occupied  (read_occupied[7])
    );
  
-@@ -605,13 +615,17 @@
+@@ -605,13 +625,17 @@
  
    // ROW CONFIGURATION
    // The window constants are copied into the core domain once, so that the
@@ -606,7 +737,7 @@
    logic                                     row_half_match;
    logic [NUM_QUARTERS-1:0][NUM_QUARTERS-1:0] row_neighbors;
  
-@@ -622,14 +636,17 @@
+@@ -622,14 +646,17 @@
      row_shift_b_en <= config_values.shift_b_en;
      row_win_base <= config_values.win_base;
      row_win_shift <= config_values.win_shift;
@@ -627,7 +758,7 @@
    logic [NUM_QUARTERS-1:0][NUM_QUARTERS-1:0][13:0] frame_offset;
  
    for (genvar inner = 0; inner < NUM_QUARTERS; inner++) begin : gen_frame_inner
-@@ -644,6 +661,46 @@
+@@ -644,6 +671,46 @@
      end
    end
  
@@ -674,7 +805,7 @@
    // PAIRING ROWS
    for (genvar row = 0; row < NUM_ROWS; row++) begin : gen_row
      localparam int QUARTER = row % NUM_QUARTERS;
-@@ -663,15 +720,18 @@
+@@ -663,15 +730,18 @@
        .shift_b_en     (row_shift_b_en),
        .win_base       (row_win_base),
        .win_shift      (row_win_shift),
@@ -696,7 +827,7 @@
      );
    end
  
-@@ -685,9 +745,10 @@
+@@ -685,9 +755,10 @@
      .phase            (phase),
      .ring_clear       (ring_clear),
      .row_flags        (row_flags),

@@ -1,0 +1,360 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/route.tcl
+source $flow_dir/query.tcl
+source $flow_dir/scan.tcl
+
+set ::clock_tree_built 1
+read_db $::env(METAL_BASE_DB)
+load_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# FINDING OBJECTS
+# A cell is found by its name, and a register by its RTL name, which synthesis
+# keeps ahead of a suffix. Every lookup must find exactly one object.
+proc find_inst {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[plain_name $inst] eq $name} {
+      return $inst
+    }
+    if {[is_register $inst] && [lindex [split [plain_name $inst] {$}] 0] eq $name} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal: [llength $found] instances named $name"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "metal: [plain_name $inst]/$pin has no net"
+  }
+  $iterm getNet
+}
+
+proc register_q {name} {
+  pin_net [find_inst $name] Q
+}
+
+# An input port's net after the buffer that every switching port meets. The
+# port's net may also hold an antenna diode and a load cell whose output is
+# open, which the router adds.
+proc port_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "metal: no port $name"
+  }
+  set found {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[$iterm isInputSignal] && [string match *buf_* [[$inst getMaster] getName]]
+        && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found [$output getNet]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal: port $name feeds [llength $found] buffers, one expected"
+  }
+  return [lindex $found 0]
+}
+
+# SPARES
+# Each function takes the unused spare of its kind nearest to the pin it
+# serves. Its tied inputs are moved off the tie net, and an input that is not
+# given stays tied.
+set used {}
+set changed {}
+
+proc mark_changed {net} {
+  if {$net ni $::changed} {
+    lappend ::changed $net
+  }
+}
+
+proc take_spare {kind x y} {
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp "^spare_(register|cluster_\[0-9\]+)_${kind}_\[0-9\]+\$" $name] || $name in $::used} {
+      continue
+    }
+    lassign [inst_center $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "metal: no spare $kind left"
+  }
+  lappend ::used [$best getName]
+  $best setDoNotTouch 0
+  return $best
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    mark_changed $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  mark_changed $net
+}
+
+# Builds one gate from a spare near a location and returns its output net.
+proc spare_gate {kind location name inputs} {
+  lassign $location x y
+  set inst [take_spare $kind $x $y]
+  foreach {pin net} $inputs {
+    connect_pin $inst $pin $net
+  }
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        error "metal: [$inst getName] output is already connected"
+      }
+      $iterm connect $net
+    }
+  }
+  mark_changed $net
+  lappend ::gates [list $name [$inst getName]]
+  return $net
+}
+
+proc location_of {inst} {
+  inst_center $inst
+}
+
+# Puts a gate in front of a register's D pin: the old D net becomes the
+# gate's input named by old_pin.
+proc gate_d_pin {flop kind name old_pin inputs} {
+  set d [$flop findITerm D]
+  set old [$d getNet]
+  set net [spare_gate $kind [location_of $flop] $name [concat [list $old_pin $old] $inputs]]
+  connect_pin $flop D $net
+  return $net
+}
+
+set gates {}
+
+# The global router follows the edits from here on.
+global_route -start_incremental
+
+# REGISTER SIDE
+set reset_net [pin_net [find_inst u_registers.enable] RESET_B]
+set data_held [register_q u_registers.data_held]
+set group [lmap bit {0 1 2 3 4 5 6 7} {find_inst spare_register_sdfrtp_$bit}]
+set group_centre [location_of [lindex $group 0]]
+
+# The select of the CONTROL fields' hold logic is the one net that feeds the
+# data pin gate of every CONTROL register. Its sense is found by propagating
+# constants: the value at which a register's data pin follows its own output
+# is the hold value.
+set control_flops [concat [list [find_inst u_registers.enable] [find_inst u_registers.half_match]] \
+  [lmap bit {0 1 2 3 4 5 6} {find_inst u_registers.ring_offset\[$bit\]}]]
+set common {}
+foreach flop $control_flops {
+  set inputs {}
+  foreach iterm [[[[pin_net $flop D] getFirstOutput] getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getNet] getName]
+    }
+  }
+  if {$flop eq [lindex $control_flops 0]} {
+    set common [lsort -unique $inputs]
+  } else {
+    set kept {}
+    foreach name $common {
+      if {$name in $inputs} {
+        lappend kept $name
+      }
+    }
+    set common $kept
+  }
+}
+if {[llength $common] != 1} {
+  error "metal: [llength $common] nets common to the CONTROL registers' data gates, one expected"
+}
+set control_select [$block findNet [lindex $common 0]]
+set select_driver [$control_select getFirstOutput]
+set select_pin [sta::find_pin "[[$select_driver getInst] getName]/[[$select_driver getMTerm] getName]"]
+set probe [lindex $control_flops 2]
+set probe_q [sta::find_pin "[$probe getName]/Q"]
+set probe_d [sta::find_pin "[$probe getName]/D"]
+set hold_value ""
+foreach value {0 1} {
+  set follows 1
+  foreach q {0 1} {
+    set_case_analysis $value $select_pin
+    set_case_analysis $q $probe_q
+    if {[sta::pin_sim_logic_value $probe_d] ne $q} {
+      set follows 0
+    }
+    unset_case_analysis $probe_q
+    unset_case_analysis $select_pin
+  }
+  if {$follows} {
+    set hold_value $value
+  }
+}
+if {$hold_value eq ""} {
+  error "metal: the sense of [$control_select getName] could not be found"
+}
+puts "metal: CONTROL write select [$control_select getName], hold at $hold_value"
+
+# Write data and strobe as the slave sees them, from the holding registers or
+# the ports.
+set write_data {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  set field [expr {16 + $bit}]
+  lappend write_data [spare_gate mux2 $group_centre lane_mask_write_data_$bit [list \
+    A0 [port_input s_axi_wdata\[$field\]] A1 [register_q u_registers.held_data\[$field\]] S $data_held]]
+}
+set strobe [spare_gate mux2 $group_centre lane_mask_write_strobe [list \
+  A0 [port_input s_axi_wstrb\[2\]] A1 [register_q u_registers.held_strobe\[2\]] S $data_held]]
+
+# The mask loads when the CONTROL write is applied with byte 2 strobed.
+if {$hold_value == 1} {
+  set strobe_low [spare_gate inv $group_centre lane_mask_write_strobe_low [list A $strobe]]
+  set load [spare_gate nor2 $group_centre lane_mask_load [list A $control_select B $strobe_low]]
+} else {
+  set load_low [spare_gate nand2 $group_centre lane_mask_load_low [list A $control_select B $strobe]]
+  set load [spare_gate inv $group_centre lane_mask_load [list A $load_low]]
+}
+
+# The spare flops' D pins leave the tie net for the hold mux.
+set mask {}
+foreach bit {0 1 2 3 4 5 6 7} flop $group {
+  set q [pin_net $flop Q]
+  lappend mask $q
+  set next [spare_gate mux2 [location_of $flop] lane_mask_next_$bit [list A0 $q A1 [lindex $write_data $bit] S $load]]
+  connect_pin $flop D $next
+  connect_pin $flop RESET_B $reset_net
+}
+
+# READBACK
+# A read of CONTROL (araddr[7:2] = 1) is taken when arvalid meets arready,
+# which is running and no read response waiting.
+set address [lmap bit {2 3 4 5 6 7} {port_input s_axi_araddr\[$bit\]}]
+lassign $address a2 a3 a4 a5 a6 a7
+set rvalid [register_q u_registers.s_axi_rvalid]
+set high_76 [spare_gate nor2 $group_centre control_read_76 [list A $a7 B $a6]]
+set high_54 [spare_gate nor2 $group_centre control_read_54 [list A $a5 B $a4]]
+set free_3 [spare_gate nor2 $group_centre control_read_3 [list A $a3 B $rvalid]]
+set upper_low [spare_gate nand2 $group_centre control_read_upper [list A $high_76 B $high_54]]
+set lower_low [spare_gate nand2 $group_centre control_read_lower [list A $free_3 B $a2]]
+set take_low [spare_gate nand2 $group_centre control_read_take [list A [port_input s_axi_arvalid] \
+  B [register_q u_registers.running]]]
+set address_hit [spare_gate nor2 $group_centre control_read_address [list A $upper_low B $lower_low]]
+set address_miss [spare_gate inv $group_centre control_read_address_low [list A $address_hit]]
+set control_read [spare_gate nor2 $group_centre control_read [list A $address_miss B $take_low]]
+
+foreach bit {0 1 2 3 4 5 6 7} {
+  set rdata [find_inst u_registers.s_axi_rdata\[[expr {16 + $bit}]\]]
+  gate_d_pin $rdata mux2 control_read_data_$bit A0 [list A1 [lindex $mask $bit] S $control_read]
+}
+
+# LANES
+# Each lane's carry register takes its valid through a mux whose other input
+# stays tied low, selected by its mask bit. The bit leaves the register block
+# through a strong buffer and ends on a second one beside the lane, so the
+# long wire meets a large gate and no mux pin.
+foreach lane {0 1 2 3 4 5 6 7} {
+  set carry [find_inst u_lane_$lane.stub_valid]
+  set far [spare_gate buf $group_centre lane_mask_far_$lane [list A [lindex $mask $lane]]]
+  set near [spare_gate buf [location_of $carry] lane_mask_near_$lane [list A $far]]
+  gate_d_pin $carry mux2 lane_valid_masked_$lane A0 [list S $near]
+  lassign [location_of $carry] x y
+  puts [format "metal: lane %d carry register at (%.0f, %.0f) um" $lane [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]]
+}
+
+# REVISION
+# Bit 1 of the revision number moves from the low to the high output of its
+# own tie cell.
+set tie [find_inst u_registers.u_revision.gen_bit\[1\].u_tie]
+set low [pin_net $tie LO]
+set high [[$tie findITerm HI] getNet]
+if {$high eq "NULL"} {
+  set high [odb::dbNet_create $block revision_bit_1_high]
+  [$tie findITerm HI] connect $high
+}
+foreach iterm [$low getITerms] {
+  if {[$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    connect_pin $inst $pin $high
+  }
+}
+mark_changed $low
+
+# Spares that now serve keep the protection from repair that they had.
+foreach name $used {
+  set inst [$block findInst $name]
+  if {![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# CHANGE LIST
+foreach gate $gates {
+  puts "metal: [lindex $gate 0] on [lindex $gate 1]"
+}
+puts "metal: [llength $used] spare cells used, [llength $changed] nets changed"
+
+# ROUTING
+# The changed nets lose their wires and are routed again below met4. The base
+# keeps every net that a metal revision taps below met4, so no met4 wire goes
+# with them. Every other wire is fixed while the router runs, because the
+# router otherwise moves neighbours, met4 included, to make way.
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set fixed {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"} {
+    $net setWireType FIXED
+    lappend fixed $net
+  }
+}
+puts "metal: [llength $changed] nets routed again, [llength $fixed] wires fixed"
+set metal_nets [lmap net $changed {string map {[ \\[ ] \\]} [$net getName]}]
+set metal_layers met1-met3
+set metal_route_args {}
+if {[info exists ::env(PNR_METAL_LAYERS)] && $::env(PNR_METAL_LAYERS) ne ""} {
+  source $::env(PNR_METAL_LAYERS)
+}
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer [lindex [split $metal_layers -] end] {*}$metal_route_args
+foreach net $fixed {
+  $net setWireType ROUTED
+}
+set antennas [check_antennas -report_file $reports_dir/7_eco_antennas.rpt]
+save_stage 7_eco def verilog
+
+# RESULT
+# A route that did not close, or an antenna that only a diode could cure,
+# fails the stage, because no cell may be added.
+set in [open $reports_dir/7_eco_drc.rpt]
+set drc [regexp -all -line {^violation type:} [read $in]]
+close $in
+puts "metal: $drc routing violations, $antennas antenna violations"
+if {$drc > 0 || $antennas > 0} {
+  error "metal: the changed nets did not route clean"
+}
