@@ -22,22 +22,25 @@ sim: sim-verilator sim-poppy
 
 # KIT MODELS
 # The models of the library cells that the RTL instantiates (the clock gate,
-# the tie cells of the revision number,
 # and in revision B the reset bypass mux) are cut out of the kit's cell
-# library at run time, with the primitives they use.
+# library at run time, with the primitives they use. The tie cell of the
+# revision number gets two constant assignments in place of the kit's pull
+# primitives, which the two-state simulator drove high on the first tie cell
+# only, so that revision A1 read ID 0x53504600.
 $(SIM_LIBRARY_CELLS): $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_CELLS)/primitives.v
 	@mkdir -p $(@D)
 	for udp in DLATCH_P MUX_2TO1; do \
 	  sed -n "/^\`ifndef SKY130_FD_SC_HD__UDP_$${udp}_V\$$/,/^\`endif  \/\/ SKY130_FD_SC_HD__UDP_$${udp}_V\$$/p" \
 	    $(SIM_CELLS)/primitives.v; \
 	done > $@.tmp
-	for cell in SDLCLKP_1 SDLCLKP_2 SDLCLKP_4 MUX2_1 CONB_1; do \
+	for cell in SDLCLKP_1 SDLCLKP_2 SDLCLKP_4 MUX2_1; do \
 	  sed -n "/^\`ifndef SKY130_FD_SC_HD__$${cell}_V\$$/,/^\`endif  \/\/ SKY130_FD_SC_HD__$${cell}_V\$$/p" \
 	    $(SIM_CELLS)/sky130_fd_sc_hd.v >> $@.tmp; \
 	done
 	grep -q 'module sky130_fd_sc_hd__sdlclkp_1' $@.tmp
 	grep -q 'module sky130_fd_sc_hd__mux2_1' $@.tmp
-	grep -q 'module sky130_fd_sc_hd__conb_1' $@.tmp
+	printf '%s\n' 'module sky130_fd_sc_hd__conb_1 (output HI, output LO);' '  assign HI = 1'"'"'b1;' \
+	  '  assign LO = 1'"'"'b0;' 'endmodule' >> $@.tmp
 	grep -q 'primitive sky130_fd_sc_hd__udp_dlatch' $@.tmp
 	grep -q 'primitive sky130_fd_sc_hd__udp_mux_2to1' $@.tmp
 	mv $@.tmp $@
