@@ -259,7 +259,7 @@ REVB_SRC     := $(REVB_DIR)/src
 REVB_PATCHES := $(sort $(wildcard eco/revb_*.patch))
 BASE_SOURCES    := $(RTL_FILES) $(SIM_BENCH) $(wildcard tests/*.sv flow/*.tcl flow/settings/*.tcl)
 REVB_VARS = RTL_FILES="$(addprefix $(REVB_SRC)/,$(RTL_FILES))" SIM_BENCH="$(addprefix $(REVB_SRC)/,$(SIM_BENCH))" \
-  SIM_RUNS="$(SIM_RUNS) wide" SYNTH_DIR=$(REVB_DIR)/synth PNR_DIR=$(REVB_DIR)/pnr PNR_FLOW=$(REVB_SRC)/flow \
+  SIM_RUNS="$(SIM_RUNS) wide mask" SYNTH_DIR=$(REVB_DIR)/synth PNR_DIR=$(REVB_DIR)/pnr PNR_FLOW=$(REVB_SRC)/flow \
   PLACED_DEF=$(REVB_DIR)/pnr/3_place.def PLACED_NETLIST=$(REVB_DIR)/pnr/3_place.v SIM_DIR=$(REVB_DIR)/sim \
   DFT_DIR=$(REVB_DIR)/dft XPROP_RTL_DIR=$(REVB_SRC)/rtl XPROP_TB=$(REVB_SRC)/tests/xprop_tb.sv EQUIVALENCE_DIR=$(REVB_DIR)/equivalence \
   SIGNOFF_CONFIG=signoff/$(TOP)_revb.toml SIGNOFF_EARLY_DIR=$(REVB_DIR)/signoff-early \

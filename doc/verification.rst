@@ -458,3 +458,127 @@ address of both revisions (``eco/revb_tests.patch``).
 
 On the base RTL the patched testbench passes every base run with
 ``+base_revision``. Without it, ``wide`` and ``registers`` fail, as they must.
+
+Lane mask
+---------
+
+Revisions A1 and B have the lane mask of the interface document (Revision A1,
+Lane mask). Their testbenches are the base's with ``eco/a1_bench.patch`` or
+``eco/revb_bench.patch`` applied, and both add the ``mask`` run.
+
+* The model drops a stub on a masked lane before it is judged, so the stub is
+  neither stored nor counted late or excess.
+* The bench predicts a write at the edge that takes it, after the model has
+  judged the stubs of the cycle that ends at that edge. A write that changes
+  the mask therefore takes those stubs back and judges them again with the new
+  mask. The register-side reset does the same when it clears the mask.
+* ``write_control`` writes bytes 0 and 1 alone, so it keeps the mask.
+* The ``registers`` run expects ID 0x53504602 (A1) or 0x53504601 (B), and the
+  mask in bits 23:16 after its all-ones write.
+* Revision B's model returns to a ``CONTROL`` without the mask under
+  ``+base_revision``, and the ``mask`` run then fails at once.
+
+The ``mask`` run takes 5,440 cycles, 0.27 s in sign-off's bench and about 1 s
+in the four-state simulator. Its traffic is light and ``pair_ready`` stays
+high, so no pair may be lost, and every pair and counter is held to the model
+as in the other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - part
+     - stimulus and checks
+   * - readback
+     - ID and the reset value of ``CONTROL``, then writes with ``wstrb[2]``
+       alone, without it, with bytes 0 and 1, with all four, with none and
+       with byte 3 alone, each read back. Five refused writes (offset 0 or
+       127, an offset change while enabled) keep the mask, and a read taken
+       with a mask write returns the old mask.
+   * - each lane alone
+     - each lane masked in turn, with one crossing of five stubs and a late
+       stub on the masked lane and on the other lane of its quarter, every
+       position inside the other lane's windows. The crossing gives no pair,
+       and ``LATE_COUNT`` and ``EXCESS_COUNT`` read 1 each. Then 12 crossings
+       of random traffic.
+   * - mid-crossing
+     - a write taken at a planned edge E masks one lane or opens it again, for
+       each lane and on both phases of a crossing (32 writes). The lane brings
+       four stubs of one crossing in cycles E - 3 to E and late stubs in
+       cycles E - 4 and E + 1. It must store the two stubs on its side of
+       cycle E - 1, in slots 0 and 1, and count one late stub. The pairs with
+       the other lane of the quarter show which two were stored.
+   * - mid-traffic
+     - 160 crossings of random traffic with 20% late and 10% excess stubs
+       added, and a random mask every 2 to 24 cycles, written by the mask byte
+       alone or with the bytes of ``ENABLE`` and the offset
+   * - all eight lanes
+     - 40 crossings with every lane masked give no pair and leave every
+       counter at 0
+   * - core reset
+     - with lanes 0 and 7 masked, the mask reads back during and after the
+       reset, and of three quarters presented in the first cycle taken after
+       the release, only quarter 1 pairs
+   * - register-side reset
+     - a read and a mask write of ``CONTROL`` held through the reset are the
+       first transfers taken, at the second register edge after the release,
+       and the read returns 0x00004000. Pairing then runs with the new mask. A
+       second reset, followed by a write of ``ENABLE`` and the offset alone,
+       opens every lane.
+
+Sign-off takes at most 12 runs. A1's list runs ``mask`` in place of
+``random +seed=4``, and revision B's in place of ``random +seed=2``. Both
+simulators still run the left-out runs in ``make sim`` of each revision.
+
+Sign-off's checks ``lock,design,bench,coverage,mutants`` pass on the patched
+sources of both revisions. All 12 runs pass, coverage reaches 100% of the
+lines and 99.1% of the branches (all but the two ``pair_queue`` branches
+above), and 30 of 30 and 20 of 20 mutants are caught. No mutant of that draw
+lies in the mask logic, which the faults below exercise instead.
+
+The ``mask`` run was seen to fail on a copy of the A1 RTL for each fault below
+(not kept), in the four-state simulator. The table gives the first check that
+fired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - first failure
+   * - the base RTL with only the revision number changed
+     - readback: ``CONTROL`` reads 0x00000800 after the mask byte is written
+       (0x00A50800 expected)
+   * - mask not cleared by the register-side reset
+     - ``CONTROL`` reads unknown in bits 23:16 before its first write, and
+       the read taken first after the reset gives 0x003C4000
+   * - mask applied one cycle late
+     - mid-crossing: a pair of the stub in cycle E - 1 on a lane just masked
+       is no predicted pair
+   * - mask read back in byte 3
+     - readback: ``CONTROL`` reads 0xA5000800
+   * - mask cleared by the core reset
+     - ``CONTROL`` reads 0x00000801 during the core reset, and quarter 0
+       pairs after it
+   * - mask written whatever the strobes
+     - readback: 0x005A0A02 after a write without ``wstrb[2]``
+   * - mask written by a refused ``CONTROL`` write
+     - readback: 0x005A0C02 after the refused writes
+   * - masked stubs kept out of the ring but still judged
+     - each lane alone: ``LATE_COUNT`` is 2 where 1 is expected
+
+Known gaps of the mask tests:
+
+* Pairing is off after a register-side reset until ``ENABLE`` is written, and
+  the edge that sets ``ENABLE`` leaves stubs next to it uncertain. For the
+  first write after that reset, the cycle from which the new mask applies is
+  therefore checked by readback alone.
+* With ``test_mode`` high the register-side reset clears the mask in the cycle
+  in which the pin falls, and the model judges only that cycle again. The runs
+  keep stubs away from that reset, as they do for ``ENABLE``.
+* With the kit's model of the tie cells, which drives them through pull
+  primitives, the two-state simulator of ``make sim`` drove only the first
+  cell's high output (a revision number of 0xFF read 0x01), so A1's
+  ``registers``, ``resets`` and ``mask`` runs failed there, on ``ID`` alone.
+  The simulation now models the tie cell by two constant assignments, and
+  ``make a1-sim-verilator`` then passed ``registers`` and ``mask``.

@@ -13,6 +13,7 @@
     "build/revb/src/rtl/match_selector.sv",
     "build/revb/src/rtl/pair_arithmetic.sv",
     "build/revb/src/rtl/pair_queue.sv",
+    "build/revb/src/rtl/revision_id.sv",
     "build/revb/src/rtl/axi_lite_registers.sv",
     "build/revb/src/rtl/stub_pair_filter.sv"
   ],
@@ -29,9 +30,9 @@
     "inc": [],
     "data": [],
     "seconds": 5,
-    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=exact +seed=3", "+test=ring", "+test=slots", "+test=resets", "+test=bx_zero",
-                 "+test=registers", "+test=output", "+test=wide"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=exact +seed=3",
+                 "+test=ring", "+test=slots", "+test=resets", "+test=bx_zero", "+test=registers",
+                 "+test=output", "+test=wide", "+test=mask"]
   },
   "spec": "doc/interface.rst",
   "model": "build/revb/src/model/spf_model_pkg.sv",
