@@ -44,6 +44,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*d
 # connection to the cell's other output.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__conb_*"]
 
+# The reset synchronizers keep the form of their logic, so that each bypass
+# stays a plain choice. Built as a gate with a consensus term, the raw reset
+# pin still reached the reset tree with test_mode held low.
+set_dont_touch [get_cells {u_core_reset_sync u_axi_reset_sync}]
+
 # SYNTHESIS
 synthesize -effort high -stages $out/stages
 
