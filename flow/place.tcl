@@ -28,6 +28,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The reset synchronizers' bypass muxes keep their form through every repair,
+# so that a raw reset pin reaches its reset tree only with test_mode high.
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match *_reset_sync.reset_n [$net getName]]} {
+    [[$net getFirstOutput] getInst] setDoNotTouch 1
+  }
+}
+
 # SCAN CHAINS
 stitch_scan_chains $results_dir/scan_chains.txt
 build_scan_enable_tree $scan_enable_buffer $scan_enable_fanout

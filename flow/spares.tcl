@@ -213,20 +213,33 @@ proc place_in_free_sites {map_name insts x y} {
 }
 
 # REGISTER BLOCK GATES
+# The gates stand in two parts: one beside the group's flops, and one beside
+# the registers at the AXI port (the read data and the write holding
+# registers), so that a change of either side finds gates near it. Both
+# share the group's tie cell.
+proc registers_centre {pattern} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst] && [string match $pattern [plain_name $inst]]} {
+      lappend points [inst_center $inst]
+    }
+  }
+  if {[llength $points] == 0} {
+    error "spares: no register matches $pattern"
+  }
+  bbox_center $points
+}
+
 proc add_register_block_gates {map_name} {
   upvar $map_name map
   set block [ord::get_db_block]
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match spare_register_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-      lappend flops $inst
-    }
-  }
-  lassign [bbox_center [lmap inst $flops {inst_center $inst}]] x y
-  set gates [spare_cells spare_register $::spare_register_gates [$block findNet spare_register_tie_high] \
-    [$block findNet spare_register_tie_low] ""]
-  place_in_free_sites map $gates $x $y
-  return $gates
+  set tie_high [$block findNet spare_register_tie_high]
+  set tie_low [$block findNet spare_register_tie_low]
+  set gates [spare_cells spare_register $::spare_register_gates $tie_high $tie_low ""]
+  place_in_free_sites map $gates {*}[registers_centre spare_register_*]
+  set port_gates [spare_cells spare_port $::spare_port_gates $tie_high $tie_low ""]
+  place_in_free_sites map $port_gates {*}[registers_centre $::spare_port_pattern]
+  concat $gates $port_gates
 }
 
 # GENERAL CLUSTERS

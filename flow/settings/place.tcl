@@ -11,11 +11,19 @@ set spare_register_flops {
   sky130_fd_sc_hd__sdfrtp_1 8
 }
 set spare_register_gates {
-  sky130_fd_sc_hd__mux2_1   32
+  sky130_fd_sc_hd__mux2_1   16
+  sky130_fd_sc_hd__nand2_1  4
+  sky130_fd_sc_hd__nor2_1   4
+  sky130_fd_sc_hd__inv_1    4
+  sky130_fd_sc_hd__buf_8    8
+}
+set spare_port_pattern u_registers.s_axi_rdata*   ;# the port side of the register block
+set spare_port_gates {
+  sky130_fd_sc_hd__mux2_1   20
   sky130_fd_sc_hd__nand2_1  8
   sky130_fd_sc_hd__nor2_1   8
-  sky130_fd_sc_hd__inv_1    8
-  sky130_fd_sc_hd__buf_8    8
+  sky130_fd_sc_hd__inv_1    4
+  sky130_fd_sc_hd__buf_8    4
 }
 set spare_cluster_contents {
   sky130_fd_sc_hd__dfrtp_1  2
