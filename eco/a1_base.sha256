@@ -1,1 +1,1 @@
-e6323805fcb72f3e536689997096636dcdf77625ba9155be69b0a3aee0f6b334  build/pnr/7_eco.def
+6a3b383d0b67e98bd033e011e3765c73e4aa163d3cfaca2019630c3d2a9a225d  build/pnr/7_eco.def

@@ -83,7 +83,7 @@ proc take_spare {kind x y} {
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![regexp "^spare_(register|cluster_\[0-9\]+)_${kind}_\[0-9\]+\$" $name] || $name in $::used} {
+    if {![regexp "^spare_(register|port|cluster_\[0-9\]+)_${kind}_\[0-9\]+\$" $name] || $name in $::used} {
       continue
     }
     lassign [inst_center $inst] cx cy
@@ -157,6 +157,7 @@ set reset_net [pin_net [find_inst u_registers.enable] RESET_B]
 set data_held [register_q u_registers.data_held]
 set group [lmap bit {0 1 2 3 4 5 6 7} {find_inst spare_register_sdfrtp_$bit}]
 set group_centre [location_of [lindex $group 0]]
+set port_side [location_of [find_inst u_registers.s_axi_rdata\[16\]]]
 
 # The select of the CONTROL fields' hold logic is the one net that feeds the
 # data pin gate of every CONTROL register. Its sense is found by propagating
@@ -188,6 +189,13 @@ if {[llength $common] != 1} {
   error "metal: [llength $common] nets common to the CONTROL registers' data gates, one expected"
 }
 set control_select [$block findNet [lindex $common 0]]
+
+# Repair may have put inverters and buffers on the select, and the gates can
+# read both senses of it, so the select is taken at the first other gate
+# behind them.
+while {[regexp {__(clk)?(inv|buf)_[0-9]+$} [[[[$control_select getFirstOutput] getInst] getMaster] getName]]} {
+  set control_select [[[[$control_select getFirstOutput] getInst] findITerm A] getNet]
+}
 set select_driver [$control_select getFirstOutput]
 set select_pin [sta::find_pin "[[$select_driver getInst] getName]/[[$select_driver getMTerm] getName]"]
 set probe [lindex $control_flops 2]
@@ -219,10 +227,10 @@ puts "metal: CONTROL write select [$control_select getName], hold at $hold_value
 set write_data {}
 foreach bit {0 1 2 3 4 5 6 7} {
   set field [expr {16 + $bit}]
-  lappend write_data [spare_gate mux2 $group_centre lane_mask_write_data_$bit [list \
+  lappend write_data [spare_gate mux2 $port_side lane_mask_write_data_$bit [list \
     A0 [port_input s_axi_wdata\[$field\]] A1 [register_q u_registers.held_data\[$field\]] S $data_held]]
 }
-set strobe [spare_gate mux2 $group_centre lane_mask_write_strobe [list \
+set strobe [spare_gate mux2 $port_side lane_mask_write_strobe [list \
   A0 [port_input s_axi_wstrb\[2\]] A1 [register_q u_registers.held_strobe\[2\]] S $data_held]]
 
 # The mask loads when the CONTROL write is applied with byte 2 strobed.
@@ -244,37 +252,43 @@ foreach bit {0 1 2 3 4 5 6 7} flop $group {
   connect_pin $flop RESET_B $reset_net
 }
 
+# The mask bits leave the register block through strong buffers, toward the
+# lanes and the read data at the port.
+set mask_far {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  lappend mask_far [spare_gate buf $group_centre lane_mask_far_$bit [list A [lindex $mask $bit]]]
+}
+
 # READBACK
 # A read of CONTROL (araddr[7:2] = 1) is taken when arvalid meets arready,
 # which is running and no read response waiting.
 set address [lmap bit {2 3 4 5 6 7} {port_input s_axi_araddr\[$bit\]}]
 lassign $address a2 a3 a4 a5 a6 a7
 set rvalid [register_q u_registers.s_axi_rvalid]
-set high_76 [spare_gate nor2 $group_centre control_read_76 [list A $a7 B $a6]]
-set high_54 [spare_gate nor2 $group_centre control_read_54 [list A $a5 B $a4]]
-set free_3 [spare_gate nor2 $group_centre control_read_3 [list A $a3 B $rvalid]]
-set upper_low [spare_gate nand2 $group_centre control_read_upper [list A $high_76 B $high_54]]
-set lower_low [spare_gate nand2 $group_centre control_read_lower [list A $free_3 B $a2]]
-set take_low [spare_gate nand2 $group_centre control_read_take [list A [port_input s_axi_arvalid] \
+set high_76 [spare_gate nor2 $port_side control_read_76 [list A $a7 B $a6]]
+set high_54 [spare_gate nor2 $port_side control_read_54 [list A $a5 B $a4]]
+set free_3 [spare_gate nor2 $port_side control_read_3 [list A $a3 B $rvalid]]
+set upper_low [spare_gate nand2 $port_side control_read_upper [list A $high_76 B $high_54]]
+set lower_low [spare_gate nand2 $port_side control_read_lower [list A $free_3 B $a2]]
+set take_low [spare_gate nand2 $port_side control_read_take [list A [port_input s_axi_arvalid] \
   B [register_q u_registers.running]]]
-set address_hit [spare_gate nor2 $group_centre control_read_address [list A $upper_low B $lower_low]]
-set address_miss [spare_gate inv $group_centre control_read_address_low [list A $address_hit]]
-set control_read [spare_gate nor2 $group_centre control_read [list A $address_miss B $take_low]]
+set address_hit [spare_gate nor2 $port_side control_read_address [list A $upper_low B $lower_low]]
+set address_miss [spare_gate inv $port_side control_read_address_low [list A $address_hit]]
+set control_read [spare_gate nor2 $port_side control_read [list A $address_miss B $take_low]]
 
 foreach bit {0 1 2 3 4 5 6 7} {
   set rdata [find_inst u_registers.s_axi_rdata\[[expr {16 + $bit}]\]]
-  gate_d_pin $rdata mux2 control_read_data_$bit A0 [list A1 [lindex $mask $bit] S $control_read]
+  gate_d_pin $rdata mux2 control_read_data_$bit A0 [list A1 [lindex $mask_far $bit] S $control_read]
 }
 
 # LANES
 # Each lane's carry register takes its valid through a mux whose other input
-# stays tied low, selected by its mask bit. The bit leaves the register block
-# through a strong buffer and ends on a second one beside the lane, so the
-# long wire meets a large gate and no mux pin.
+# stays tied low, selected by its mask bit. The bit's long wire ends on a
+# second strong buffer beside the lane, so it meets a large gate and no mux
+# pin.
 foreach lane {0 1 2 3 4 5 6 7} {
   set carry [find_inst u_lane_$lane.stub_valid]
-  set far [spare_gate buf $group_centre lane_mask_far_$lane [list A [lindex $mask $lane]]]
-  set near [spare_gate buf [location_of $carry] lane_mask_near_$lane [list A $far]]
+  set near [spare_gate buf [location_of $carry] lane_mask_near_$lane [list A [lindex $mask_far $lane]]]
   gate_d_pin $carry mux2 lane_valid_masked_$lane A0 [list S $near]
   lassign [location_of $carry] x y
   puts [format "metal: lane %d carry register at (%.0f, %.0f) um" $lane [expr {$x / double($dbu)}] \
