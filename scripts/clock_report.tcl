@@ -88,10 +88,17 @@ foreach clock $clocks {
 }
 
 # Every register must belong to one of the clocks, or its arrival is missing
-# from the figures.
+# from the figures. Spare flops whose clock pin is tied to a constant are
+# counted apart.
 set missing {}
+set tied 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {[is_flop $pin] && ![dict exists $seen [get_full_name $pin]]} {
+  if {![is_flop $pin] || [dict exists $seen [get_full_name $pin]]} {
+    continue
+  }
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr tied
+  } else {
     lappend missing [get_full_name $pin]
   }
 }
@@ -101,6 +108,7 @@ if {[llength $missing] > 0} {
 
 # REPORT
 puts ""
+puts "$tied spare flops with their clock tied to a constant, in no clock's figures"
 puts "Clock insertion delay, propagated clocks, [file tail $layout] with [file tail $::env(CLOCK_SDC)] (ns)"
 dict for {corner lib} $corners {
   puts "  $corner: [file rootname $lib]"
