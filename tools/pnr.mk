@@ -122,10 +122,11 @@ $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
 	@test -f $@
 else
-# A metal revision keeps the base's floorplan, placement and chains.
+# A metal revision keeps the base's floorplan, placement and chains. The
+# copies keep the base's times, which are older than this layout's.
 $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: \
   $(PNR_DIR)/%: $(METAL_BASE)/% $(PNR_DIR)/base.checked
-	cp $< $@
+	cp -p $< $@
 
 # The base must be the one whose final DEF the digest names, so that the
 # metal change fits the released base layers.
