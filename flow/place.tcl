@@ -28,13 +28,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The reset synchronizers' bypass muxes keep their form through every repair,
-# so that a raw reset pin reaches its reset tree only with test_mode high.
-foreach net [[ord::get_db_block] getNets] {
-  if {[string match *_reset_sync.reset_n [$net getName]]} {
-    [[$net getFirstOutput] getInst] setDoNotTouch 1
-  }
-}
 
 # SCAN CHAINS
 stitch_scan_chains $results_dir/scan_chains.txt
@@ -56,8 +49,16 @@ foreach port $case_ports {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# The repairs may not rebuild the scan output gates into other logic.
+# The repairs may not rebuild the scan output gates into other logic, nor the
+# reset synchronizers' bypass muxes, so that a raw reset pin reaches its reset
+# tree only with test_mode high. Both are protected once the ports have their
+# buffers, which a protected load would keep off its port.
 set_dont_touch [get_cells scan_out_gate_*]
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match *_reset_sync.reset_n [$net getName]]} {
+    [[$net getFirstOutput] getInst] setDoNotTouch 1
+  }
+}
 
 # REPAIR AND LEGALIZE
 # The buffers that repair adds land where the band is already full, so the
