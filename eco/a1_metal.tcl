@@ -78,12 +78,12 @@ proc mark_changed {net} {
   }
 }
 
-proc take_spare {kind x y} {
+proc take_spare {kind x y {group {register|port|cluster_[0-9]+}}} {
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![regexp "^spare_(register|port|cluster_\[0-9\]+)_${kind}_\[0-9\]+\$" $name] || $name in $::used} {
+    if {![regexp "^spare_($group)_${kind}_\[0-9\]+\$" $name] || $name in $::used} {
       continue
     }
     lassign [inst_center $inst] cx cy
@@ -113,9 +113,9 @@ proc connect_pin {inst pin net} {
 }
 
 # Builds one gate from a spare near a location and returns its output net.
-proc spare_gate {kind location name inputs} {
+proc spare_gate {kind location name inputs {group {register|port|cluster_[0-9]+}}} {
   lassign $location x y
-  set inst [take_spare $kind $x $y]
+  set inst [take_spare $kind $x $y $group]
   foreach {pin net} $inputs {
     connect_pin $inst $pin $net
   }
@@ -139,10 +139,10 @@ proc location_of {inst} {
 
 # Puts a gate in front of a register's D pin: the old D net becomes the
 # gate's input named by old_pin.
-proc gate_d_pin {flop kind name old_pin inputs} {
+proc gate_d_pin {flop kind name old_pin inputs {group {register|port|cluster_[0-9]+}}} {
   set d [$flop findITerm D]
   set old [$d getNet]
-  set net [spare_gate $kind [location_of $flop] $name [concat [list $old_pin $old] $inputs]]
+  set net [spare_gate $kind [location_of $flop] $name [concat [list $old_pin $old] $inputs] $group]
   connect_pin $flop D $net
   return $net
 }
@@ -159,67 +159,74 @@ set group [lmap bit {0 1 2 3 4 5 6 7} {find_inst spare_register_sdfrtp_$bit}]
 set group_centre [location_of [lindex $group 0]]
 set port_side [location_of [find_inst u_registers.s_axi_rdata\[16\]]]
 
-# The select of the CONTROL fields' hold logic is the one net that feeds the
-# data pin gate of every CONTROL register. Its sense is found by propagating
-# constants: the value at which a register's data pin follows its own output
-# is the hold value.
-set control_flops [concat [list [find_inst u_registers.enable] [find_inst u_registers.half_match]] \
-  [lmap bit {0 1 2 3 4 5 6} {find_inst u_registers.ring_offset\[$bit\]}]]
-set common {}
-foreach flop $control_flops {
-  set inputs {}
-  foreach iterm [[[[pin_net $flop D] getFirstOutput] getInst] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [[$iterm getNet] getName]
-    }
+# LOAD SELECTS
+# The select of a group of registers' hold logic is the one net that feeds
+# the data pin gate of each of them, taken at the first gate behind any
+# inverter or buffer that repair put on it, since the gates can read both
+# senses. Its sense is found by propagating constants: the value at which a
+# register's data pin follows its own output is the hold value.
+proc buffer_root {net} {
+  while {[regexp {__(clk)?(inv|buf)_[0-9]+$} [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
   }
-  if {$flop eq [lindex $control_flops 0]} {
-    set common [lsort -unique $inputs]
-  } else {
-    set kept {}
-    foreach name $common {
-      if {$name in $inputs} {
-        lappend kept $name
+  return $net
+}
+
+proc load_select {flops} {
+  set common {}
+  foreach flop $flops {
+    set roots {}
+    foreach iterm [[[[pin_net $flop D] getFirstOutput] getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+        lappend roots [[buffer_root [$iterm getNet]] getName]
       }
     }
-    set common $kept
-  }
-}
-if {[llength $common] != 1} {
-  error "metal: [llength $common] nets common to the CONTROL registers' data gates, one expected"
-}
-set control_select [$block findNet [lindex $common 0]]
-
-# Repair may have put inverters and buffers on the select, and the gates can
-# read both senses of it, so the select is taken at the first other gate
-# behind them.
-while {[regexp {__(clk)?(inv|buf)_[0-9]+$} [[[[$control_select getFirstOutput] getInst] getMaster] getName]]} {
-  set control_select [[[[$control_select getFirstOutput] getInst] findITerm A] getNet]
-}
-set select_driver [$control_select getFirstOutput]
-set select_pin [sta::find_pin "[[$select_driver getInst] getName]/[[$select_driver getMTerm] getName]"]
-set probe [lindex $control_flops 2]
-set probe_q [sta::find_pin "[$probe getName]/Q"]
-set probe_d [sta::find_pin "[$probe getName]/D"]
-set hold_value ""
-foreach value {0 1} {
-  set follows 1
-  foreach q {0 1} {
-    set_case_analysis $value $select_pin
-    set_case_analysis $q $probe_q
-    if {[sta::pin_sim_logic_value $probe_d] ne $q} {
-      set follows 0
+    if {$flop eq [lindex $flops 0]} {
+      set common [lsort -unique $roots]
+    } else {
+      set kept {}
+      foreach name $common {
+        if {$name in $roots} {
+          lappend kept $name
+        }
+      }
+      set common $kept
     }
-    unset_case_analysis $probe_q
-    unset_case_analysis $select_pin
   }
-  if {$follows} {
-    set hold_value $value
+  if {[llength $common] != 1} {
+    error "metal: [llength $common] nets common to the data gates of [plain_name [lindex $flops 0]] and the rest, one expected"
   }
+  set select [[ord::get_db_block] findNet [lindex $common 0]]
+  set driver [$select getFirstOutput]
+  set select_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set probe [lindex $flops end]
+  set probe_q [sta::find_pin "[$probe getName]/Q"]
+  set probe_d [sta::find_pin "[$probe getName]/D"]
+  set hold_value ""
+  foreach value {0 1} {
+    set follows 1
+    foreach q {0 1} {
+      set_case_analysis $value $select_pin
+      set_case_analysis $q $probe_q
+      if {[sta::pin_sim_logic_value $probe_d] ne $q} {
+        set follows 0
+      }
+      unset_case_analysis $probe_q
+      unset_case_analysis $select_pin
+    }
+    if {$follows} {
+      set hold_value $value
+    }
+  }
+  if {$hold_value eq ""} {
+    error "metal: the sense of [$select getName] could not be found"
+  }
+  list $select $hold_value
 }
-if {$hold_value eq ""} {
-  error "metal: the sense of [$control_select getName] could not be found"
-}
+
+set control_flops [concat [list [find_inst u_registers.enable] [find_inst u_registers.half_match]] \
+  [lmap bit {0 1 2 3 4 5 6} {find_inst u_registers.ring_offset\[$bit\]}]]
+lassign [load_select $control_flops] control_select hold_value
 puts "metal: CONTROL write select [$control_select getName], hold at $hold_value"
 
 # Write data and strobe as the slave sees them, from the holding registers or
@@ -228,10 +235,10 @@ set write_data {}
 foreach bit {0 1 2 3 4 5 6 7} {
   set field [expr {16 + $bit}]
   lappend write_data [spare_gate mux2 $port_side lane_mask_write_data_$bit [list \
-    A0 [port_input s_axi_wdata\[$field\]] A1 [register_q u_registers.held_data\[$field\]] S $data_held]]
+    A0 [port_input s_axi_wdata\[$field\]] A1 [register_q u_registers.held_data\[$field\]] S $data_held] port]
 }
 set strobe [spare_gate mux2 $port_side lane_mask_write_strobe [list \
-  A0 [port_input s_axi_wstrb\[2\]] A1 [register_q u_registers.held_strobe\[2\]] S $data_held]]
+  A0 [port_input s_axi_wstrb\[2\]] A1 [register_q u_registers.held_strobe\[2\]] S $data_held] port]
 
 # The mask loads when the CONTROL write is applied with byte 2 strobed.
 if {$hold_value == 1} {
@@ -260,25 +267,27 @@ foreach bit {0 1 2 3 4 5 6 7} {
 }
 
 # READBACK
-# A read of CONTROL (araddr[7:2] = 1) is taken when arvalid meets arready,
-# which is running and no read response waiting.
+# A read of CONTROL (araddr[7:2] = 1) is taken at the edge where the read data
+# registers load, whose select is found as for CONTROL. The select reaches
+# the eight muxes through a strong buffer.
+set read_flops [lmap bit {0 1 2 3 4 5 6 7} {find_inst u_registers.s_axi_rdata\[[expr {16 + $bit}]\]}]
+lassign [load_select $read_flops] read_select read_hold
+puts "metal: read data select [$read_select getName], hold at $read_hold"
+if {$read_hold == 0} {
+  set read_select [spare_gate inv $port_side control_read_take_low [list A $read_select] port]
+}
 set address [lmap bit {2 3 4 5 6 7} {port_input s_axi_araddr\[$bit\]}]
 lassign $address a2 a3 a4 a5 a6 a7
-set rvalid [register_q u_registers.s_axi_rvalid]
-set high_76 [spare_gate nor2 $port_side control_read_76 [list A $a7 B $a6]]
-set high_54 [spare_gate nor2 $port_side control_read_54 [list A $a5 B $a4]]
-set free_3 [spare_gate nor2 $port_side control_read_3 [list A $a3 B $rvalid]]
-set upper_low [spare_gate nand2 $port_side control_read_upper [list A $high_76 B $high_54]]
-set lower_low [spare_gate nand2 $port_side control_read_lower [list A $free_3 B $a2]]
-set take_low [spare_gate nand2 $port_side control_read_take [list A [port_input s_axi_arvalid] \
-  B [register_q u_registers.running]]]
-set address_hit [spare_gate nor2 $port_side control_read_address [list A $upper_low B $lower_low]]
-set address_miss [spare_gate inv $port_side control_read_address_low [list A $address_hit]]
-set control_read [spare_gate nor2 $port_side control_read [list A $address_miss B $take_low]]
+set high_76 [spare_gate nor2 $port_side control_read_76 [list A $a7 B $a6] port]
+set high_54 [spare_gate nor2 $port_side control_read_54 [list A $a5 B $a4] port]
+set take_3 [spare_gate nor2 $port_side control_read_3 [list A $a3 B $read_select] port]
+set upper_low [spare_gate nand2 $port_side control_read_upper [list A $high_76 B $high_54] port]
+set lower_low [spare_gate nand2 $port_side control_read_lower [list A $take_3 B $a2] port]
+set control_read_gate [spare_gate nor2 $port_side control_read_gate [list A $upper_low B $lower_low] port]
+set control_read [spare_gate buf $port_side control_read [list A $control_read_gate] port]
 
-foreach bit {0 1 2 3 4 5 6 7} {
-  set rdata [find_inst u_registers.s_axi_rdata\[[expr {16 + $bit}]\]]
-  gate_d_pin $rdata mux2 control_read_data_$bit A0 [list A1 [lindex $mask_far $bit] S $control_read]
+foreach flop $read_flops bit {0 1 2 3 4 5 6 7} {
+  gate_d_pin $flop mux2 control_read_data_$bit A0 [list A1 [lindex $mask_far $bit] S $control_read] port
 }
 
 # LANES
