@@ -1,1 +1,1 @@
-6a3b383d0b67e98bd033e011e3765c73e4aa163d3cfaca2019630c3d2a9a225d  build/pnr/7_eco.def
+3dfe70c5acaae0274a094bc51e2a223ed50e3c047dd3d812da6072abbdbae2d8  build/pnr/7_eco.def
