@@ -1,15 +1,3 @@
---- a/flow/cts.tcl
-+++ b/flow/cts.tcl
-@@ -7,6 +7,9 @@
- set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
- 
- # CLOCK TREE
-+# One gated leaf of the selector spread its sinks over 580 um and reached
-+# 263 ps at tt, so the tree aims at a clock-pin slew limit of its own.
-+set_max_transition -clock_path $cts_max_clock_slew [all_clocks]
- # A hook may add the layout tool's own options to the tree command.
- set cts_tool_args {}
- if {[info exists ::env(PNR_CLOCK_TREE)] && $::env(PNR_CLOCK_TREE) ne ""} {
 --- a/flow/floorplan.tcl
 +++ b/flow/floorplan.tcl
 @@ -106,6 +106,18 @@
@@ -59,27 +47,6 @@
  
  # ROUTED REPAIR
  # Extraction reads long nets well above the global routes' estimate, so the
---- a/flow/settings/cts.tcl
-+++ b/flow/settings/cts.tcl
-@@ -3,6 +3,7 @@
- set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
- set cts_cluster_size 24
- set cts_cluster_diameter 100  ;# um; a gated leaf of 8 sinks spread over 300 um reached 162 ps at tt
-+set cts_max_clock_slew 0.25   ;# ns at ss, about 150 ps at tt
- 
- # TREE BALANCE
- set balance_corner    slow
---- a/flow/settings/floorplan.tcl
-+++ b/flow/settings/floorplan.tcl
-@@ -2,7 +2,7 @@
- set target_utilization 0.44   ;# standard cells over the core less the macros
- set outline_aspect     1.6    ;# die width over height
- set die_margin         10.88  ;# core to die edge, four rows
--set fixed_die          {}     ;# {width height} in um, to keep a frozen outline
-+set fixed_die          {2054.36 1283.84}  ;# the base revision's die, in um
- 
- # BANK ARRAY
- # Gaps west to east: margin, channel A, channel B, channel C, margin. The
 --- a/flow/settings/place.tcl
 +++ b/flow/settings/place.tcl
 @@ -1,5 +1,9 @@

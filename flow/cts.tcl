@@ -7,6 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 
 # CLOCK TREE
+# One gated leaf of the selector spread its sinks over 580 um and reached
+# 263 ps at tt, so the tree aims at a clock-pin slew limit of its own.
+set_max_transition -clock_path $cts_max_clock_slew [all_clocks]
 # A hook may add the layout tool's own options to the tree command.
 set cts_tool_args {}
 if {[info exists ::env(PNR_CLOCK_TREE)] && $::env(PNR_CLOCK_TREE) ne ""} {

@@ -32,7 +32,7 @@ needs = ["$layout/7_eco.v"]
 
 [[fault]]
 name = "xprop_pair_valid_netlist"
-build = "tclsh scripts/netlist_fault.tcl tie_pin $layout/7_eco.v $layout/7_eco.v 'u_queue.pair_valid$_DFFE_PP0P_' RESET_B 1"
+build = "tclsh scripts/netlist_fault.tcl tie_pin $layout/7_eco.v $layout/7_eco.v 'u_queue.pair_valid$_DFFE_PN0P_' RESET_B 1"
 command = "make xprop PNR_DIR=$layout"
 says = "xprop: netlist failed"
 needs = ["$layout/7_eco.v"]

@@ -41,7 +41,7 @@ needs = ["$layout/7_eco.v", "$layout/scan_chains.txt"]
 
 [[fault]]
 name = "xprop_pair_valid_netlist"
-build = "tclsh scripts/netlist_fault.tcl tie_pin $layout/7_eco.v $layout/7_eco.v 'u_queue.pair_valid$_DFFE_PP0P_' RESET_B 1"
+build = "tclsh scripts/netlist_fault.tcl tie_pin $layout/7_eco.v $layout/7_eco.v 'u_queue.pair_valid$_DFFE_PN0P_' RESET_B 1"
 command = "make a1-xprop DFT_NETLIST=$layout/7_eco.v"
 says = "xprop: netlist failed"
 needs = ["$layout/7_eco.v"]

@@ -3,6 +3,7 @@ set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 24
 set cts_cluster_diameter 100  ;# um; a gated leaf of 8 sinks spread over 300 um reached 162 ps at tt
+set cts_max_clock_slew 0.25   ;# ns at ss, about 150 ps at tt
 
 # TREE BALANCE
 set balance_corner    slow
