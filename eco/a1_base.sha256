@@ -1,1 +1,1 @@
-3dfe70c5acaae0274a094bc51e2a223ed50e3c047dd3d812da6072abbdbae2d8  build/pnr/7_eco.def
+9ab6b7a6731b0f88fd761e50ac422078d29794acae6600221654cb2830935572  build/pnr/7_eco.def
