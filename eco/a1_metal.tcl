@@ -161,9 +161,9 @@ set port_side [location_of [find_inst u_registers.s_axi_rdata\[16\]]]
 
 # LOAD SELECTS
 # The select of a group of registers' hold logic is the one net that feeds
-# the data pin gate of each of them, taken at the first gate behind any
-# inverter or buffer that repair put on it, since the gates can read both
-# senses. Its sense is found by propagating constants: the value at which a
+# the data pin gate of each of them. Inverters and buffers that repair put
+# on the data pin or on the select are passed over, since a hold buffer may
+# stand before the pin and the gates can read both senses of the select. Its sense is found by propagating constants: the value at which a
 # register's data pin follows its own output is the hold value.
 proc buffer_root {net} {
   while {[regexp {__(clk)?(inv|buf)_[0-9]+$} [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
@@ -176,7 +176,7 @@ proc load_select {flops} {
   set common {}
   foreach flop $flops {
     set roots {}
-    foreach iterm [[[[pin_net $flop D] getFirstOutput] getInst] getITerms] {
+    foreach iterm [[[[buffer_root [pin_net $flop D]] getFirstOutput] getInst] getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
         lappend roots [[buffer_root [$iterm getNet]] getName]
       }
