@@ -3,11 +3,14 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through
 it. A second round, on the plan and the requirements alone, added DR-14 to
-DR-18, and a third, on revision B's rows and layout, DR-19 to DR-28. Each finding below was a case that failed on the plan as it then stood.
+DR-18, a third, on revision B's rows and layout, DR-19 to DR-28, and a
+fourth, on the spare cells and revision A1, DR-29 to DR-32. Each finding
+below was a case that failed on the plan as it then stood.
 The fix is in the interface document or the design plan, and the last column
 names the testbench run (``+test=NAME``), the check or the run that shows it.
-The testbench runs named there pass in the release sign-off runs, R7 for
-the base and BR4 for revision B.
+The testbench runs named there pass in the sign-off runs of the release 1.1
+candidate, R10 for the base and AR2 for revision A1, and revision B's in the
+landing check's testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +239,42 @@ the base and BR4 for revision B.
      - low
      - The plan lists revision B's files and where its registers went.
      - Nothing covers it. The fix is text in the plan (Revision B).
+   * - DR-29
+     - The lane mask needs 8 flip-flops, 8 hold muxes, 8 readback gates, 2
+       write-enable gates and an address decode, and its nets run 1.0 to
+       1.65 mm west from the register block. A general cluster has one mux
+       and one strong buffer, and the grid puts three to five of them near
+       the block.
+     - high
+     - A register-block spare group sized from a trial of the lane mask on the
+       base netlist (design plan, Spare cells). ``ID[7:0]`` comes from kept
+       tie cells.
+     - A1's layout stage on P12 (runs, Spare cells and revision A1), ``mask`` run, AR2
+   * - DR-30
+     - Spare flops with their clocks tied low are no sinks of the tree. Hung
+       on built ``axi_clk`` leaves later, they would load a leaf and delay
+       every register on it, and revision A1 may add no delay cell.
+     - medium
+     - The register-block flops are on ``axi_clk`` before the tree is built,
+       so the tree balances them, and revision A1 rewires only their data and
+       reset pins.
+     - clock report and ``clocks`` check of R10 and AR2 (the group's flops among the ``axi_clk`` registers)
+   * - DR-31
+     - ``make signoff`` rebuilds the base, and revision A1's frozen check
+       compares with that rebuild. After a later flow change the rebuilt base
+       can differ from the released one while A1's check still passes.
+     - medium
+     - The released base DEF's digest is committed (``eco/a1_base.sha256``),
+       and A1's layout stage stops on a different base.
+     - ``released_base_changed`` fault of AR2, and the stage stopping on a base moved by one unit (runs, Spare cells and revision A1)
+   * - DR-32
+     - Spare flops outside the chains would leave the mask register
+       unscanned, and its hold muxes, lane gates and readback without
+       stuck-at coverage.
+     - low
+     - The register-block flops are scan flops stitched into the ``axi_clk``
+       chain in the base, and revision A1 leaves the chains as they are.
+     - ``make scan-shift`` on A1's netlist, chain 7 of 265 flops
 
 Findings on the implementation
 ------------------------------
@@ -295,3 +334,53 @@ below.
        different commits.
      - Every figure of the README comes from the release run, on one commit.
      - R7 and BR4 (runs, Release 1.0)
+
+Findings on release 1.0
+-----------------------
+
+A reading of release 1.0 found six gaps, taken up in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 38 18
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - RF-1
+     - The scan capture mode (``scan_en`` low, ``test_mode`` high, both
+       clocks at 40 ns in phase) was not timed.
+     - A mode of every sign-off configuration, with its own constraints.
+     - ``capture`` mode in R10 and AR2, and on release 1.0's layouts in a run of the timing checks
+   * - RF-2
+     - The project's equivalence proof of the final netlists ran by hand
+       after the release run.
+     - ``make signoff`` runs it on every level's final netlist.
+     - ``make equivalence-final`` in the release run, every level EQUIVALENT
+   * - RF-3
+     - The timing models' hold arcs read up to 0.05 ns below sign-off, and
+       no stub-lane arc was compared.
+     - The models are derated and held against the session's port paths,
+       and every port group is compared at every corner (integration notes,
+       Timing views against sign-off).
+     - ``scripts/compare_arcs.py`` on the release hand-off (integration notes)
+   * - RF-4
+     - The ``clk`` tree inserts 3.73 ns (base) and 3.98 ns (revision B) at
+       ss, and a trunk from the south port was proposed to cut it.
+     - Trunks of placed buffers were tried and none beat the stock tree,
+       because the levels wait for the clock gates' subtrees rather than
+       carry the clock (runs, Clock trunk for clk). The stock tree stays.
+     - runs, Clock trunk for clk
+   * - RF-5
+     - The base's ECO stage did not time the shift-mode reset paths with
+       ``test_mode`` high, while revision B's did.
+     - The base's ECO stage judges and repairs them as revision B's does,
+       and both keep a setup margin of 0.10 ns.
+     - ECO stages of P12 and BP12
+   * - RF-6
+     - A rebuild gave the release DEF byte for byte and a GDS of other bytes,
+       so a GDS digest could not be checked.
+     - The merge writes no time stamps, a fixed library name and no context
+       records.
+     - three merges of one DEF gave one digest (integration notes, Hand-off views)

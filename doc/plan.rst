@@ -470,7 +470,9 @@ Revision B is the base RTL with the patches in ``eco/`` applied to a copy
   ``frozen`` table names the base's final layout.
 * ``eco/stub_pair_filter_revb.json`` names the patched sources and the
   testbench runs. Sign-off takes at most 12 runs, so revision B runs ``wide``
-  in place of the fourth random seed, which ``make revb-sim`` still runs.
+  and ``mask`` in place of the second and fourth random seeds, which
+  ``make revb-sim`` still runs. Revision A1 runs ``mask`` in place of the
+  fourth.
 
 Each compare gains one bound check and a second flag, so the flag gather
 doubles. We first kept the base's row structure, in which every row holds its
@@ -563,8 +565,9 @@ open. Spares change no function, so each revision stays equal to its RTL.
   the first global placement, on the net that clocks most of those flops, so
   they are stitched into the ``axi_clk`` chain and the tree balances them with
   the registers they will serve. Their reset is tied inactive, so scan shifts
-  through them. The rest of the group goes into the free sites nearest to the
-  flops once the placement is legal.
+  through them. The group's gates go into free sites once the placement is
+  legal, part of them nearest to the flops and part nearest to the read-data
+  registers at the AXI port.
 * General clusters stand on a 200 um grid along the centre lines of the west
   margin, channel B and the east margin (three in each bank row of each
   strip), which hold the combiners, and in two rows along the band, which
@@ -576,63 +579,80 @@ open. Spares change no function, so each revision stays equal to its RTL.
   free, because the tree builder stops on a flop that it may not touch.
 
 The register-block group is sized from a trial of revision A1's lane mask on
-the base netlist (the A1 script run on the base's final database):
+the base (the A1 script run on the base's final database). Its gates stand in
+two parts: one beside its flops, and one beside the read-data registers at the
+AXI port on the south edge, some 340 um away, because a readback mux beside
+the flops left the read-data gates driving that distance in the trial.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 14 22
 
    * - cells
-     - register-block group
+     - beside the flops
+     - at the port
      - each cluster
      - lane mask uses
    * - ``sdfrtp_1`` (scan flip-flop with reset)
      - 8
      - 
-     - 8 of the group
+     - 
+     - 8
    * - ``dfrtp_1``
+     - 
      - 
      - 2
      - 
    * - ``mux2_1``
-     - 32
+     - 16
+     - 20
      - 1
-     - 25 of the group, 9 of clusters
-   * - ``nand2_1``, ``nor2_1``
-     - 8 each
-     - 1 each
-     - 3 and 6 of the group
-   * - ``inv_1``
+     - 8, 16 and 9 of clusters
+   * - ``nand2_1``
+     - 4
      - 8
+     - 1
+     - 0, 3
+   * - ``nor2_1``
+     - 4
+     - 8
+     - 1
+     - 1, 5
+   * - ``inv_1``
+     - 4
+     - 4
      - 2
-     - 2 of the group
+     - 1, 1
    * - ``a21oi_1``, ``o21ai_1``
+     - 
      - 
      - 1 each
      - 
    * - ``buf_8``
      - 8
+     - 4
      - 1
-     - 8 of the group, 8 of clusters
+     - 8, 0 and 8 of clusters
    * - tie cell
-     - 1
+     - 1 for both parts
+     - 
      - 1
      - 
 
-The lane mask needs 25 of the group's muxes: eight for the write data (held
-or from the port), one for the strobe of byte 2, eight to hold the mask and
-eight for the readback into ``rdata[23:16]``. The readback decode of
-``araddr[7:2] = 1`` with ``arvalid``, ``running`` and ``rvalid`` takes six
-two-input gates and an inverter, and the load enable two gates. The carry
-registers of all eight lanes sit at the west end of the band, some 500 to
-900 um from the register block, so each mask bit leaves the group through a
-``buf_8`` and ends on a cluster's ``buf_8`` beside its lane, whose large gate
+The lane mask takes eight muxes beside the flops to hold the mask, and at
+the port eight for the write data (held or from the port), one for the strobe
+of byte 2 and eight for the readback into ``rdata[23:16]``. The readback
+decode of ``araddr[7:2] = 1`` with ``arvalid``, ``running`` and ``rvalid``
+takes eight two-input gates and an inverter, and the load enable two gates.
+The carry registers of the eight lanes sit at the west end of the band, 500
+to 900 um from the register block, so each mask bit leaves the group through
+a ``buf_8`` and ends on a cluster's ``buf_8`` beside its lane, whose large gate
 keeps the long wire within the antenna rule. After the lane mask the group
-keeps 7 muxes, 5 NAND2, 2 NOR2 and 6 inverters, and the 40 clusters keep 31
-muxes, 32 strong buffers and 80 flops. A second change of the lane mask's
-size in the band fits in the clusters along it, and its register-side part
-in the rest of the group with the six clusters of channel B.
-
+keeps 12 muxes, 9 NAND2, 6 NOR2, 6 inverters and 4 strong buffers, and the 40
+clusters keep 31 muxes, 32 strong buffers and 80 flops. A second change of the
+lane mask's size in the band fits in the clusters along it. Its register-side
+part would need the group's flops and most of its muxes again, so the group
+alone does not hold a second register of eight bits.
 
 Revision A1
 -----------
