@@ -11,8 +11,9 @@ differ, both are given.
 Revisions
 ---------
 
-Both revisions have the same die, pins and pin order, so either drops into
-the same place. Revision B adds the wide window.
+The three revisions have the same die, pins and pin order, so any of them
+drops into the same place. Revision A1 is the base's first metal revision and
+adds the lane mask. Revision B adds the wide window and the same lane mask.
 
 .. list-table::
    :header-rows: 1
@@ -23,24 +24,31 @@ the same place. Revision B adds the wide window.
      - sign-off
      - state
    * - base
-     - P6 (the same DEF as P5)
-     - R7
-     - SIGNOFF PASS with the release bars, 31 checks passed
+     - P12
+     - R10
+     - SIGNOFF FAIL with the figures recorded, 29 checks passed; the routing rules check timed out under load and passed alone afterwards (R10r)
+   * - A1
+     - AP12
+     - AR2
+     - SIGNOFF FAIL with the figures recorded, 28 checks passed; ``frozen`` (via3 and met4 on one net) and ``electrical`` (one read-data gate) failed, and ``equiv`` is open
    * - B
-     - BP7
-     - BR4
-     - SIGNOFF PASS with the release bars, 32 checks passed, ``frozen``
-       against P6 among them
+     - BP12
+     - none
+     - built to its final database; its sign-off run was stopped unfinished
 
-Both runs judged layouts that ``make signoff`` built from a clean checkout of
-release 1.0 (README, Release 1.0; runs, Release 1.0), and every figure below
-comes from those runs and their hand-off folders unless it names another.
+The three runs judged layouts that ``make`` built from one clean checkout of
+the release 1.1 candidate (README, Release 1.1 candidate; runs, Release 1.1
+candidate), with the figures recorded (``--record``) and not yet with the
+release bars. Release 1.0's layouts P6 and BP7, signed off with the release
+bars in runs R7 and BR4, carry no spare cells. Figures below name the layout
+and run they come from.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base into ``build/handoff``, and
-``make revb-handoff`` those of revision B into ``build/revb/handoff``. Each
+``make handoff`` writes the views of the base into ``build/handoff``,
+``make revb-handoff`` those of revision B into ``build/revb/handoff``, and
+``make a1-handoff`` those of revision A1 into ``build/a1/handoff``. Each
 folder can be taken as it is, and its ``README.txt`` (written by make) lists
 the files with the layout they came from, the checksum of its DEF and the
 verdict of the sign-off run whose reports it holds. Its last line tells
@@ -85,9 +93,10 @@ for byte.
    * - ``timing/report.json``, ``timing/slack.txt``
      - the sign-off run's record, and its slack and clock items
    * - ``base/stub_pair_filter.lef``, ``frozen.txt``
-     - revision B only. The base's abstract and the lines of sign-off's
-       ``frozen`` check that compare pins, pin order and outline with the
-       base's final layout
+     - revisions B and A1 only. The base's abstract and the lines of
+       sign-off's ``frozen`` check that compare the layout with the base's
+       final layout (pins, pin order and outline, and for A1 also the base
+       layers and the held layers via3 to met5)
 
 Revision B's hand-off needs the base's folder first, which ``HANDOFF_DIR``
 names. The timing reports are copied from the sign-off run of the same layout

@@ -422,6 +422,146 @@ the standard-cell area without the SRAM macros.
      - 0
      - 532,894
      - `release 1.0`_, SIGNOFF PASS, 31 passed, csv unchanged
+   * - P7
+     - 9651a78 (before)
+     - ECO, spares placed with the logic
+     - -0.01
+     - 
+     - +0.10
+     - 0
+     - 31
+     - 
+     - `spares and A1`_
+   * - P8
+     - 9651a78 (before)
+     - ECO, spares in free sites
+     - +0.56
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 
+     - `spares and A1`_
+   * - BP8
+     - 9651a78 (before)
+     - ECO, revision B with spares
+     - -0.43
+     - 
+     - +0.10
+     - 0
+     - 0
+     - 
+     - `spares and A1`_
+   * - P9
+     - 9651a78
+     - ECO, tapped nets below met4
+     - +0.35
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 
+     - `spares and A1`_
+   * - AR0
+     - 6dbd233
+     - sign-off of A1 on P9
+     - -2.263
+     - -7.652
+     - 
+     - 0
+     - 0
+     - 
+     - `spares and A1`_, FAIL equiv, crossings, slack, electrical; frozen passes
+   * - P10
+     - c964b0e
+     - ECO, register-block gates in two parts
+     - +0.32
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 
+     - `spares and A1`_
+   * - BP10
+     - c964b0e
+     - ECO
+     - +0.20
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 
+     - `spares and A1`_
+   * - R9
+     - 75b5247 (clean clone)
+     - sign-off of P10, release bars
+     - +0.321
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 524,218
+     - `release 1.1`_, FAIL clocks, electrical, goals, faults, record
+   * - P12
+     - 8c4df8a (clean clone)
+     - ECO
+     - +0.45
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 
+     - `release 1.1`_
+   * - R10
+     - 8c4df8a (clean clone)
+     - sign-off of P12, recorded
+     - +0.448
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, SIGNOFF FAIL, 29 passed, routing rules timed out under load
+   * - R10r
+     - 8c4df8a (clean clone)
+     - routing check alone on P12
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.1`_, routing 6 of 6 passed in 341 s
+   * - BP12
+     - 8c4df8a (clean clone)
+     - ECO
+     - +0.151 (route stage)
+     - 0
+     - +0.051 (route stage)
+     - 0
+     - 0
+     - 
+     - `release 1.1`_
+   * - AP12
+     - 8c4df8a (clean clone)
+     - metal ECO of P12
+     - +0.45
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 
+     - `release 1.1`_
+   * - AR2
+     - 8c4df8a (clean clone)
+     - sign-off of AP12, recorded
+     - +0.447
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, SIGNOFF FAIL, 28 passed, frozen and electrical fail, equiv open
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
@@ -436,3 +576,6 @@ the standard-cell area without the SRAM macros.
 .. _timing correlation: timing_correlation.rst
 .. _revision B closure: revb_closure.rst
 .. _release 1.0: release_1_0.rst
+.. _spares and A1: spares_a1.rst
+.. _release 1.1: release_1_1.rst
+.. _clock trunk: clock_trunk.rst

@@ -6,19 +6,39 @@ stub_pair_filter,bench_latency_word1_cycles,12
 stub_pair_filter,bench_pairs_per_cycle,1
 stub_pair_filter,bench_workload_pairs,2415
 stub_pair_filter,bench_workload_queue_drops,2385
-stub_pair_filter,cell_area_um2,512821
+stub_pair_filter,cell_area_um2,528051
 stub_pair_filter,core_area_um2,2.5649e+06
 stub_pair_filter,die_area_um2,2.63747e+06
-stub_pair_filter,excepted_endpoints,1282
-stub_pair_filter,exceptions,6
-stub_pair_filter,hold_slack_ns,0.09028
+stub_pair_filter,excepted_endpoints,3168
+stub_pair_filter,exceptions,8
+stub_pair_filter,hold_slack_ns,0.079416
 stub_pair_filter,max_delays_ns,10
 stub_pair_filter,period_ns,12.5
-stub_pair_filter,power_mw,127.014
-stub_pair_filter,setup_slack_ns,0.121476
-stub_pair_filter,synth_cells,39032
-stub_pair_filter,timed_endpoints,36837
-stub_pair_filter,wire_length_um,3.14334e+06
+stub_pair_filter,power_mw,129.266
+stub_pair_filter,setup_slack_ns,0.447825
+stub_pair_filter,synth_cells,38958
+stub_pair_filter,timed_endpoints,55269
+stub_pair_filter,wire_length_um,3.2432e+06
+stub_pair_filter_a1,bench_cycles,2592
+stub_pair_filter_a1,bench_latency_after_stall_cycles,11
+stub_pair_filter_a1,bench_latency_cycles,11
+stub_pair_filter_a1,bench_latency_word1_cycles,12
+stub_pair_filter_a1,bench_pairs_per_cycle,1
+stub_pair_filter_a1,bench_workload_pairs,2415
+stub_pair_filter_a1,bench_workload_queue_drops,2385
+stub_pair_filter_a1,cell_area_um2,528051
+stub_pair_filter_a1,core_area_um2,2.5649e+06
+stub_pair_filter_a1,die_area_um2,2.63747e+06
+stub_pair_filter_a1,excepted_endpoints,3232
+stub_pair_filter_a1,exceptions,8
+stub_pair_filter_a1,hold_slack_ns,0.079416
+stub_pair_filter_a1,max_delays_ns,10
+stub_pair_filter_a1,period_ns,12.5
+stub_pair_filter_a1,power_mw,129.378
+stub_pair_filter_a1,setup_slack_ns,0.446835
+stub_pair_filter_a1,synth_cells,39869
+stub_pair_filter_a1,timed_endpoints,55317
+stub_pair_filter_a1,wire_length_um,3.26147e+06
 stub_pair_filter_revb,bench_backlog_latency_cycles,12
 stub_pair_filter_revb,bench_cycles,2592
 stub_pair_filter_revb,bench_latency_after_stall_cycles,11
