@@ -53,7 +53,9 @@ Revision A1's own targets come from sign-off's `frozen` check against the base's
 - **Known limitations:**
   - Revision A1's `frozen` check finds via3 and met4 changed on one net that it routed again, and its `electrical` check finds one read-data gate overloaded by the readback mux that it now drives (`signoff/pending`, with the fixes).
   - Revision A1's `equiv` check leaves 12 of 8,633 registers undecided in the selector, which A1's netlist keeps from the base and a synthesis of A1's RTL builds differently. The project's equivalence step proves A1's final netlist equal to its RTL, and sign-off's `rtl` check passes (`signoff/pending`).
-  - The release bars have not run on this commit.
+  - The release bars have not run on this commit, and revision B's sign-off was not run in this pass.
+  - The base's routing rules check ran past its time-out in R10 while the machine was overloaded, and passed when run alone on the same layout (R10r); a whole run has yet to pass it (`signoff/pending`).
+  - `make signoff` stops a level at a failed sign-off run, so the candidate's hand-off folders were not written. Release 1.0's hand-off stays the one to take.
   - Sign-off's DRC did not check density; the GDS has no metal fill. The SRAM has a typical timing view only, so paths into and out of the banks at ss and ff, the SRAM share of the power and the static drop are estimates.
   - OpenSTA reads the hand-off models' output arcs with early and late swapped (integration notes, Timing views against sign-off).
   - The clock trees' insertion delay was not cut (runs, Clock trunk for clk).
