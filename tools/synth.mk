@@ -1,16 +1,17 @@
 SYNTH_THREADS ?= 4
 SYNTH_AIM ?= 0.92
 SYNTH_HIERARCHY := $(SYNTH_DIR)/hierarchy.sv
+SYNTH_BASE_CHOICES ?=
 
 .PHONY: synth
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl tools/synth.mk $(RTL_FILES) $(SDC_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl tools/synth.mk $(RTL_FILES) $(SDC_FILES) $(SYNTH_BASE_CHOICES)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn elab --top $(TOP) --keep-hier --lib $(LIB_SLOW) --lib $(SRAM_LIB) -o $(SYNTH_HIERARCHY) $(RTL_FILES)
 	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_AIM=$(SYNTH_AIM) SYNTH_HIERARCHY=$(SYNTH_HIERARCHY) \
-	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SYNTH_LIKE=$(SYNTH_BASE_CHOICES) \
 	LIB_SLOW=$(LIB_SLOW) SRAM_LIB=$(SRAM_LIB) \
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log

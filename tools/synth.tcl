@@ -50,7 +50,14 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__co
 set_dont_touch [get_cells {u_core_reset_sync u_axi_reset_sync}]
 
 # SYNTHESIS
-synthesize -effort high -stages $out/stages
+# A metal revision's synthesis builds the operators as its base's did, from
+# the base's record of choices, so that its netlist can be proved equal to
+# the base's gates that the revision keeps.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $out/stages {*}$like
 
 # REPORTS
 report_results > $out/results.rpt
@@ -59,6 +66,7 @@ report_checks -path_count 20 > $out/timing.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
 report_check_types -violators > $out/design_rules.rpt
 write_register_record -flat $out/registers.tsv
+report_choices > $out/choices.txt
 
 # CELLS PER UNIT
 # The units are the instances in the top module of the elaborated design.
