@@ -59,35 +59,45 @@ check:
 	$(MAKE) revb-signoff-bench SIGNOFF_BENCH_CHECKS=lock,design,bench
 	$(MAKE) a1-signoff-bench SIGNOFF_BENCH_CHECKS=lock,design,bench
 
-# The full sign-off of both revisions: every result from a clean checkout, the
+# The full sign-off of the three levels: every result from a clean checkout, the
 # project's own checks of what the command does not judge, the command itself,
 # and the hand-off views. SIGNOFF_FLAGS passes --release or --record on.
 SIGNOFF_FLAGS ?=
 SIGNOFF_UNSET := RTL_FILES SIM_BENCH SIM_RUNS SYNTH_DIR PNR_DIR PNR_FLOW PLACED_DEF PLACED_NETLIST SIM_DIR \
   DFT_DIR XPROP_RTL_DIR XPROP_TB EQUIVALENCE_DIR SIGNOFF_CONFIG SIGNOFF_EARLY_DIR HANDOFF_DIR HANDOFF_BASE \
   DOC_PICTURE SIGNOFF_FLAGS SIGNOFF_CORES METAL_BASE METAL_DIGEST
-.PHONY: signoff signoff-level
+
+# Two jobs run side by side. Revision B's sign-off compares its layout with
+# the base's and its hand-off with the base's views, and revision A1 starts
+# from the base's final layout, so both wait for the base's level.
+.PHONY: signoff signoff-level signoff-build signoff-judge
 signoff:
-	$(MAKE) signoff-level
-	$(MAKE) revb-signoff-level
-	$(MAKE) a1-signoff-level
+	$(MAKE) -j2 signoff-level revb-signoff-build
+	$(MAKE) -j2 revb-signoff-judge a1-signoff-level
 
 # A metal revision builds only its last stage on the base's layout, so the
 # stages and checks of the earlier layout stages are left out there.
 LEVEL_LAYOUT := $(if $(METAL_BASE),eco,final gds eco picture final-picture)
 LEVEL_CHECKS := $(if $(METAL_BASE),check-floorplan check-final,check-floorplan check-placed check-sram-slew check-final)
 
+# Within a level every step runs alone (-j1), also under make signoff.
 signoff-level:
-	$(MAKE) synth
-	$(MAKE) $(LEVEL_LAYOUT)
-	$(MAKE) $(LEVEL_CHECKS)
-	$(MAKE) scan-shift xprop clock-report equivalence-final
+	$(MAKE) -j1 signoff-build
+	$(MAKE) -j1 signoff-judge
+
+signoff-build:
+	$(MAKE) -j1 synth
+	$(MAKE) -j1 $(LEVEL_LAYOUT)
+	$(MAKE) -j1 $(LEVEL_CHECKS)
+	$(MAKE) -j1 scan-shift xprop clock-report equivalence-final
+
+signoff-judge:
 	@# Sign-off's faults run make in copies of the project, so the command
 	@# starts without this make's flags and command-line variables, which
 	@# make also exports.
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(SIGNOFF_UNSET)) \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) handoff
+	$(MAKE) -j1 handoff
 
 # The README's pictures, drawn from the final layout (make doc-picture
 # PNR_DIR=... for a copy of it, make revb-doc-picture for revision B).
@@ -304,7 +314,7 @@ A1_FILES   := eco/a1_metal.tcl:flow/metal.tcl
 A1_HANDOFF_DIR ?= build/a1/handoff
 A1_VARS = RTL_FILES="$(addprefix $(A1_SRC)/,$(RTL_FILES))" SIM_BENCH="$(addprefix $(A1_SRC)/,$(SIM_BENCH))" \
   SIM_RUNS="$(SIM_RUNS) mask" SYNTH_DIR=$(A1_DIR)/synth PNR_DIR=$(A1_DIR)/pnr PNR_FLOW=$(A1_SRC)/flow \
-  METAL_BASE=$(PNR_DIR) METAL_DIGEST=eco/a1_base.sha256 \
+  METAL_BASE=$(PNR_DIR) METAL_DIGEST=eco/a1_base.sha256 SYNTH_BASE_CHOICES=$(SYNTH_DIR)/choices.txt \
   PLACED_DEF=$(A1_DIR)/pnr/3_place.def PLACED_NETLIST=$(A1_DIR)/pnr/3_place.v SIM_DIR=$(A1_DIR)/sim \
   DFT_DIR=$(A1_DIR)/dft XPROP_RTL_DIR=$(A1_SRC)/rtl XPROP_TB=$(A1_SRC)/tests/xprop_tb.sv EQUIVALENCE_DIR=$(A1_DIR)/equivalence \
   SIGNOFF_CONFIG=signoff/$(TOP)_a1.toml SIGNOFF_EARLY_DIR=$(A1_DIR)/signoff-early \
@@ -317,5 +327,10 @@ $(A1_DIR)/src.applied: $(A1_PATCHES) $(BASE_SOURCES) $(firstword $(subst :, ,$(A
 a1-%: $(A1_DIR)/src.applied
 	$(MAKE) $(A1_VARS) $*
 
-# The targets that reach the layout build the base's first.
+# The targets that reach the layout build the base's first. Revision A1's
+# synthesis builds its operators as the base's synthesis did, from the
+# record of choices that the base's synthesis writes, so that the base's
+# gates, which A1 keeps, can be proved equal to A1's synthesized RTL.
 a1-eco a1-signoff-level a1-handoff a1-doc-picture: $(PNR_DIR)/7_eco.def
+a1-synth a1-eco a1-signoff-level a1-handoff a1-doc-picture a1-equivalence-final: $(SYNTH_DIR)/choices.txt
+$(SYNTH_DIR)/choices.txt: $(SYNTH_NETLIST) ;
