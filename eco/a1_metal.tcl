@@ -224,10 +224,85 @@ proc load_select {flops} {
   list $select $hold_value
 }
 
+# HELD LAYERS
+# The layers from via3 up are the base's, so a net that the revision taps must
+# have no wire or via there in the base: its wires are routed again below met4.
+proc held_layers {net} {
+  set wire [$net getWire]
+  set layers {}
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set names {}
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      lappend names [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+      lappend names [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+    } elseif {[$decoder getLayer] ne "NULL"} {
+      lappend names [[$decoder getLayer] getName]
+    }
+    foreach name $names {
+      if {$name in {met4 met5}} {
+        dict set layers $name 1
+      }
+    }
+  }
+  dict keys $layers
+}
+
+# A select can be read in either sense: from its own net, from the output of
+# an inverter or buffer that reads it, or from the input of the inverter that
+# drives it. Returns net and sense pairs, its own net first.
+proc select_forms {select} {
+  set forms [list $select 0]
+  foreach iterm [$select getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    set inverted 1
+    if {$output eq "NULL"} {
+      set output [$inst findITerm X]
+      set inverted 0
+    }
+    if {[regexp {__(inv|buf)_[0-9]+$} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend forms [$output getNet] $inverted
+    }
+  }
+  set driver [[$select getFirstOutput] getInst]
+  if {[regexp {__inv_[0-9]+$} [[$driver getMaster] getName]]} {
+    lappend forms [[$driver findITerm A] getNet] 1
+  }
+  return $forms
+}
+
+# Takes the first form of a select whose wires keep below met4, with the
+# value at which the registers hold in that form.
+proc tap_select {select hold_value what} {
+  foreach {net inverted} [select_forms $select] {
+    set held [held_layers $net]
+    if {[llength $held] == 0} {
+      set hold [expr {$inverted ? 1 - $hold_value : $hold_value}]
+      puts "metal: $what taken from [$net getName], hold at $hold"
+      return [list $net $hold]
+    }
+    puts "metal: $what form [$net getName] uses [join $held {, }] in the base, passed over"
+  }
+  error "metal: every form of the $what uses met4 or met5 in the base"
+}
+
 set control_flops [concat [list [find_inst u_registers.enable] [find_inst u_registers.half_match]] \
   [lmap bit {0 1 2 3 4 5 6} {find_inst u_registers.ring_offset\[$bit\]}]]
 lassign [load_select $control_flops] control_select hold_value
 puts "metal: CONTROL write select [$control_select getName], hold at $hold_value"
+lassign [tap_select $control_select $hold_value "CONTROL write select"] control_select hold_value
 
 # Write data and strobe as the slave sees them, from the holding registers or
 # the ports.
@@ -273,6 +348,9 @@ foreach bit {0 1 2 3 4 5 6 7} {
 set read_flops [lmap bit {0 1 2 3 4 5 6 7} {find_inst u_registers.s_axi_rdata\[[expr {16 + $bit}]\]}]
 lassign [load_select $read_flops] read_select read_hold
 puts "metal: read data select [$read_select getName], hold at $read_hold"
+set read_select_root $read_select
+set read_load [expr {1 - $read_hold}]
+lassign [tap_select $read_select $read_hold "read data select"] read_select read_hold
 if {$read_hold == 0} {
   set read_select [spare_gate inv $port_side control_read_take_low [list A $read_select] port]
 }
@@ -286,8 +364,115 @@ set lower_low [spare_gate nand2 $port_side control_read_lower [list A $take_3 B 
 set control_read_gate [spare_gate nor2 $port_side control_read_gate [list A $upper_low B $lower_low] port]
 set control_read [spare_gate buf $port_side control_read [list A $control_read_gate] port]
 
+# Each mask bit joins its read data register through a mux on the register's
+# D pin, whose net the base keeps below met4. The gate that loads the register
+# may be a weak cell that stands beside it: where no spare mux stands within
+# reach of that gate, the mux goes ahead of the gate, on its data input, so
+# that the gate keeps its short wire and the long one is driven by the read
+# data's own driver. The mask bit then enters in the sense in which the gate
+# passes the data, found by propagating constants with the select at its
+# load value.
+proc nearest_spare_distance {kind x y group} {
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp "^spare_($group)_${kind}_\[0-9\]+\$" $name] || $name in $::used} {
+      continue
+    }
+    lassign [inst_center $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc reads_net {net root} {
+  if {[buffer_root $net] eq $root} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [buffer_root [$iterm getNet]] eq $root} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc load_gate {flop} {
+  [[buffer_root [pin_net $flop D]] getFirstOutput] getInst
+}
+
+proc data_input {flop select_root} {
+  set gate [load_gate $flop]
+  set q [pin_net $flop Q]
+  set found {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[reads_net $net $select_root] || [reads_net $net $q]} {
+      continue
+    }
+    lappend found $iterm
+  }
+  if {[llength $found] != 1} {
+    error "metal: [llength $found] data inputs on the load gate of [plain_name $flop], one expected"
+  }
+  list $gate [lindex $found 0]
+}
+
+proc data_sense {flop iterm select_root load_value} {
+  set driver [[$select_root getFirstOutput] getInst]
+  set select_pin [sta::find_pin "[$driver getName]/[[[$select_root getFirstOutput] getMTerm] getName]"]
+  set data_driver [[$iterm getNet] getFirstOutput]
+  set data_pin [sta::find_pin "[[$data_driver getInst] getName]/[[$data_driver getMTerm] getName]"]
+  set d_pin [sta::find_pin "[$flop getName]/D"]
+  set seen {}
+  foreach value {0 1} {
+    set_case_analysis $load_value $select_pin
+    set_case_analysis $value $data_pin
+    lappend seen [sta::pin_sim_logic_value $d_pin]
+    unset_case_analysis $data_pin
+    unset_case_analysis $select_pin
+  }
+  if {$seen eq {0 1}} {
+    return 0
+  } elseif {$seen eq {1 0}} {
+    return 1
+  }
+  error "metal: the D pin of [plain_name $flop] does not follow its data input ($seen)"
+}
+
+set mux_reach 60   ;# um from a load gate to a spare mux on its D pin
 foreach flop $read_flops bit {0 1 2 3 4 5 6 7} {
-  gate_d_pin $flop mux2 control_read_data_$bit A0 [list A1 [lindex $mask_far $bit] S $control_read] port
+  set gate [load_gate $flop]
+  lassign [location_of $gate] gx gy
+  set distance [nearest_spare_distance mux2 $gx $gy port]
+  if {$distance ne "" && $distance <= $mux_reach * $dbu} {
+    gate_d_pin $flop mux2 control_read_data_$bit A0 [list A1 [lindex $mask_far $bit] S $control_read] port
+    continue
+  }
+  lassign [data_input $flop $read_select_root] gate data_pin
+  set mask_bit [lindex $mask_far $bit]
+  if {[data_sense $flop $data_pin $read_select_root $read_load]} {
+    set mask_bit [spare_gate inv [location_of $gate] control_read_mask_low_$bit [list A $mask_bit]]
+  }
+  set old [$data_pin getNet]
+  set held [held_layers $old]
+  if {[llength $held] > 0} {
+    error "metal: the data input of [plain_name $flop] uses [join $held {, }] in the base"
+  }
+  set net [spare_gate mux2 [location_of $gate] control_read_data_$bit [list A0 $old A1 $mask_bit S $control_read]]
+  connect_pin $gate [[$data_pin getMTerm] getName] $net
+  puts [format "metal: read data %d enters ahead of its load gate %s, the nearest mux being %.0f um away" \
+    [expr {16 + $bit}] [$gate getName] [expr {$distance / double($dbu)}]]
 }
 
 # LANES
