@@ -664,7 +664,11 @@ cells of the base on met1 to met3 alone. ``make a1-<target>`` builds it in
 
 * ``eco/a1_rtl.patch`` and ``eco/a1_bench.patch`` give the RTL, the model and
   the testbench of the revision, applied to a copy of the base. Synthesis of
-  the patched RTL is the reference of sign-off's ``equiv`` check.
+  the patched RTL is the reference of sign-off's ``equiv`` check. It builds
+  its operators as the base's synthesis did, from the record of choices that
+  the base's synthesis writes, because A1's final netlist keeps the base's
+  gates: built without it, the selector's group counters took another form,
+  and 12 of their registers stayed undecided in ``equiv`` (run AR2).
 * ``eco/a1_metal.tcl`` is the layout stage. It reads the base's final
   database, finds every object by query, takes the spare nearest to each
   function, rewires, and routes the changed nets again below met4 while every
@@ -682,7 +686,17 @@ balanced ``axi_clk`` tree and in the ``axi_clk`` chain. Its hold muxes load
 the write data when the ``CONTROL`` write is applied with byte 2 strobed. The
 base's select for the ``CONTROL`` fields is found as the one net that feeds
 the data gate of every ``CONTROL`` register, and its sense by propagating
-constants through one of those gates. Each lane's carry register takes its
+constants through one of those gates. A select is tapped in a form whose
+wires keep below met4 in the base: its own net, or the output or input of an
+inverter or buffer beside it, with the sense turned where the form is
+inverted. The read-data registers' select has met4 in P12, so A1 reads it
+through the inverter that the base already has. Each readback mux stands on
+the read-data register's D pin, whose net the base keeps below met4, unless
+no spare mux stands within 60 um of the gate that loads the register. That
+gate may be a weak cell beside the register, so the mux then stands ahead of
+it, on its data input, in the sense in which the gate passes the data; on
+P12 this holds for read data 18, whose register the placer put at the south
+edge, 216 um from the port spares. Each lane's carry register takes its
 valid through a mux with its other input tied low, so a masked lane's stub is
 dropped one register before the combiner, and the mask applies from the
 ``axi_clk`` edge that takes the write. Revision number bit 1 moves from the
