@@ -73,3 +73,15 @@
  # ANTENNAS
  set diode_master sky130_fd_sc_hd__diode_2
  set antenna_margin 30
+--- a/flow/settings/eco.tcl
++++ b/flow/settings/eco.tcl
+@@ -2,4 +2,8 @@
+ # Small changes to the netlist or the placement moved setup slack by up to
+ # 0.3 ns between layouts, and a metal revision adds load to nets of the final
+ # layout, so the stage leaves setup a margin.
+-set eco_setup_margin 0.10     ;# ns; the stage repairs setup slack below it
++# Revision B's stage repairs setup only where it fails: on layout BP12 the
++# repair of its 0.05 ns against a margin of 0.10 reworked 626 cells, and the
++# nets it routed again took detours that left setup at -0.41 ns, by the
++# stage's own extraction and by sign-off alike.
++set eco_setup_margin 0.0      ;# ns; the stage repairs setup slack below it
