@@ -34,11 +34,11 @@ stub_pair_filter_a1,exceptions,8
 stub_pair_filter_a1,hold_slack_ns,0.079416
 stub_pair_filter_a1,max_delays_ns,10
 stub_pair_filter_a1,period_ns,12.5
-stub_pair_filter_a1,power_mw,129.378
-stub_pair_filter_a1,setup_slack_ns,0.446835
-stub_pair_filter_a1,synth_cells,39869
+stub_pair_filter_a1,power_mw,129.375
+stub_pair_filter_a1,setup_slack_ns,0.446663
+stub_pair_filter_a1,synth_cells,38971
 stub_pair_filter_a1,timed_endpoints,55317
-stub_pair_filter_a1,wire_length_um,3.26147e+06
+stub_pair_filter_a1,wire_length_um,3.2617e+06
 stub_pair_filter_revb,bench_backlog_latency_cycles,12
 stub_pair_filter_revb,bench_cycles,2592
 stub_pair_filter_revb,bench_latency_after_stall_cycles,11
@@ -47,16 +47,16 @@ stub_pair_filter_revb,bench_latency_word1_cycles,12
 stub_pair_filter_revb,bench_pairs_per_cycle,1
 stub_pair_filter_revb,bench_workload_pairs,2415
 stub_pair_filter_revb,bench_workload_queue_drops,2385
-stub_pair_filter_revb,cell_area_um2,532894
+stub_pair_filter_revb,cell_area_um2,544438
 stub_pair_filter_revb,core_area_um2,2.5649e+06
 stub_pair_filter_revb,die_area_um2,2.63747e+06
-stub_pair_filter_revb,excepted_endpoints,1992
-stub_pair_filter_revb,exceptions,6
-stub_pair_filter_revb,hold_slack_ns,0.112481
+stub_pair_filter_revb,excepted_endpoints,3844
+stub_pair_filter_revb,exceptions,8
+stub_pair_filter_revb,hold_slack_ns,0.084513
 stub_pair_filter_revb,max_delays_ns,10
 stub_pair_filter_revb,period_ns,12.5
-stub_pair_filter_revb,power_mw,132.998
-stub_pair_filter_revb,setup_slack_ns,0.115587
-stub_pair_filter_revb,synth_cells,41040
-stub_pair_filter_revb,timed_endpoints,38361
-stub_pair_filter_revb,wire_length_um,3.31952e+06
+stub_pair_filter_revb,power_mw,134.604
+stub_pair_filter_revb,setup_slack_ns,0.05106
+stub_pair_filter_revb,synth_cells,41559
+stub_pair_filter_revb,timed_endpoints,57626
+stub_pair_filter_revb,wire_length_um,3.56443e+06
