@@ -159,3 +159,45 @@ the base does not keep below met4. Its ``electrical`` check found the data gate
 of one read-data register overloaded by the readback mux, which the port part
 of the group could place only some 250 um away. Both stand in
 ``signoff/pending`` with their fixes.
+
+Revision A1 on P12, after AR2
+-----------------------------
+
+Three changes followed AR2, each on the base P12 as it stands (its DEF
+digest unchanged):
+
+* **equiv.** A1's synthesis now builds its operators as the base's synthesis
+  did, from the record of choices that the base's synthesis writes. The
+  base's netlist is the same byte for byte with the record written. All 342
+  operators were built as the record tells, and a partial sign-off run of
+  ``equiv`` alone on AP12 (AR3) passed 6 of 6 items, where AR2 left 12
+  selector registers undecided.
+* **frozen.** A1 taps each load select in a form whose wires keep below met4
+  in the base, found by reading the base's wires. The read-data select's own
+  net ``_02260_`` has a via3 and met4 in P12, so A1 now reads it through the
+  inverter ``_36818_`` that the base already has (net ``_05405_``, met1 to
+  met3), and turns its sense with a port spare inverter.
+* **electrical.** A readback mux stands on the read-data register's D pin
+  only where a spare mux stands within 60 um of the register's load gate.
+  Read data 18's register lies at the south edge in P12, 216 um from the
+  nearest port spare mux, so its mux now stands ahead of the load gate
+  (``_37051_``, an ``o21ai_0``), on the gate's data input, which a ``buf_6``
+  drives. The gate inverts that input, so the mask bit enters through a spare
+  inverter. Both came from the nearest general cluster (``spare_cluster_06``,
+  some 120 um from the gate).
+
+The stage's log on P12 (layout AP13, commit e46edb2):
+
+.. code-block:: text
+
+   metal: read data select _02260_, hold at 1
+   metal: read data select form _02260_ uses met4 in the base, passed over
+   metal: read data select taken from _05405_, hold at 0
+   metal: read data 18 enters ahead of its load gate _37051_, the nearest mux being 216 um away
+   metal: 60 spare cells used, 126 nets changed
+   metal: 126 changed nets kept to met1-met3
+   metal: 0 routing violations, 0 antenna violations
+
+A partial sign-off run on AP13 (AR4, ``--only frozen,electrical,equiv,slack``)
+passed all four checks: ``frozen`` 8 of 8, ``electrical`` 28 of 28,
+``equiv`` 6 of 6 and ``slack`` 66 of 66 (setup +0.447 ns, hold +0.079 ns).
