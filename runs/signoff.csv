@@ -50,7 +50,7 @@ stub_pair_filter_revb,bench_workload_queue_drops,2385
 stub_pair_filter_revb,cell_area_um2,544438
 stub_pair_filter_revb,core_area_um2,2.5649e+06
 stub_pair_filter_revb,die_area_um2,2.63747e+06
-stub_pair_filter_revb,excepted_endpoints,3844
+stub_pair_filter_revb,excepted_endpoints,3840
 stub_pair_filter_revb,exceptions,8
 stub_pair_filter_revb,hold_slack_ns,0.084513
 stub_pair_filter_revb,max_delays_ns,10
@@ -58,5 +58,5 @@ stub_pair_filter_revb,period_ns,12.5
 stub_pair_filter_revb,power_mw,134.604
 stub_pair_filter_revb,setup_slack_ns,0.05106
 stub_pair_filter_revb,synth_cells,41559
-stub_pair_filter_revb,timed_endpoints,57626
-stub_pair_filter_revb,wire_length_um,3.56443e+06
+stub_pair_filter_revb,timed_endpoints,57624
+stub_pair_filter_revb,wire_length_um,3.56305e+06
