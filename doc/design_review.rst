@@ -8,9 +8,8 @@ fourth, on the spare cells and revision A1, DR-29 to DR-32. Each finding
 below was a case that failed on the plan as it then stood.
 The fix is in the interface document or the design plan, and the last column
 names the testbench run (``+test=NAME``), the check or the run that shows it.
-The testbench runs named there pass in the sign-off runs of the release 1.1
-candidate, R10 for the base and AR2 for revision A1, and revision B's in the
-landing check's testbench runs.
+The testbench runs named there pass in the sign-off runs of release 1.1, R12
+for the base, BR11 for revision B and AR7 for revision A1.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +248,7 @@ landing check's testbench runs.
      - A register-block spare group sized from a trial of the lane mask on the
        base netlist (design plan, Spare cells). ``ID[7:0]`` comes from kept
        tie cells.
-     - A1's layout stage on P12 (runs, Spare cells and revision A1), ``mask`` run, AR2
+     - A1's layout stage on P12 (runs, Spare cells and revision A1), ``mask`` run, AR7
    * - DR-30
      - Spare flops with their clocks tied low are no sinks of the tree. Hung
        on built ``axi_clk`` leaves later, they would load a leaf and delay
@@ -258,7 +257,7 @@ landing check's testbench runs.
      - The register-block flops are on ``axi_clk`` before the tree is built,
        so the tree balances them, and revision A1 rewires only their data and
        reset pins.
-     - clock report and ``clocks`` check of R10 and AR2 (the group's flops among the ``axi_clk`` registers)
+     - clock report and ``clocks`` check of R12 and AR7 (the group's flops among the ``axi_clk`` registers)
    * - DR-31
      - ``make signoff`` rebuilds the base, and revision A1's frozen check
        compares with that rebuild. After a later flow change the rebuilt base
@@ -266,7 +265,7 @@ landing check's testbench runs.
      - medium
      - The released base DEF's digest is committed (``eco/a1_base.sha256``),
        and A1's layout stage stops on a different base.
-     - ``released_base_changed`` fault of AR2, and the stage stopping on a base moved by one unit (runs, Spare cells and revision A1)
+     - ``released_base_changed`` fault of AR7, and the stage stopping on a base moved by one unit (runs, Spare cells and revision A1)
    * - DR-32
      - Spare flops outside the chains would leave the mask register
        unscanned, and its hold muxes, lane gates and readback without
@@ -352,7 +351,7 @@ A reading of release 1.0 found six gaps, taken up in release 1.1.
      - The scan capture mode (``scan_en`` low, ``test_mode`` high, both
        clocks at 40 ns in phase) was not timed.
      - A mode of every sign-off configuration, with its own constraints.
-     - ``capture`` mode in R10 and AR2, and on release 1.0's layouts in a run of the timing checks
+     - ``capture`` mode in R12, BR11 and AR7, and on release 1.0's layouts in a run of the timing checks
    * - RF-2
      - The project's equivalence proof of the final netlists ran by hand
        after the release run.
@@ -375,9 +374,11 @@ A reading of release 1.0 found six gaps, taken up in release 1.1.
    * - RF-5
      - The base's ECO stage did not time the shift-mode reset paths with
        ``test_mode`` high, while revision B's did.
-     - The base's ECO stage judges and repairs them as revision B's does,
-       and both keep a setup margin of 0.10 ns.
-     - ECO stages of P12 and BP12
+     - The base's ECO stage judges and repairs them as revision B's does.
+       The base keeps a setup margin of 0.10 ns for its metal revisions;
+       revision B repairs only failing setup, since the margin's repair
+       lost 0.46 ns on BP12 (runs, Release 1.1).
+     - ECO stages of P12 and BP13, shift mode in R12 and BR11
    * - RF-6
      - A rebuild gave the release DEF byte for byte and a GDS of other bytes,
        so a GDS digest could not be checked.

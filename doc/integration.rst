@@ -25,23 +25,21 @@ adds the lane mask. Revision B adds the wide window and the same lane mask.
      - state
    * - base
      - P12
-     - R10
-     - SIGNOFF FAIL with the figures recorded, 29 checks passed; the routing rules check timed out under load and passed alone afterwards (R10r)
+     - R12
+     - SIGNOFF PASS with the release bars
    * - A1
-     - AP12
-     - AR2
-     - SIGNOFF FAIL with the figures recorded, 28 checks passed; ``frozen`` (via3 and met4 on one net) and ``electrical`` (one read-data gate) failed, and ``equiv`` is open
+     - AP13
+     - AR7
+     - SIGNOFF PASS with the release bars; ``frozen`` against P12 passes 8 of 8 items
    * - B
-     - BP12
-     - none
-     - built to its final database; its sign-off run was stopped unfinished
+     - BP13
+     - BR11
+     - SIGNOFF PASS with the release bars
 
-The three runs judged layouts that ``make`` built from one clean checkout of
-the release 1.1 candidate (README, Release 1.1 candidate; runs, Release 1.1
-candidate), with the figures recorded (``--record``) and not yet with the
-release bars. Release 1.0's layouts P6 and BP7, signed off with the release
-bars in runs R7 and BR4, carry no spare cells. Figures below name the layout
-and run they come from.
+The three runs judged layouts that ``make signoff`` built from one clean
+checkout of release 1.1 (README, Release 1.1; runs, Release 1.1). Release
+1.0's layouts P6 and BP7, signed off in runs R7 and BR4, carry no spare cells
+and are replaced. Figures below name the layout and run they come from.
 
 Hand-off views
 --------------

@@ -4,7 +4,10 @@ Runs
 One row for each run that decided something. Stage is the last stage
 reached. Timing is at the ss corner in ``func`` (setup) and the ff corner
 (hold), from the flow's own reports unless the row says sign-off. Area is
-the standard-cell area without the SRAM macros.
+the standard-cell area without the SRAM macros. The messages of commits
+05311b2 and f1fda42 call revision B's runs BR6 and BR7 by the names BR5 and
+BR6, which release 1.0's runs already had; this table and the records use
+BR6 and BR7.
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +565,156 @@ the standard-cell area without the SRAM macros.
      - 0
      - 528,051
      - `release 1.1`_, SIGNOFF FAIL, 28 passed, frozen and electrical fail, equiv open
+   * - AR3
+     - 52be56b
+     - ``equiv`` alone on AP12, A1's synthesis from the base's choices
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `spares and A1`_, equiv 6 of 6 passed
+   * - AP13
+     - e46edb2
+     - metal ECO of P12
+     - +0.45
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 
+     - `spares and A1`_
+   * - AR4
+     - e46edb2
+     - frozen, electrical, equiv and slack on AP13
+     - +0.447
+     - 0
+     - +0.079
+     - 
+     - 
+     - 
+     - `spares and A1`_, all four passed
+   * - AR5
+     - 04fb01e
+     - sign-off of AP13, recorded
+     - +0.447
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, SIGNOFF PASS, 31 passed
+   * - BR6
+     - 04fb01e
+     - sign-off of BP12, recorded
+     - -0.408
+     - -3.019
+     - +0.119
+     - 0
+     - 0
+     - 547,093
+     - `release 1.1`_, SIGNOFF FAIL, 30 passed, slack failed
+   * - BP13
+     - 05311b2
+     - ECO (no repair)
+     - +0.05
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 
+     - `release 1.1`_
+   * - BR7
+     - 05311b2
+     - slack, clocks, electrical, power and placement on BP13, recorded
+     - +0.051
+     - 0
+     - +0.085
+     - 
+     - 
+     - 544,438
+     - `release 1.1`_, all five passed
+   * - R11
+     - 8b8dc69 (clean clone)
+     - sign-off of P12, release bars
+     - +0.448
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, SIGNOFF PASS, 31 passed
+   * - AR6
+     - 8b8dc69 (clean clone)
+     - sign-off of AP13, release bars
+     - +0.447
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, SIGNOFF PASS, 32 passed
+   * - BR8
+     - 8b8dc69 (clean clone)
+     - sign-off of BP13, release bars
+     - +0.051
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 544,438
+     - `release 1.1`_, SIGNOFF FAIL, 31 passed, record failed on the excepted endpoints
+   * - BR9
+     - 8b8dc69 (clean clone)
+     - exceptions, sdc and constrained on BP13, recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.1`_, all three passed
+   * - BR10
+     - 8b8dc69 (clean clone)
+     - routing on BP13, recorded
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `release 1.1`_, routing 6 of 6 passed
+   * - R12
+     - 726296f (clean clone)
+     - sign-off of P12, release bars
+     - +0.448
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, SIGNOFF PASS, 31 passed
+   * - AR7
+     - 726296f (clean clone)
+     - sign-off of AP13, release bars
+     - +0.447
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, SIGNOFF PASS, 32 passed
+   * - BR11
+     - 726296f (clean clone)
+     - sign-off of BP13, release bars
+     - +0.051
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 544,438
+     - `release 1.1`_, SIGNOFF PASS, 32 passed
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst

@@ -1,18 +1,21 @@
-Release 1.1 candidate
-=====================
+Release 1.1
+===========
 
 Release 1.1 adds spare cells to both revisions, revision A1 with the lane
-mask, the lane mask in revision B, and the scan capture mode. Three passes of
-the release build ran, each in a clean clone with an empty ``build/``, with
-the base and revision B side by side and revision A1 once the base's final
-layout existed::
+mask, the lane mask in revision B, and the scan capture mode. It is commit
+726296f, signed off by the release run at the end of this record (pass
+5). The first three passes built the release candidate in clean clones with
+an empty ``build/``, with the base and revision B side by side and revision
+A1 once the base's final layout existed::
 
   make signoff-level SIGNOFF_FLAGS=... SIGNOFF_CORES=7
   make revb-signoff-level SIGNOFF_FLAGS=... SIGNOFF_CORES=7
   make a1-signoff-level SIGNOFF_FLAGS=... SIGNOFF_CORES=7
 
-These are the three parts of ``make signoff``, which runs them one after the
-other.
+From pass 4 on, ``make signoff`` itself runs two jobs side by side: the
+base's level beside revision B's build, then revision B's sign-off and
+hand-off beside revision A1's level, since both need the base's final layout
+and views.
 
 Pass 1 (commit c964b0e, ``--release``)
 --------------------------------------
@@ -140,3 +143,165 @@ read-data registers at the south edge. A1's timing met at every corner
 
 Not run in this pass: the release bars, revision B's sign-off, and the hand-off
 of revision B.
+
+Between passes 3 and 4
+----------------------
+
+Revision A1's three open items were closed on the base P12 as it stood, so
+P12 and its digest stayed (runs, Spare cells and revision A1): A1's synthesis
+builds its operators as the base's did (``equiv``), A1 taps the read-data
+select through the base's inverter, which keeps below met4 (``frozen``), and
+read data 18 takes its readback mux ahead of its weak load gate
+(``electrical``). A1's full run AR5 on the new layout AP13 gave SIGNOFF PASS
+with 31 checks and recorded A1's figures.
+
+Revision B's sign-off run BR6 on BP12 passed 30 checks and failed ``slack``:
+setup -0.408 ns at ss on 21 endpoints of the pairing rows
+(``row_shift_a[1]`` to ``gen_row[5].u_row.projected_high[12]``). The route
+stage's layout had +0.05 ns; B's ECO stage repaired that against its margin of
+0.10 ns, reworked 626 cells and routed 1,038 nets again, and the flow's own
+extraction of the ECO's layout already read -0.41 ns. The last net of the
+worst path runs some 400 um from a ``bufinv_8`` to the row register, and a
+buffer that the ECO put at its far end added load. Revision B's stage
+now repairs setup only where it fails (``eco/revb_flow.patch``); on the same
+route stage it changes nothing, and BP13 keeps +0.05 ns. A partial run on
+BP13 (BR7: ``slack``, ``clocks``, ``electrical``, ``power``, ``placement``,
+recorded) passed all five: setup +0.051 ns, hold +0.085 ns, clock-pin slew
+147 ps at tt.
+
+Pass 4 (commit 8b8dc69, ``--release``)
+--------------------------------------
+
+A clean clone of 8b8dc69 ran ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=6`` in 82 min 40 s (4,960 s). The base's P12 and revision B's
+BP13 came out byte for byte as before (DEF sha256 ``9ab6b7a6...`` and
+``115d24c9...``), and A1's stage accepted P12 and built AP13 (``fb825b74...``)
+again.
+
+* R11, base on P12: SIGNOFF PASS with the release bars, 31 checks passed,
+  ``record`` 22 of 22. The routing rules check passed (R10 had timed out).
+* AR6, revision A1 on AP13: SIGNOFF PASS with the release bars, 32 checks
+  passed, ``frozen`` 8 of 8.
+* BR8, revision B on BP13: SIGNOFF FAIL, 31 checks passed, failed:
+  ``record``, 22 of 23 items. The excepted endpoints, 3,840 on BP13, were
+  recorded as 3,844 from BP12 (BR6), because the partial run BR7 had not run
+  the exceptions check.
+
+``make signoff`` stopped at revision B's failed run, so B's hand-off folder
+was not written. Revision B's excepted and timed endpoints were recorded from
+BP13 in the same clone (BR9: ``exceptions``, ``sdc`` and ``constrained``),
+with its wire length (BR10: ``routing``), and the file was committed as
+726296f.
+
+Pass 5, the release run (commit 726296f, ``--release``)
+------------------------------------------------------------
+
+A clean clone of 726296f with an empty ``build/`` ran::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6
+
+in 85 min 41 s (5,141 s), exit 0, while a niced landing check ran beside it
+for 21 minutes. The three layouts came out byte for byte as in pass 4, and
+every level gave SIGNOFF PASS with the release bars. Every hand-off folder
+was written, with the verdict of its run and the digest of the GDS that the
+run read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 44 36
+
+   * - revision
+     - layout
+     - DEF sha256, GDS sha256
+     - sign-off
+   * - base
+     - P12
+     - ``9ab6b7a6731b0f88fd761e50ac422078d29794acae6600221654cb2830935572``,
+       ``d80c45db3bea0bcf0758bd5e009cd085489b328e4f516c3142352bbf3bf6a39d``
+     - R12: SIGNOFF PASS, 31 checks passed
+   * - A1
+     - AP13
+     - ``fb825b74d921d21468315b914e9408b21b81db2d3d07aba2c2043be03227fa29``,
+       ``a89bf38a59e7c029fa180845dc7b567111e2dcce3ae92bedc89cc77ac7cefe28``
+     - AR7: SIGNOFF PASS, 32 checks passed
+   * - B
+     - BP13
+     - ``115d24c9c87345f800cc373ebbd06e58f33b9715e1f6c6c2cb7daee9bdb4bccb``,
+       ``b146886ed6f5b0e5b043debc39754d83dd563766a488f8baa7a2cc40313418c1``
+     - BR11: SIGNOFF PASS, 32 checks passed
+
+Before each sign-off run, ``make signoff`` ran the project's own checks on its
+level: the floorplan and final-layout checks on all three, the placement and
+SRAM slew checks on the base and revision B, the scan shift through all eight
+chains, the four-state reset check on RTL and netlist, and the clock report.
+All passed, and the project's equivalence step proved each final netlist
+EQUIVALENT to its RTL (exit 0).
+
+Excerpts of the three runs' summaries (the release log, trimmed to these
+lines):
+
+.. code-block:: text
+
+   # R12, base
+   PASS  equiv        6 of 6 items passed, 166 s
+   PASS  slack        66 of 66 items passed, 679 s
+   PASS  lvs          10 of 10 items passed, 904 s
+   PASS  drc          3 of 3 items passed, 1784 s
+   PASS  faults       8 of 8 items passed, 15 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS stub_pair_filter: 31 passed; not applicable: frozen, rebuilt, levels
+
+   # AR7, revision A1
+   PASS  frozen       8 of 8 items passed, 438 s
+   PASS  faults       6 of 6 items passed, 10 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS stub_pair_filter_a1: 32 passed; not applicable: rebuilt, levels
+
+   # BR11, revision B
+   PASS  frozen       3 of 3 items passed, 479 s
+   PASS  faults       8 of 8 items passed, 16 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS stub_pair_filter_revb: 32 passed; not applicable: rebuilt, levels
+
+A1's ``frozen`` lines, as ``make a1-handoff`` copies them into the hand-off
+folder (``frozen.txt``), with the check's figures from AR7:
+
+.. code-block:: text
+
+   pass  frozen
+   pass  base_layers  0 changes
+   pass  pins  0 changes
+   pass  pin_order  0 changes
+   pass  outline  0 changes
+   pass  layer/via3  0 changes
+   pass  layer/met4  0 changes
+   pass  layer/via4  0 changes
+   pass  layer/met5  0 changes
+   cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=126
+
+The stage's 60 spare cells are gates (its log, AP13): 18 of the
+register-block group, 24 of the group's port part and 18 from general
+clusters (each lane's buffer and mux, and read data 18's mux and inverter).
+The group's 8 flops, which hold the mask, come on top.
+
+Differences from release 1.0
+----------------------------
+
+* The base's die, pins and pin order are those of 1.0, and its function
+  differs only in the revision number's tie cells. The spares add 529 cells
+  and 5,164 um2. Setup at ss rose from +0.121 ns (R7) to +0.448 ns, and hold
+  at ff went from +0.090 ns to +0.079 ns. The mean ``clk`` arrival at ss rose
+  from 3.73 ns to 4.09 ns, since the base now takes revision B's clock-pin
+  slew limit; the clock-pin slew at tt fell from 135 ps to 130 ps.
+* Revision B's setup at ss fell from +0.201 ns (BR4) to +0.051 ns, its
+  clock-pin slew at tt went from 148 ps to 147 ps, and its port skew from
+  0.235 ns to 0.369 ns. Its logic cells rose from 40,909 to 41,417 with the
+  spares and the lane mask.
+* Revision A1 is new. It changes 126 nets of P12 on met1 to met3 and adds,
+  removes, resizes and moves no cell.
+* The capture mode is timed in every configuration, every level's final
+  netlist is proved equal to its RTL inside ``make signoff``, and the GDS
+  merge repeats byte for byte: the three GDS digests of pass 4 and pass 5 are
+  equal.
+* The release run took 85.7 minutes for three levels in two jobs, where
+  release 1.0's two levels took about 100 minutes side by side by hand.
