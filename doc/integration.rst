@@ -449,6 +449,16 @@ Seven AXI inputs have no path in ``func`` (``s_axi_awaddr[1:0]``,
 ``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:29]``), which leaves 28 arcs at
 each corner without a figure.
 
+The same script on release 1.1's three hand-off folders, as the release run
+(runs, Release 1.1) wrote them from P12 (R12), AP13 (AR7) and BP13 (BR11),
+found every path of sign-off's reports from or to a compared port the same in
+its own run, and three arcs optimistic: the output hold arc of
+``pair_data[12]``, falling, at ss in the base and in revision A1, by 1 ps
+(shown as -0.001 ns), and one more ``pair_data`` output hold arc at ss in the base, by
+no more than that. Revision B's models have no optimistic arc. The cause of these
+residuals was not traced in this release; a chip that times ``pair_data``
+hold at ss against these models should keep 2 ps in hand.
+
 .. list-table:: Port arcs by group, base, P6, R7
    :header-rows: 1
    :widths: 7 12 13 25 25 10 8

@@ -200,8 +200,9 @@ A clean clone of 726296f with an empty ``build/`` ran::
 
   make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6
 
-in 85 min 41 s (5,141 s), exit 0, while a niced landing check ran beside it
-for 21 minutes. The three layouts came out byte for byte as in pass 4, and
+in 85 min 41 s (5,141 s), exit 0, while the landing check (``.ci/run`` on a
+clean clone of 2e3d906, at the lowest priority) ran beside it and passed in
+20 min 48 s. The three layouts came out byte for byte as in pass 4, and
 every level gave SIGNOFF PASS with the release bars. Every hand-off folder
 was written, with the verdict of its run and the digest of the GDS that the
 run read.
@@ -236,6 +237,12 @@ SRAM slew checks on the base and revision B, the scan shift through all eight
 chains, the four-state reset check on RTL and netlist, and the clock report.
 All passed, and the project's equivalence step proved each final netlist
 EQUIVALENT to its RTL (exit 0).
+
+``scripts/compare_arcs.py`` on the three hand-off folders of this run, in the
+same clone afterwards (6 min 33 s), found every reported port path the same in
+its own run, and two output hold arcs of ``pair_data`` at ss optimistic by
+1 ps at most in the base's models, one in revision A1's, none in revision B's
+(integration notes, Timing views against sign-off).
 
 Excerpts of the three runs' summaries (the release log, trimmed to these
 lines):

@@ -43,11 +43,14 @@ Revision A1's own targets come from sign-off's `frozen` check of AR7 against the
 - **Commit:** 726296f. Its layouts are P12 (base), BP13 (revision B) and AP13 (revision A1), with the DEF digests in `runs/release_1_1.rst`. `eco/a1_base.sha256` holds P12's, and A1's stage stops on any other base.
 - **Holds:** everything of release 1.0, plus the spare cells (design plan, Spare cells), revision A1 as `eco/a1_rtl.patch`, `eco/a1_bench.patch` and the metal script `eco/a1_metal.tcl` with its sign-off configuration and `make a1-<target>`, the lane mask in revision B, the capture mode's constraints, and the hand-off folders of all three levels (`make handoff`, `make revb-handoff`, `make a1-handoff`; A1's also holds sign-off's `frozen` lines).
 - **Differences from 1.0:** the base's die and pins are unchanged, and so is its function apart from the revision number's tie cells. The spares add 529 cells (5,164 um2, about 0.3 points of utilization). The base's setup slack at ss rose from +0.121 ns (R7) to +0.448 ns; revision B's fell from +0.201 ns (BR4) to +0.051 ns, since its ECO stage now repairs only failing setup (runs, Release 1.1). The `clk` tree stays the stock tree, since trunks of placed buffers were tried and none beat it (runs, Clock trunk for clk). Its mean arrival at ss rose from 3.73 ns (R7) to 4.09 ns, and in revision B from 3.98 ns to 4.60 ns. `make signoff` now runs two jobs side by side.
+- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 2e3d906 in 20 min 48 s, at the lowest priority beside the release run.
 - **Known limitations:**
   - Revision B closes with little margin: setup +0.051 ns at ss, and its worst clock pin slews 147 ps at tt against the limit of 150 ps, 3 ps of margin where release 1.0 left 2 ps. The margin that was wanted there was not made.
   - Revision B's port skew is 0.369 ns at ss against 0.5 ns (0.235 ns in 1.0).
+  - Revision B's ECO stage leaves no setup margin for a later metal revision of B: it repairs only failing setup, since the repair of its margin lost 0.46 ns on BP12 (runs, Release 1.1). The base keeps its margin of 0.10 ns.
   - Sign-off's DRC did not check density; the GDS has no metal fill. The SRAM has a typical timing view only, so paths into and out of the banks at ss and ff, the SRAM share of the power and the static drop are estimates.
   - OpenSTA reads the hand-off models' output arcs with early and late swapped (integration notes, Timing views against sign-off).
+  - In the release hand-offs, two output hold arcs of `pair_data` at ss in the base's models and one in revision A1's are optimistic by 1 ps at most against sign-off; the cause was not traced (integration notes, Timing views against sign-off).
   - The clock trees' insertion delay was not cut (runs, Clock trunk for clk).
   - Capture mode is timed; no test patterns were generated.
   - Revision B's inner edge for negative bend waits for approval outside the project (design review, DR-18).
