@@ -271,7 +271,7 @@ lines):
    SIGNOFF PASS stub_pair_filter_revb: 32 passed; not applicable: rebuilt, levels
 
 A1's ``frozen`` lines, as ``make a1-handoff`` copies them into the hand-off
-folder (``frozen.txt``), with the check's figures from AR7:
+folder (``frozen.txt``):
 
 .. code-block:: text
 
@@ -284,7 +284,9 @@ folder (``frozen.txt``), with the check's figures from AR7:
    pass  layer/met4  0 changes
    pass  layer/via4  0 changes
    pass  layer/met5  0 changes
-   cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=126
+
+The check's figures in AR7's report are ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` 0 each, and ``nets_rerouted`` 126.
 
 The stage's 60 spare cells are gates (its log, AP13): 18 of the
 register-block group, 24 of the group's port part and 18 from general
