@@ -74,7 +74,12 @@ report_worst_slack -min
 # output tables are therefore scaled by the SDC's derates, and every port check
 # and output table is then moved as a whole to the safe side of this session's
 # worst path of that port, edge and clock, counted from the clock pin.
-set calibration_guard 0.002   ;# ns, report rounding and the other timer's delays
+# The guard covers report rounding and the difference between this session's
+# timer and sign-off's: on the release layout P12 this session read the
+# clock-to-output of pair_data[12] at ss 2.6 ps later than sign-off's timer,
+# partly in the clock port's driver (1.1 ps) and partly in the output buffer,
+# and a guard of 2 ps left that hold arc 1 ps optimistic.
+set calibration_guard 0.005   ;# ns
 
 proc interpolate {axis values x} {
   set n [llength $axis]
