@@ -36,7 +36,7 @@ PNR_COMMON := $(PNR_FLOW)/setup.tcl $(PNR_FLOW)/settings/common.tcl $(PNR_FLOW)/
 # the functional mode's for the routed reports.
 PNR_SDC_FILES := $(PNR_SDC) $(dir $(PNR_SDC))common.sdc $(PNR_REPORT_SDC)
 PNR_MACROS := $(PNR_DIR)/macros/$(PNR_SRAM).lef $(PNR_DIR)/macros/$(PNR_SRAM)_slow.lib \
-  $(PNR_DIR)/macros/$(PNR_SRAM)_fast.lib
+  $(PNR_DIR)/macros/$(PNR_SRAM)_fast.lib $(PNR_DIR)/macros/$(PNR_SRAM)_typical.lib
 
 # Inputs of each stage, besides the previous stage's database.
 PNR_INPUTS_macros      := $(PNR_FLOW)/macro_views.tcl $(PNR_SRAM_DIR)/lef/$(PNR_SRAM).lef \
@@ -56,7 +56,8 @@ PNR_INPUTS_6_final     := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/5_route.odb 
 ifeq ($(METAL_BASE),)
 PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(PNR_DIR)/6_final.odb $(PNR_FLOW)/eco.tcl \
   $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl $(PNR_FLOW)/settings/eco.tcl \
-  $(PNR_DIR)/parasitics/6_final/slow.spef $(PNR_DIR)/parasitics/6_final/fast.spef
+  $(PNR_DIR)/parasitics/6_final/slow.spef $(PNR_DIR)/parasitics/6_final/fast.spef \
+  $(PNR_DIR)/parasitics/6_final/typical.spef
 else
 PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(METAL_BASE)/7_eco.odb $(PNR_DIR)/base.checked \
   $(PNR_FLOW)/metal.tcl $(PNR_FLOW)/scan.tcl $(PNR_FLOW)/settings/place.tcl $(PNR_FLOW)/settings/route.tcl \
@@ -90,7 +91,7 @@ $(PNR_DIR)/5_route.inputs: $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/6_final.inputs: $(PNR_DIR)/5_route.odb
 ifeq ($(METAL_BASE),)
 $(PNR_DIR)/7_eco.inputs:   $(PNR_DIR)/6_final.odb $(PNR_DIR)/parasitics/6_final/slow.spef \
-  $(PNR_DIR)/parasitics/6_final/fast.spef
+  $(PNR_DIR)/parasitics/6_final/fast.spef $(PNR_DIR)/parasitics/6_final/typical.spef
 else
 $(PNR_DIR)/7_eco.inputs:   $(METAL_BASE)/7_eco.odb $(PNR_DIR)/base.checked $(PNR_MACROS)
 endif
@@ -98,7 +99,7 @@ $(PNR_DIR)/1_floorplan.inputs: $(PNR_MACROS) $(SYNTH_NETLIST)
 
 # STAGES
 $(PNR_MACROS) &: $(PNR_DIR)/macros.inputs
-	tclsh $(PNR_FLOW)/macro_views.tcl $(PNR_SRAM_DIR) $(PNR_SRAM) $(PNR_DIR)/macros "slow fast"
+	tclsh $(PNR_FLOW)/macro_views.tcl $(PNR_SRAM_DIR) $(PNR_SRAM) $(PNR_DIR)/macros "slow fast typical"
 
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.inputs
 	@mkdir -p $(PNR_LOGS) $(PNR_REPORTS)
