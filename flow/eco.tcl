@@ -1,3 +1,4 @@
+set with_typical_corner 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/route.tcl
@@ -27,42 +28,140 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# CLOCK PIN SLEW
+# Slew of a pin at the typical corner, the larger of its edges, in ns.
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  set failed [catch { report_slews -corner typical -digits 6 $pin } message]
+  set text [sta::redirect_string_end]
+  if {$failed} { error "eco: no slew of [get_full_name $pin]: $message" }
+  set slews [regexp -all -inline {\s[\^v]\s+-?[0-9.]+:(-?[0-9.]+)} $text]
+  if {[llength $slews] != 4} { error "eco: unreadable slew of [get_full_name $pin]: $text" }
+  return [expr {max([lindex $slews 1], [lindex $slews 3])}]
+}
+
+# Clock pins of registers, banks and clock gates above the limit at the
+# typical corner, worst first, as {slew name}.
+proc clock_pins_over {limit} {
+  set pins {}
+  foreach pin [concat [all_registers -clock_pins] [get_pins -hierarchical */CLK]] {
+    if {[get_property $pin is_clock]} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  if {[dict size $pins] == 0} { error "eco: no clock pins found" }
+  set over {}
+  dict for {name pin} $pins {
+    set slew [typical_slew $pin]
+    if {$slew > $limit} {
+      lappend over [list $slew $name]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $over]
+}
+
+# The next larger size for the tree's buffer that drives a pin. Where that
+# buffer's own input is above the limit, the buffer ahead of it comes first.
+# Returns the resized cell, or nothing where no tree buffer can grow.
+proc upsize_clock_driver {pin limit} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} { return "" }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  set size [lsearch -exact $::eco_clock_buffers $master]
+  if {$size < 0} { return "" }
+  set input [get_pins -of_objects $cell -filter "direction==input"]
+  if {[typical_slew $input] > $limit} {
+    set resized [upsize_clock_driver $input $limit]
+    if {$resized ne ""} { return $resized }
+  }
+  if {$size == [llength $::eco_clock_buffers] - 1} { return "" }
+  replace_cell $cell [lindex $::eco_clock_buffers $size+1]
+  return "[get_full_name $cell] $master"
+}
+
+if {$eco_clock_slew_limit ne ""} {
+  set clock_pins [clock_pins_over $eco_clock_slew_limit]
+  puts [format "eco: %d clock pins above %.3f ns at the typical corner%s" [llength $clock_pins] \
+    $eco_clock_slew_limit [expr {[llength $clock_pins] ? ", the worst [lindex $clock_pins 0 1] at [lindex $clock_pins 0 0]" : ""}]]
+} else {
+  set clock_pins {}
+  puts "eco: no clock-pin slew limit set, so the clock buffers stay as they are"
+}
+
 # VIOLATIONS
 # The routed database is repaired only where it breaks a limit or its setup
 # slack falls below the margin, because every rerouted net may take a longer
 # way than before.
-set violations [expr {([sta::worst_slack -max] < $eco_setup_margin) + ([sta::worst_slack -min] < 0.0)
-  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-  + [sta::max_fanout_violation_count]}]
+proc count_violations {} {
+  set violations [expr {([sta::worst_slack -max] < $::eco_setup_margin) + ([sta::worst_slack -min] < 0.0)
+    + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}]
 
-# With test_mode high the resets bypass their synchronizers and reach data
-# pins within their 10 ns bound, which sign-off times in the shift mode. The
-# flow's constraints hold test_mode low, so the stage also judges and repairs
-# setup with it held high.
-set_case_analysis 1 [get_ports test_mode]
-report_worst_slack -max
-if {[sta::worst_slack -max] < $eco_setup_margin} {
-  incr violations
+  # With test_mode high the resets bypass their synchronizers and reach data
+  # pins within their 10 ns bound, which sign-off times in the shift mode. The
+  # flow's constraints hold test_mode low, so the stage also judges and repairs
+  # setup with it held high.
+  set_case_analysis 1 [get_ports test_mode]
+  report_worst_slack -max
+  if {[sta::worst_slack -max] < $::eco_setup_margin} {
+    incr violations
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  return $violations
 }
-set_case_analysis 0 [get_ports test_mode]
+set violations [count_violations]
 puts "eco: $violations kinds of violation and pins over a limit"
 set block [ord::get_db_block]
-if {$violations > 0} {
+if {$violations > 0 || [llength $clock_pins] > 0} {
   # SNAPSHOT
   array set before {}
   foreach inst [$block getInsts] {
     set before($inst) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-
-  # REPAIR
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $route_setup_margin
-  set_case_analysis 1 [get_ports test_mode]
-  repair_timing -setup -setup_margin $route_setup_margin
-  set_case_analysis 0 [get_ports test_mode]
-  repair_timing -hold -hold_margin $route_hold_margin
+
+  # CLOCK BUFFERS
+  # Each round resizes the buffer ahead of each clock net with a pin above the
+  # limit, and judges again on the timing that leaves.
+  for {set round 1} {$round <= $eco_clock_rounds && [llength $clock_pins] > 0} {incr round} {
+    set nets {}
+    set resized {}
+    foreach entry $clock_pins {
+      set pin [get_pins [lindex $entry 1]]
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {[dict exists $nets $net]} continue
+      dict set nets $net 1
+      # An earlier resize of this round may have mended the pin already.
+      if {[typical_slew $pin] <= $eco_clock_slew_limit} continue
+      set cell [upsize_clock_driver $pin $eco_clock_slew_limit]
+      if {$cell ne ""} {
+        lappend resized $cell
+      }
+    }
+    foreach cell $resized {
+      puts "eco: round $round resized [lindex $cell 0] from [lindex $cell 1] to\
+ [get_property [get_cells [lindex $cell 0]] ref_name]"
+    }
+    set clock_pins [clock_pins_over $eco_clock_slew_limit]
+    puts [format "eco: round %d left %d clock pins above %.3f ns%s" $round [llength $clock_pins] $eco_clock_slew_limit \
+      [expr {[llength $clock_pins] ? ", the worst [lindex $clock_pins 0 1] at [lindex $clock_pins 0 0]" : ""}]]
+    if {[llength $resized] == 0} break
+  }
+
+  # REPAIR
+  # Judged again after the clock buffers, whose arrivals have moved.
+  set violations [count_violations]
+  puts "eco: $violations kinds of violation and pins over a limit after the clock buffers"
+  if {$violations > 0} {
+    repair_design -slew_margin $eco_slew_margin
+    repair_timing -setup -setup_margin $route_setup_margin
+    set_case_analysis 1 [get_ports test_mode]
+    repair_timing -setup -setup_margin $route_setup_margin
+    set_case_analysis 0 [get_ports test_mode]
+    repair_timing -hold -hold_margin $route_hold_margin
+  }
 
   # Only new and resized cells may move, so every other cell is locked while
   # the placement is legalized.

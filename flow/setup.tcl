@@ -3,6 +3,9 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
 source $flow_dir/settings/common.tcl
+if {[info exists with_typical_corner] && $with_typical_corner} {
+  set corners [dict merge $corners $typical_corner]
+}
 
 set_thread_count $::env(NUM_CORES)
 

@@ -6,11 +6,15 @@ set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set site_name    unithd
 
 # CORNERS
-# The SRAM has a typical view only, so both corners use its run-time copy.
+# The SRAM has a typical view only, so every corner uses a run-time copy of it.
+# The stages time at the slow and fast corners. A stage that sets
+# with_typical_corner before it sources setup.tcl also loads the typical one,
+# at which sign-off judges the clock pins' slew.
 set corners {
   slow sky130_fd_sc_hd__ss_100C_1v60.lib
   fast sky130_fd_sc_hd__ff_n40C_1v95.lib
 }
+set typical_corner {typical sky130_fd_sc_hd__tt_025C_1v80.lib}
 
 # EXTRACTION
 # The kit's rules for maximum wire RC, the ones that sign-off reads at the slow
