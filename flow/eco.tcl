@@ -208,11 +208,24 @@ if {$violations > 0 || [llength $clock_pins] > 0} {
   # ROUTE
   # The router runs only where something changed, because a run on an
   # unchanged database costs minutes and changes nothing.
+  # Antennas are repaired only where the routed nets break the rule: a repair
+  # ahead of routing judges every net by its global route, and on revision
+  # B's BP14 it put 95 diodes and jumpers on 432 nets that the ECO had not
+  # touched, whose routed wires met the rule.
   if {[array size touched] > 0} {
-    repair_antennas $diode_master -ratio_margin $antenna_margin
     detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
       -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
-    check_antennas -report_file $reports_dir/7_eco_antennas.rpt
+    set antenna_nets [check_antennas -report_file $reports_dir/7_eco_antennas.rpt]
+    if {![string is integer -strict $antenna_nets]} {
+      error "eco: the antenna check gave no count: $antenna_nets"
+    }
+    puts "eco: $antenna_nets nets over the antenna rule after routing"
+    if {$antenna_nets > 0} {
+      repair_antennas $diode_master -ratio_margin $antenna_margin
+      detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+      check_antennas -report_file $reports_dir/7_eco_antennas.rpt
+    }
   }
 }
 
