@@ -464,7 +464,12 @@ Revision B is the base RTL with the patches in ``eco/`` applied to a copy
 * ``eco/revb_rtl.patch`` and ``eco/revb_bench.patch`` change the RTL, the
   model and the testbench.
 * ``eco/revb_flow.patch`` changes the layout settings (die, placement
-  density, global route) and the routing script.
+  density, global route), the routing script and the ECO stage's settings:
+  setup is repaired only where it fails, and clock pins are held to 135 ps at
+  the typical corner, where sign-off allows 150. The ECO stage gives the
+  tree's buffer ahead of a slower clock pin, clock gates included, the next
+  larger size. The base's stage has no such limit, because its layout is
+  released and its metal revisions change no cell.
 * ``signoff/stub_pair_filter_revb.toml`` is the sign-off configuration. It
   includes the same locked limits and shared settings as the base, and its
   ``frozen`` table names the base's final layout.

@@ -715,6 +715,56 @@ BR6 and BR7.
      - 0
      - 544,438
      - `release 1.1`_, SIGNOFF PASS, 32 passed
+   * - BP14
+     - b4c767a
+     - ECO with the clock-pin slew limit
+     - +0.05
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 
+     - `release 1.1`_, 4 clock buffers resized, and 95 antenna cells from a repair ahead of routing
+   * - BR12
+     - b4c767a
+     - slack, clocks and electrical on BP14
+     - +0.054
+     - 0
+     - +0.084
+     - 
+     - 
+     - 
+     - `release 1.1`_, all three passed, clock-pin slew 134 ps
+   * - BR13
+     - eb7332f
+     - sign-off of BP14, recorded
+     - +0.054
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 544,775
+     - `release 1.1`_, SIGNOFF PASS, 31 passed
+   * - BP15
+     - 85e68b6
+     - ECO, antennas repaired only where routed nets fail
+     - +0.05
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 
+     - `release 1.1`_, 4 clock buffers resized, 1 diode from the router
+   * - BR14
+     - 85e68b6
+     - sign-off of BP15, recorded
+     - +0.054
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 544,486
+     - `release 1.1`_, SIGNOFF PASS, 31 passed
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst

@@ -47,16 +47,16 @@ stub_pair_filter_revb,bench_latency_word1_cycles,12
 stub_pair_filter_revb,bench_pairs_per_cycle,1
 stub_pair_filter_revb,bench_workload_pairs,2415
 stub_pair_filter_revb,bench_workload_queue_drops,2385
-stub_pair_filter_revb,cell_area_um2,544438
+stub_pair_filter_revb,cell_area_um2,544486
 stub_pair_filter_revb,core_area_um2,2.5649e+06
 stub_pair_filter_revb,die_area_um2,2.63747e+06
 stub_pair_filter_revb,excepted_endpoints,3840
 stub_pair_filter_revb,exceptions,8
-stub_pair_filter_revb,hold_slack_ns,0.084513
+stub_pair_filter_revb,hold_slack_ns,0.084248
 stub_pair_filter_revb,max_delays_ns,10
 stub_pair_filter_revb,period_ns,12.5
-stub_pair_filter_revb,power_mw,134.604
-stub_pair_filter_revb,setup_slack_ns,0.05106
+stub_pair_filter_revb,power_mw,134.643
+stub_pair_filter_revb,setup_slack_ns,0.054197
 stub_pair_filter_revb,synth_cells,41559
 stub_pair_filter_revb,timed_endpoints,57624
-stub_pair_filter_revb,wire_length_um,3.56305e+06
+stub_pair_filter_revb,wire_length_um,3.56278e+06
