@@ -4,21 +4,21 @@
 
 <img src="doc/layout.png" alt="routed layout of the base revision, P12" width="420">
 
-The base revision's routed layout P12 (the eight SRAM banks in a north and a south row of four, the pairing band across the middle, and channels between the banks), drawn by `make doc-picture`. Revision A1's layout AP13 is in `doc/layout_a1.png` and revision B's BP13 in `doc/layout_revb.png`.
+The base revision's routed layout P12 (the eight SRAM banks in a north and a south row of four, the pairing band across the middle, and channels between the banks), drawn by `make doc-picture`. Revision A1's layout AP13 is in `doc/layout_a1.png` and revision B's BP14 (BP15 less one diode) in `doc/layout_revb.png`.
 
 ## Status
 
-**Release 1.1 is commit 726296f, signed off at all three levels.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 85 min 41 s and gave SIGNOFF PASS with the release bars at every level: the base in run R12 on layout P12, revision B in BR11 on BP13 and revision A1 in AR7 on AP13 (runs, Release 1.1). The release holds spare cells in both layouts, revision A1 (the base's first metal revision, which adds the lane mask by metal alone), the lane mask in revision B, the scan capture mode in every sign-off configuration, the equivalence proof of every final netlist inside `make signoff`, timing models that no compared arc finds more optimistic than sign-off, and a GDS merge that repeats byte for byte. `signoff/pending` is empty. Release 1.0 (commit a31080b) is replaced.
+**Release 1.1 is commit 5502854, signed off at all three levels.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 38 min 43 s and gave SIGNOFF PASS with the release bars at every level: the base in run R13 on layout P12, revision B in BR15 on BP15 and revision A1 in AR8 on AP13. `scripts/compare_arcs.py` on the three hand-offs of that run found 0 optimistic arcs. Commit 726296f, the earlier release run of 1.1 (R12, AR7, BR11 on BP13), is replaced: BP15 adds four larger clock buffers to BP13 for clock-pin slew margin. The release holds spare cells in both layouts, revision A1 (the base's first metal revision, which adds the lane mask by metal alone), the lane mask in revision B, the scan capture mode in every sign-off configuration, the equivalence proof of every final netlist inside `make signoff`, timing models that no compared arc finds more optimistic than sign-off, and a GDS merge that repeats byte for byte. `signoff/pending` is empty. Release 1.0 (commit a31080b) is replaced.
 
 ## Targets and results
 
-| target | specification | base, R12 (P12) | revision A1, AR7 (AP13) | revision B, BR11 (BP13) |
+| target | specification | base, R13 (P12) | revision A1, AR8 (AP13) | revision B, BR15 (BP15) |
 |---|---|---|---|---|
-| core clock 80 MHz at ss | 12.5 ns, setup slack >= 0 | +0.448 ns | +0.447 ns | +0.051 ns |
-| hold at ff | slack >= 0 | +0.079 ns | +0.079 ns | +0.085 ns |
-| scan shift and capture at 25 MHz | setup and hold >= 0 | setup +0.676 ns in both, hold +0.079 ns | setup +0.669 ns in both, hold +0.079 ns | setup +0.066 ns in both, hold +0.085 ns |
-| clock-pin slew at tt | <= 150 ps | 130 ps | 130 ps | 147 ps |
-| port registers near the mean arrival | port skew <= 0.5 ns | 0.139 ns | 0.143 ns | 0.369 ns |
+| core clock 80 MHz at ss | 12.5 ns, setup slack >= 0 | +0.448 ns | +0.447 ns | +0.054 ns |
+| hold at ff | slack >= 0 | +0.079 ns | +0.079 ns | +0.084 ns |
+| scan shift and capture at 25 MHz | setup and hold >= 0 | setup +0.676 ns in both, hold +0.079 ns | setup +0.669 ns in both, hold +0.079 ns | setup +0.069 ns in both, hold +0.084 ns |
+| clock-pin slew at tt | <= 150 ps (register clock pins) | 130 ps; clock gates up to 162 ps, not judged by sign-off | 130 ps; clock gates as the base | 134 ps; clock gates up to 134 ps |
+| port registers near the mean arrival | port skew <= 0.5 ns | 0.139 ns | 0.143 ns | 0.372 ns |
 | mean `clk` arrival at ss | (no limit) | 4.09 ns | 4.11 ns | 4.60 ns |
 | cells | about 38,000; sign-off allows 1.5 times | 38,806 logic cells | 38,807 | 41,417 (2,611 more than the base) |
 | outline | die at most 2,637,500 um2, 1.6:1 | 2,637,470 um2 | the base's | the base's die; pins, pin order and outline kept (`frozen`) |
@@ -28,11 +28,11 @@ The base revision's routed layout P12 (the eight SRAM banks in a north and a sou
 | power, workload at tt | (no limit) | 129.3 mW (estimate) | 129.4 mW (estimate) | 134.6 mW (estimate) |
 | sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
 
-Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 726296f. Runs and their records are listed in `runs/README.rst`.
+Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 5502854; the clock gates' slew comes from `scripts/gate_clock_slew.tcl` on that run's sign-off folders. Runs and their records are listed in `runs/README.rst`.
 
-Revision A1's own targets come from sign-off's `frozen` check of AR7 against the base's final layout P12:
+Revision A1's own targets come from sign-off's `frozen` check of AR8 against the base's final layout P12:
 
-| A1 target | result (AR7) |
+| A1 target | result (AR8) |
 |---|---|
 | spare cells used, no cell added, removed or moved (fill included) | 60 spare gates and the register-block group's 8 flops rewired (AP13's stage); cells added 0, removed 0, resized 0, moved 0 |
 | nets rerouted, on met1 to met3 and the vias below met4 | 126 nets rerouted; via3, met4, via4 and met5: 0 changes |
@@ -40,17 +40,18 @@ Revision A1's own targets come from sign-off's `frozen` check of AR7 against the
 
 ## Release 1.1
 
-- **Commit:** 726296f. Its layouts are P12 (base), BP13 (revision B) and AP13 (revision A1), with the DEF digests in `runs/release_1_1.rst`. `eco/a1_base.sha256` holds P12's, and A1's stage stops on any other base.
+- **Commit:** 5502854. Its layouts are P12 (base, DEF sha256 9ab6b7a6...), BP15 (revision B, 28b4fd20...) and AP13 (revision A1), with the DEF digests in `runs/release_1_1.rst`. `eco/a1_base.sha256` holds P12's, and A1's stage stops on any other base.
 - **Holds:** everything of release 1.0, plus the spare cells (design plan, Spare cells), revision A1 as `eco/a1_rtl.patch`, `eco/a1_bench.patch` and the metal script `eco/a1_metal.tcl` with its sign-off configuration and `make a1-<target>`, the lane mask in revision B, the capture mode's constraints, and the hand-off folders of all three levels (`make handoff`, `make revb-handoff`, `make a1-handoff`; A1's also holds sign-off's `frozen` lines).
 - **Differences from 1.0:** the base's die and pins are unchanged, and so is its function apart from the revision number's tie cells. The spares add 529 cells (5,164 um2, about 0.3 points of utilization). The base's setup slack at ss rose from +0.121 ns (R7) to +0.448 ns; revision B's fell from +0.201 ns (BR4) to +0.051 ns, since its ECO stage now repairs only failing setup (runs, Release 1.1). The `clk` tree stays the stock tree, since trunks of placed buffers were tried and none beat it (runs, Clock trunk for clk). Its mean arrival at ss rose from 3.73 ns (R7) to 4.09 ns, and in revision B from 3.98 ns to 4.60 ns. `make signoff` now runs two jobs side by side.
 - **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 2e3d906 in 20 min 48 s, at the lowest priority beside the release run.
 - **Known limitations:**
-  - Revision B closes with little margin: setup +0.051 ns at ss, and its worst clock pin slews 147 ps at tt against the limit of 150 ps, 3 ps of margin where release 1.0 left 2 ps. The margin that was wanted there was not made.
-  - Revision B's port skew is 0.369 ns at ss against 0.5 ns (0.235 ns in 1.0).
+  - Revision B closes with little setup margin: +0.054 ns at ss. Its worst clock pin slews 134 ps at tt (16 ps of margin), after its ECO stage upsized four clock buffers.
+  - In the base and revision A1, six clock gates of the pairing rows slew 159 to 162 ps at tt on their clock pins, over 150 ps. Sign-off's slew check counts register clock pins only and passes; `scripts/gate_clock_slew.tcl` on R13 shows them. The base is released, so they stay.
+  - Revision B's port skew is 0.372 ns at ss against 0.5 ns (0.235 ns in 1.0).
   - Revision B's ECO stage leaves no setup margin for a later metal revision of B: it repairs only failing setup, since the repair of its margin lost 0.46 ns on BP12 (runs, Release 1.1). The base keeps its margin of 0.10 ns.
   - Sign-off's DRC did not check density; the GDS has no metal fill. The SRAM has a typical timing view only, so paths into and out of the banks at ss and ff, the SRAM share of the power and the static drop are estimates.
   - OpenSTA reads the hand-off models' output arcs with early and late swapped (integration notes, Timing views against sign-off).
-  - In the release hand-offs, two output hold arcs of `pair_data` at ss in the base's models and one in revision A1's are optimistic by 1 ps at most against sign-off; the cause was not traced (integration notes, Timing views against sign-off).
+  - The hand-off models keep a guard of 5 ps against the layout tool's timer, which read `pair_data[12]` clock-to-output at ss 2.6 ps later than sign-off; with it no compared arc is optimistic. The integration notes' table of the residual still describes the earlier run.
   - The clock trees' insertion delay was not cut (runs, Clock trunk for clk).
   - Capture mode is timed; no test patterns were generated.
   - Revision B's inner edge for negative bend waits for approval outside the project (design review, DR-18).
