@@ -314,3 +314,29 @@ Differences from release 1.0
   equal.
 * The release run took 85.7 minutes for three levels in two jobs, where
   release 1.0's two levels took about 100 minutes side by side by hand.
+
+Pass 6, the release run (commit 5502854, ``--release``)
+-------------------------------------------------------
+
+After pass 5, the hand-off models' guard rose to 5 ps (4267e29), and revision
+B's ECO stage upsizes the clock buffer ahead of any clock pin above 135 ps at
+tt (b4c767a, 85e68b6), which gives layout BP15. A clean clone of 5502854 with
+an empty ``build/`` ran ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=6`` in 38 min 43 s (2,323 s, on a faster machine than pass 5),
+exit 0, beside the landing check (``.ci/run`` on a clean clone of 5502854,
+passed in 590 s).
+
+* R13, base on P12 (DEF ``9ab6b7a6...``, GDS ``d80c45db...``, as pass 5):
+  SIGNOFF PASS, 31 checks passed.
+* AR8, revision A1 on AP13 (DEF ``fb825b74...``, GDS ``a89bf38a...``, as
+  pass 5): SIGNOFF PASS, 32 checks passed, ``frozen`` 8 of 8.
+* BR15, revision B on BP15 (DEF
+  ``28b4fd20f2a7205b954d252a7707d75e2b42b1ac43c2a46bceed68ff65108186``, GDS
+  ``7194e12cdf22062303eaaa758455bc36aa9035ddfee6717c3e652b0e15e5aa3f``):
+  SIGNOFF PASS, 32 checks passed, ``frozen`` 3 of 3; setup +0.054 ns at ss,
+  hold +0.084 ns at ff, clock-pin slew 134 ps at tt, port skew 0.372 ns.
+
+``scripts/compare_arcs.py`` on the three hand-off folders of this run
+(227 s) found 0 optimistic arcs in each. ``scripts/gate_clock_slew.tcl``
+found 6 of 51 clock gates above 150 ps at tt in R13 and AR8 (worst 161.8 ps,
+``gen_row[7].u_row.u_projection_gate``) and none in BR15.
