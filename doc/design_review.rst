@@ -363,7 +363,7 @@ A reading of release 1.0 found six gaps, taken up in release 1.1.
      - The models are derated and held against the session's port paths,
        and every port group is compared at every corner (integration notes,
        Timing views against sign-off).
-     - ``scripts/compare_arcs.py`` on the three release hand-offs: 2 arcs of the base and 1 of A1 optimistic by 1 ps at most, cause not traced (integration notes)
+     - ``scripts/compare_arcs.py`` on the three hand-offs of release run pass 6 (R13, AR8, BR15): 0 optimistic arcs, with a guard of 5 ps for the layout tool's timer reading ``pair_data[12]`` 2.6 ps later than sign-off (runs, Release 1.1)
    * - RF-4
      - The ``clk`` tree inserts 3.73 ns (base) and 3.98 ns (revision B) at
        ss, and a trunk from the south port was proposed to cut it.

@@ -765,6 +765,36 @@ BR6 and BR7.
      - 0
      - 544,486
      - `release 1.1`_, SIGNOFF PASS, 31 passed
+   * - R13
+     - 5502854 (clean clone)
+     - sign-off of P12, release bars
+     - +0.448
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, pass 6, SIGNOFF PASS, 31 passed
+   * - AR8
+     - 5502854 (clean clone)
+     - sign-off of AP13, release bars
+     - +0.447
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, pass 6, SIGNOFF PASS, 32 passed
+   * - BR15
+     - 5502854 (clean clone)
+     - sign-off of BP15, release bars
+     - +0.054
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 544,486
+     - `release 1.1`_, pass 6, SIGNOFF PASS, 32 passed
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst

@@ -42,8 +42,8 @@ Revision A1's own targets come from sign-off's `frozen` check of AR8 against the
 
 - **Commit:** 5502854. Its layouts are P12 (base, DEF sha256 9ab6b7a6...), BP15 (revision B, 28b4fd20...) and AP13 (revision A1), with the DEF digests in `runs/release_1_1.rst`. `eco/a1_base.sha256` holds P12's, and A1's stage stops on any other base.
 - **Holds:** everything of release 1.0, plus the spare cells (design plan, Spare cells), revision A1 as `eco/a1_rtl.patch`, `eco/a1_bench.patch` and the metal script `eco/a1_metal.tcl` with its sign-off configuration and `make a1-<target>`, the lane mask in revision B, the capture mode's constraints, and the hand-off folders of all three levels (`make handoff`, `make revb-handoff`, `make a1-handoff`; A1's also holds sign-off's `frozen` lines).
-- **Differences from 1.0:** the base's die and pins are unchanged, and so is its function apart from the revision number's tie cells. The spares add 529 cells (5,164 um2, about 0.3 points of utilization). The base's setup slack at ss rose from +0.121 ns (R7) to +0.448 ns; revision B's fell from +0.201 ns (BR4) to +0.051 ns, since its ECO stage now repairs only failing setup (runs, Release 1.1). The `clk` tree stays the stock tree, since trunks of placed buffers were tried and none beat it (runs, Clock trunk for clk). Its mean arrival at ss rose from 3.73 ns (R7) to 4.09 ns, and in revision B from 3.98 ns to 4.60 ns. `make signoff` now runs two jobs side by side.
-- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 2e3d906 in 20 min 48 s, at the lowest priority beside the release run.
+- **Differences from 1.0:** the base's die and pins are unchanged, and so is its function apart from the revision number's tie cells. The spares add 529 cells (5,164 um2, about 0.3 points of utilization). The base's setup slack at ss rose from +0.121 ns (R7) to +0.448 ns; revision B's fell from +0.201 ns (BR4) to +0.054 ns (BR15), since its ECO stage now repairs only failing setup (runs, Release 1.1). The `clk` tree stays the stock tree, since trunks of placed buffers were tried and none beat it (runs, Clock trunk for clk). Its mean arrival at ss rose from 3.73 ns (R7) to 4.09 ns, and in revision B from 3.98 ns to 4.60 ns. `make signoff` now runs two jobs side by side.
+- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 5502854 in 9 min 50 s, at the lowest priority beside the release run.
 - **Known limitations:**
   - Revision B closes with little setup margin: +0.054 ns at ss. Its worst clock pin slews 134 ps at tt (16 ps of margin), after its ECO stage upsized four clock buffers.
   - In the base and revision A1, six clock gates of the pairing rows slew 159 to 162 ps at tt on their clock pins, over 150 ps. Sign-off's slew check counts register clock pins only and passes; `scripts/gate_clock_slew.tcl` on R13 shows them. The base is released, so they stay.
