@@ -25,19 +25,20 @@ adds the lane mask. Revision B adds the wide window and the same lane mask.
      - state
    * - base
      - P12
-     - R12
+     - R13
      - SIGNOFF PASS with the release bars
    * - A1
      - AP13
-     - AR7
+     - AR8
      - SIGNOFF PASS with the release bars; ``frozen`` against P12 passes 8 of 8 items
    * - B
-     - BP13
-     - BR11
-     - SIGNOFF PASS with the release bars
+     - BP15
+     - BR15
+     - SIGNOFF PASS with the release bars; ``frozen`` against P12 (outline, pins and pin order of P12) passes 3 of 3 items
 
-The three runs judged layouts that ``make signoff`` built from one clean
-checkout of release 1.1 (README, Release 1.1; runs, Release 1.1). Release
+The three runs judged layouts that ``make signoff SIGNOFF_FLAGS=--release``
+built from one clean checkout of release 1.1, commit 5502854 (README, Release
+1.1; runs, Release 1.1, pass 6). Release
 1.0's layouts P6 and BP7, signed off in runs R7 and BR4, carry no spare cells
 and are replaced. Figures below name the layout and run they come from.
 
@@ -371,8 +372,13 @@ We therefore hold every port check and clock-to-output table against the
 session's own worst path of that port, edge and clock, counted from the clock
 pin. The table is read at the slews that the path had at the clock and data
 pins, and at the pin's capacitance plus the SDC's load. A setup check or a
-late delay is raised to at least the session's figure plus 2 ps, and an early
-delay is lowered to at most the figure less 2 ps. A hold check is raised in
+late delay is raised to at least the session's figure plus a guard of 5 ps,
+and an early delay is lowered to at most the figure less 5 ps. The guard
+covers report rounding and the difference between the session's timer and
+sign-off's: on P12 the session read the clock-to-output of ``pair_data[12]``
+at ss 2.6 ps later than sign-off, 1.1 ps of it in the clock port's driver
+and the rest in the output buffer, and the guard of 2 ps used before
+release 1.1 left that hold arc 1 ps optimistic. A hold check is raised in
 the same way, with the delay from the pin counted short by the input driver's
 own delay, which covers any split of a port net between driver and wire. A
 table is moved as a whole, and one that already lies on the safe side stays.
@@ -420,8 +426,9 @@ reports each port's worst path of each edge. The session reads sign-off's
 libraries, the hand-off's DEF and SPEF and the project's SDC with sign-off's
 variables, times with propagated clocks and on-chip variation, and reads the
 SPEF again after the SDC. Every path of sign-off's reports from or to a
-compared port must come out of that run the same to 1 ps, or the script
-stops. Each row names whether its figures come from sign-off's reports or
+compared port must come out of that run the same to 1 ps, or be beaten
+there by a worse path of the same port, edge and clock, which the model then
+follows; otherwise the script stops. Each row names whether its figures come from sign-off's reports or
 from the script's own run. For the base (P6, R7) all 23 such paths came out
 the same to 0.1 ps, and for revision B (BP7, BR4) all 18. Outside the script,
 the same session gave every one of the 36,826 endpoint slacks of R7 at each
@@ -450,14 +457,22 @@ Seven AXI inputs have no path in ``func`` (``s_axi_awaddr[1:0]``,
 each corner without a figure.
 
 The same script on release 1.1's three hand-off folders, as the release run
-(runs, Release 1.1) wrote them from P12 (R12), AP13 (AR7) and BP13 (BR11),
-found every path of sign-off's reports from or to a compared port the same in
-its own run, and three arcs optimistic: the output hold arc of
-``pair_data[12]``, falling, at ss in the base and in revision A1, by 1 ps
-(shown as -0.001 ns), and one more ``pair_data`` output hold arc at ss in the base, by
-no more than that. Revision B's models have no optimistic arc. The cause of these
-residuals was not traced in this release; a chip that times ``pair_data``
-hold at ss against these models should keep 2 ps in hand.
+of pass 5 (runs, Release 1.1) wrote them from P12 (R12), AP13 (AR7) and BP13
+(BR11) with the guard of 2 ps, found every path of sign-off's reports from or
+to a compared port the same in its own run, and three arcs optimistic by no
+more than 1 ps: the falling output hold arc of ``pair_data[12]`` at ss in the
+base and in revision A1, and one more ``pair_data`` output hold arc at ss in
+the base. The cause is the 2.6 ps by which the session's timer read that
+clock-to-output later than sign-off (above), and the guard is 5 ps since.
+On the hand-off folders of the release run (pass 6), written from P12 (R13),
+AP13 (AR8) and BP15 (BR15) with the guard of 5 ps, the script found 0
+optimistic arcs in each of the three revisions (runs, Release 1.1, pass 6).
+A repeat of that run on another machine (pass 7: R14, AR9, BR16, with the
+same DEF and GDS digests) gave the same: 0 optimistic arcs, least margins
+of +0.002 ns at ss and +0.003 to +0.004 ns at tt and ff. There A1's 22 and
+B's 28 reported port paths came out the same, and of the base's 23 all but
+``s_axi_awaddr[3]`` setup, falling, at ff, where the own run found a worse
+path (1.5014 ns against 1.4742 ns).
 
 .. list-table:: Port arcs by group, base, P6, R7
    :header-rows: 1
