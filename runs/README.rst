@@ -795,6 +795,36 @@ BR6 and BR7.
      - 0
      - 544,486
      - `release 1.1`_, pass 6, SIGNOFF PASS, 32 passed
+   * - R14
+     - ec95822 (clean clone, other machine)
+     - sign-off of P12, release bars
+     - +0.448
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, pass 7, SIGNOFF PASS, 31 passed
+   * - AR9
+     - ec95822 (clean clone, other machine)
+     - sign-off of AP13, release bars
+     - +0.447
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 528,051
+     - `release 1.1`_, pass 7, SIGNOFF PASS, 32 passed
+   * - BR16
+     - ec95822 (clean clone, other machine)
+     - sign-off of BP15, release bars
+     - +0.054
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 544,486
+     - `release 1.1`_, pass 7, SIGNOFF PASS, 32 passed
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst

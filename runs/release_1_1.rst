@@ -340,3 +340,39 @@ passed in 590 s).
 (227 s) found 0 optimistic arcs in each. ``scripts/gate_clock_slew.tcl``
 found 6 of 51 clock gates above 150 ps at tt in R13 and AR8 (worst 161.8 ps,
 ``gen_row[7].u_row.u_projection_gate``) and none in BR15.
+
+Pass 7, a repeat of the release run on another machine (commit ec95822)
+----------------------------------------------------------------------
+
+Commit ec95822 differs from 5502854 in documents only. A clean clone of it
+with an empty ``build/``, on a machine other than pass 6's, ran ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6`` from 17:42:34Z to
+18:59:51Z (77 min 17 s, 4,637 s; pass 6 took 38 min 43 s on a faster
+machine), exit 0.
+
+* R14, base on P12: SIGNOFF PASS, 31 checks passed; DEF ``9ab6b7a6...`` and
+  GDS ``d80c45db...``, as pass 6.
+* AR9, revision A1 on AP13: SIGNOFF PASS, 32 checks passed, ``frozen`` 8 of
+  8; DEF ``fb825b74...`` and GDS ``a89bf38a...``, as pass 6.
+* BR16, revision B on BP15: SIGNOFF PASS, 32 checks passed, ``frozen`` 3 of
+  3; DEF ``28b4fd20...`` and GDS ``7194e12c...``, as pass 6.
+
+Setup at ss is +0.448 ns (base), +0.447 ns (A1) and +0.054 ns (B), as in
+pass 6. ``scripts/gate_clock_slew.tcl`` on the three sign-off folders gave
+pass 6's counts: 6 of 51 gates above 150 ps at tt in the base and A1 (worst
+161.8 ps), none in B (worst 133.9 ps).
+
+``scripts/compare_arcs.py`` on the three hand-off folders (8 min 47 s) found
+0 optimistic arcs in each. The least margins are +0.002 ns at ss
+(``pair_data[12]`` output hold, falling, in the base and A1;
+``s_axi_rdata[0]`` in B), +0.003 to +0.004 ns at tt and ff. Of the paths of
+sign-off's reports from or to a compared port, A1's 22 and B's 28 came out
+of the script's own run the same to 1 ps. Of the base's 23, 22 did, and for
+``s_axi_awaddr[3]`` setup, falling, at ff the own run found a worse path
+(1.5014 ns against the reported 1.4742 ns), which the script accepts and the
+model follows. Pass 5 read the same layout P12, and its note above says
+that every reported path came out the same; that note was not checked again
+and may have missed this row.
+
+``make revb-doc-picture`` in this clone drew ``doc/layout_revb.png`` from
+BP15.

@@ -4,11 +4,11 @@
 
 <img src="doc/layout.png" alt="routed layout of the base revision, P12" width="420">
 
-The base revision's routed layout P12 (the eight SRAM banks in a north and a south row of four, the pairing band across the middle, and channels between the banks), drawn by `make doc-picture`. Revision A1's layout AP13 is in `doc/layout_a1.png` and revision B's BP14 (BP15 less one diode) in `doc/layout_revb.png`.
+The base revision's routed layout P12 (the eight SRAM banks in a north and a south row of four, the pairing band across the middle, and channels between the banks), drawn by `make doc-picture`. Revision A1's layout AP13 is in `doc/layout_a1.png` and revision B's BP15 in `doc/layout_revb.png` (drawn in the repeat of the release run, pass 7).
 
 ## Status
 
-**Release 1.1 is commit 5502854, signed off at all three levels.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 38 min 43 s and gave SIGNOFF PASS with the release bars at every level: the base in run R13 on layout P12, revision B in BR15 on BP15 and revision A1 in AR8 on AP13. `scripts/compare_arcs.py` on the three hand-offs of that run found 0 optimistic arcs. Commit 726296f, the earlier release run of 1.1 (R12, AR7, BR11 on BP13), is replaced: BP15 adds four larger clock buffers to BP13 for clock-pin slew margin. The release holds spare cells in both layouts, revision A1 (the base's first metal revision, which adds the lane mask by metal alone), the lane mask in revision B, the scan capture mode in every sign-off configuration, the equivalence proof of every final netlist inside `make signoff`, timing models that no compared arc finds more optimistic than sign-off, and a GDS merge that repeats byte for byte. `signoff/pending` is empty. Release 1.0 (commit a31080b) is replaced.
+**Release 1.1 is commit 5502854, signed off at all three levels.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 38 min 43 s and gave SIGNOFF PASS with the release bars at every level: the base in run R13 on layout P12, revision B in BR15 on BP15 and revision A1 in AR8 on AP13. `scripts/compare_arcs.py` on the three hand-offs of that run found 0 optimistic arcs. Commit 726296f, the earlier release run of 1.1 (R12, AR7, BR11 on BP13), is replaced: BP15 adds four larger clock buffers to BP13 for clock-pin slew margin. The release holds spare cells in both layouts, revision A1 (the base's first metal revision, which adds the lane mask by metal alone), the lane mask in revision B, the scan capture mode in every sign-off configuration, the equivalence proof of every final netlist inside `make signoff`, timing models that no compared arc finds more optimistic than sign-off, and a GDS merge that repeats byte for byte. `signoff/pending` is empty. A repeat of the release run on another machine, from a clean clone of ec95822 (documents only since 5502854), gave SIGNOFF PASS at every level with the same three DEF and GDS digests in 77 min 17 s (R14, AR9, BR16; runs, Release 1.1, pass 7). Release 1.0 (commit a31080b) is replaced.
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ Revision A1's own targets come from sign-off's `frozen` check of AR8 against the
   - Revision B's ECO stage leaves no setup margin for a later metal revision of B: it repairs only failing setup, since the repair of its margin lost 0.46 ns on BP12 (runs, Release 1.1). The base keeps its margin of 0.10 ns.
   - Sign-off's DRC did not check density; the GDS has no metal fill. The SRAM has a typical timing view only, so paths into and out of the banks at ss and ff, the SRAM share of the power and the static drop are estimates.
   - OpenSTA reads the hand-off models' output arcs with early and late swapped (integration notes, Timing views against sign-off).
-  - The hand-off models keep a guard of 5 ps against the layout tool's timer, which read `pair_data[12]` clock-to-output at ss 2.6 ps later than sign-off; with it no compared arc is optimistic. The integration notes' table of the residual still describes the earlier run.
+  - The hand-off models keep a guard of 5 ps against the layout tool's timer, which read `pair_data[12]` clock-to-output at ss 2.6 ps later than sign-off; with it no compared arc is optimistic in the release run's hand-offs (integration notes, Timing views against sign-off).
   - The clock trees' insertion delay was not cut (runs, Clock trunk for clk).
   - Capture mode is timed; no test patterns were generated.
   - Revision B's inner edge for negative bend waits for approval outside the project (design review, DR-18).
