@@ -34,13 +34,13 @@ adds the lane mask. Revision B adds the wide window and the same lane mask.
    * - B
      - BP15
      - BR15
-     - SIGNOFF PASS with the release bars; ``frozen`` against P12 (outline, pins and pin order of P12) passes 3 of 3 items
+     - SIGNOFF PASS with the release bars; ``frozen`` against P12 (outline, pins and pin order) passes 3 of 3 items
 
 The three runs judged layouts that ``make signoff SIGNOFF_FLAGS=--release``
 built from one clean checkout of release 1.1, commit 5502854 (README, Release
-1.1; runs, Release 1.1, pass 6). Release
-1.0's layouts P6 and BP7, signed off in runs R7 and BR4, carry no spare cells
-and are replaced. Figures below name the layout and run they come from.
+1.1; runs, Release 1.1, pass 6). Release 1.0's layouts P6 and BP7, signed off
+in runs R7 and BR4, carry no spare cells and are replaced. Figures below
+name the layout and run they come from.
 
 Hand-off views
 --------------
@@ -421,19 +421,19 @@ figure less sign-off's, or sign-off's less the model's for output hold. A
 negative margin is optimistic.
 
 Sign-off's ``setup.rpt`` and ``hold.rpt`` hold only the worst paths of each
-group, so the script repeats sign-off's timing session in OpenROAD and
-reports each port's worst path of each edge. The session reads sign-off's
-libraries, the hand-off's DEF and SPEF and the project's SDC with sign-off's
-variables, times with propagated clocks and on-chip variation, and reads the
-SPEF again after the SDC. Every path of sign-off's reports from or to a
-compared port must come out of that run the same to 1 ps, or be beaten
-there by a worse path of the same port, edge and clock, which the model then
-follows; otherwise the script stops. Each row names whether its figures come from sign-off's reports or
-from the script's own run. For the base (P6, R7) all 23 such paths came out
+group, so the script repeats sign-off's timing session in OpenROAD and reports
+each port's worst path of each edge. The session reads sign-off's libraries,
+the hand-off's DEF and SPEF and the project's SDC with sign-off's variables,
+times with propagated clocks and on-chip variation, and reads the SPEF again
+after the SDC. Every path of sign-off's reports from or to a compared port
+must come out of that run the same to 1 ps, or be beaten there by a worse path
+of the same port, edge and clock, which the model then follows; otherwise the
+script stops. Each row names whether its figures come from sign-off's reports
+or from the script's own run. For the base (P6, R7) all 23 such paths came out
 the same to 0.1 ps, and for revision B (BP7, BR4) all 18. Outside the script,
-the same session gave every one of the 36,826 endpoint slacks of R7 at each
-of the three corners, setup and hold, with the same start, equal to the slack
-in sign-off's own records (``sta.tsv``) to 1e-6 ns.
+the same session gave every one of the 36,826 endpoint slacks of R7 at each of
+the three corners, setup and hold, with the same start, equal to the slack in
+sign-off's own records (``sta.tsv``) to 1e-6 ns.
 
 Read in this way, the release models of P6 were optimistic on 1,854 of their
 4,008 arcs. The output arcs were optimistic by 0.21 to 0.27 ns at ss, 0.12 to
@@ -458,9 +458,8 @@ each corner without a figure.
 
 The same script on release 1.1's three hand-off folders, as the release run
 of pass 5 (runs, Release 1.1) wrote them from P12 (R12), AP13 (AR7) and BP13
-(BR11) with the guard of 2 ps, found every path of sign-off's reports from or
-to a compared port the same in its own run, and three arcs optimistic by no
-more than 1 ps: the falling output hold arc of ``pair_data[12]`` at ss in the
+(BR11) with the guard of 2 ps, found three arcs optimistic by no more than
+1 ps: the falling output hold arc of ``pair_data[12]`` at ss in the
 base and in revision A1, and one more ``pair_data`` output hold arc at ss in
 the base. The cause is the 2.6 ps by which the session's timer read that
 clock-to-output later than sign-off (above), and the guard is 5 ps since.
@@ -472,7 +471,9 @@ same DEF and GDS digests) gave the same: 0 optimistic arcs, least margins
 of +0.002 ns at ss and +0.003 to +0.004 ns at tt and ff. There A1's 22 and
 B's 28 reported port paths came out the same, and of the base's 23 all but
 ``s_axi_awaddr[3]`` setup, falling, at ff, where the own run found a worse
-path (1.5014 ns against 1.4742 ns).
+path (1.5014 ns against 1.4742 ns). The record of pass 5 says that every
+reported path came out the same there; it read the same layout P12, and that
+statement was not checked again.
 
 .. list-table:: Port arcs by group, base, P6, R7
    :header-rows: 1
