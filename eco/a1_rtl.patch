@@ -77,7 +77,7 @@
    logic                                         aligned;
    logic [BX_W-1:0]                              crossing;
    logic                                         phase;
-@@ -134,6 +135,7 @@
+@@ -135,6 +136,7 @@
      .s_axi_rdata       (s_axi_rdata),
      .s_axi_rresp       (s_axi_rresp),
      .config_values     (config_values),
@@ -85,7 +85,7 @@
      .aligned           (aligned),
      .late_events       (late_events),
      .excess_events     (excess_events),
-@@ -180,6 +182,7 @@
+@@ -182,6 +184,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[0]),
@@ -93,7 +93,7 @@
      .pin_stub      (stub_data[15:0]),
      .pin_crossing  (stub_bx[6:0]),
      .stub_valid    (lane_valid[0]),
-@@ -191,6 +194,7 @@
+@@ -193,6 +196,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[1]),
@@ -101,7 +101,7 @@
      .pin_stub      (stub_data[31:16]),
      .pin_crossing  (stub_bx[13:7]),
      .stub_valid    (lane_valid[1]),
-@@ -202,6 +206,7 @@
+@@ -204,6 +208,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[2]),
@@ -109,7 +109,7 @@
      .pin_stub      (stub_data[47:32]),
      .pin_crossing  (stub_bx[20:14]),
      .stub_valid    (lane_valid[2]),
-@@ -213,6 +218,7 @@
+@@ -215,6 +220,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[3]),
@@ -117,7 +117,7 @@
      .pin_stub      (stub_data[63:48]),
      .pin_crossing  (stub_bx[27:21]),
      .stub_valid    (lane_valid[3]),
-@@ -224,6 +230,7 @@
+@@ -226,6 +232,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[4]),
@@ -125,7 +125,7 @@
      .pin_stub      (stub_data[79:64]),
      .pin_crossing  (stub_bx[34:28]),
      .stub_valid    (lane_valid[4]),
-@@ -235,6 +242,7 @@
+@@ -237,6 +244,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[5]),
@@ -133,7 +133,7 @@
      .pin_stub      (stub_data[95:80]),
      .pin_crossing  (stub_bx[41:35]),
      .stub_valid    (lane_valid[5]),
-@@ -246,6 +254,7 @@
+@@ -248,6 +256,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[6]),
@@ -141,7 +141,7 @@
      .pin_stub      (stub_data[111:96]),
      .pin_crossing  (stub_bx[48:42]),
      .stub_valid    (lane_valid[6]),
-@@ -257,6 +266,7 @@
+@@ -259,6 +268,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[7]),

@@ -135,9 +135,9 @@
    input  logic [NUM_ROWS-1:0][NUM_LANES-1:0]              row_flags,
 +  input  logic [NUM_ROWS-1:0][NUM_LANES-1:0]              row_wide_flags,    // flags of the wide window alone
    input  logic [BX_W-1:0]                                 select_crossing,
+   input  logic [CYCLE_W-1:0]                              select_read_cycle,
    input  logic [3:0]                                      select_first_row,
- 
-@@ -239,33 +240,45 @@
+@@ -240,33 +241,45 @@
  
    // FLAG GATHER
    logic [NUM_ROWS-1:0][NUM_LANES-1:0] gathered;
@@ -185,7 +185,7 @@
      end
    end
  
-@@ -306,6 +319,7 @@
+@@ -307,6 +320,7 @@
    logic [1:0]                pick_second;
    logic [1:0][3:0]           next_row;
    logic [1:0][2:0]           next_lane;
@@ -193,7 +193,7 @@
  
    assign valid_pick[0] = |scan_any;
    assign valid_pick[1] = |(scan_same_row | scan_next_row);
-@@ -319,9 +333,11 @@
+@@ -320,9 +334,11 @@
      for (int pick = 0; pick < 2; pick++) begin
        next_row[pick] = row_index(pick_row_one_hot[pick]);
        next_lane[pick] = '0;
@@ -205,23 +205,23 @@
          end
        end
      end
-@@ -333,6 +349,7 @@
-   logic [1:0]      pick_valid;
-   logic [1:0][3:0] pick_row;
-   logic [1:0][2:0] pick_lane;
-+  logic [1:0]      pick_wide;
-   logic            pick_word;
-   logic            pick_first;
-   logic [BX_W-1:0] pick_crossing;
-@@ -355,6 +372,7 @@
+@@ -334,6 +350,7 @@
+   logic [1:0]         pick_valid;
+   logic [1:0][3:0]    pick_row;
+   logic [1:0][2:0]    pick_lane;
++  logic [1:0]         pick_wide;
+   logic               pick_word;
+   logic               pick_first;
+   logic [BX_W-1:0]    pick_crossing;
+@@ -357,6 +374,7 @@
    always_ff @(posedge clk) begin
      pick_row <= next_row;
      pick_lane <= next_lane;
 +    pick_wide <= next_wide;
      pick_word <= !phase;
      pick_crossing <= select_crossing;
-   end
-@@ -423,7 +441,7 @@
+     pick_read_cycle <= select_read_cycle;
+@@ -427,7 +445,7 @@
        next_record[pick].outer_slot = {pick_word, pick_lane[pick][0]};
        next_record[pick].inner_stub = {inner, 5'b0};
        next_record[pick].delta = 15'(outer) - 15'(inner) - 15'(signed'(frame_offset[inner_quarter][outer_quarter]));
@@ -232,7 +232,7 @@
  
 --- a/rtl/pair_queue.sv
 +++ b/rtl/pair_queue.sv
-@@ -345,6 +345,7 @@
+@@ -351,6 +351,7 @@
    assign unused_config = ^{config_values.enable, config_values.half_match, config_values.ring_offset,
                             config_values.neighbors, config_values.shift_a, config_values.shift_a_en,
                             config_values.shift_b, config_values.shift_b_en, config_values.win_base,
@@ -475,7 +475,7 @@
    localparam int PAIR_W       = 48;
    localparam int OFFSET_MIN   = 2;
    localparam int OFFSET_MAX   = 126;
-@@ -37,6 +38,9 @@
+@@ -38,6 +39,9 @@
      logic                          shift_b_en;
      logic [7:0]                    win_base;
      logic [2:0]                    win_shift;
@@ -485,7 +485,7 @@
      logic [NUM_QUARTERS-1:0][12:0] origin;         // quarter origin, half-strips
      logic [15:0]                   pt_scale;
      logic [7:0]                    phi_pitch;
-@@ -53,7 +57,7 @@
+@@ -55,7 +59,7 @@
      logic [1:0]              outer_slot;
      logic [STUB_W-1:0]       inner_stub;
      logic signed [14:0]      delta;             // outer minus inner position, common frame
@@ -547,7 +547,7 @@
    logic                                         aligned;
    logic [BX_W-1:0]                              crossing;
    logic                                         phase;
-@@ -93,8 +94,10 @@
+@@ -94,8 +95,10 @@
    logic [NUM_LANES-1:0]                         late_event;
    logic [NUM_LANES-1:0]                         excess_event;
    logic [NUM_LANES-1:0][31:0]                   read_data;
@@ -558,7 +558,7 @@
    logic [1:0]                                   record_valid;
    spf_record_t [1:0]                            record;
    logic [3:0]                                   late_events;
-@@ -134,6 +137,7 @@
+@@ -135,6 +138,7 @@
      .s_axi_rdata       (s_axi_rdata),
      .s_axi_rresp       (s_axi_rresp),
      .config_values     (config_values),
@@ -566,7 +566,7 @@
      .aligned           (aligned),
      .late_events       (late_events),
      .excess_events     (excess_events),
-@@ -180,6 +184,7 @@
+@@ -182,6 +186,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[0]),
@@ -574,7 +574,7 @@
      .pin_stub      (stub_data[15:0]),
      .pin_crossing  (stub_bx[6:0]),
      .stub_valid    (lane_valid[0]),
-@@ -191,6 +196,7 @@
+@@ -193,6 +198,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[1]),
@@ -582,7 +582,7 @@
      .pin_stub      (stub_data[31:16]),
      .pin_crossing  (stub_bx[13:7]),
      .stub_valid    (lane_valid[1]),
-@@ -202,6 +208,7 @@
+@@ -204,6 +210,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[2]),
@@ -590,7 +590,7 @@
      .pin_stub      (stub_data[47:32]),
      .pin_crossing  (stub_bx[20:14]),
      .stub_valid    (lane_valid[2]),
-@@ -213,6 +220,7 @@
+@@ -215,6 +222,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[3]),
@@ -598,7 +598,7 @@
      .pin_stub      (stub_data[63:48]),
      .pin_crossing  (stub_bx[27:21]),
      .stub_valid    (lane_valid[3]),
-@@ -224,6 +232,7 @@
+@@ -226,6 +234,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[4]),
@@ -606,7 +606,7 @@
      .pin_stub      (stub_data[79:64]),
      .pin_crossing  (stub_bx[34:28]),
      .stub_valid    (lane_valid[4]),
-@@ -235,6 +244,7 @@
+@@ -237,6 +246,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[5]),
@@ -614,7 +614,7 @@
      .pin_stub      (stub_data[95:80]),
      .pin_crossing  (stub_bx[41:35]),
      .stub_valid    (lane_valid[5]),
-@@ -246,6 +256,7 @@
+@@ -248,6 +258,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[6]),
@@ -622,7 +622,7 @@
      .pin_stub      (stub_data[111:96]),
      .pin_crossing  (stub_bx[48:42]),
      .stub_valid    (lane_valid[6]),
-@@ -257,6 +268,7 @@
+@@ -259,6 +270,7 @@
      .clk           (clk),
      .rst_n         (core_reset_n),
      .pin_valid     (stub_valid[7]),
@@ -630,7 +630,7 @@
      .pin_stub      (stub_data[127:112]),
      .pin_crossing  (stub_bx[55:49]),
      .stub_valid    (lane_valid[7]),
-@@ -442,7 +454,7 @@
+@@ -444,7 +456,7 @@
    );
  
    // BANKS
@@ -639,7 +639,7 @@
      .clk            (clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
-@@ -455,10 +467,11 @@
+@@ -457,10 +469,11 @@
      .fetch_crossing (fetch_crossing[0]),
      .fetch_count    (fetch_count[0]),
      .read_data      (read_data[0]),
@@ -652,7 +652,7 @@
      .clk            (clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
-@@ -471,10 +484,11 @@
+@@ -473,10 +486,11 @@
      .fetch_crossing (fetch_crossing[1]),
      .fetch_count    (fetch_count[1]),
      .read_data      (read_data[1]),
@@ -665,7 +665,7 @@
      .clk            (clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
-@@ -487,10 +501,11 @@
+@@ -489,10 +503,11 @@
      .fetch_crossing (fetch_crossing[2]),
      .fetch_count    (fetch_count[2]),
      .read_data      (read_data[2]),
@@ -678,7 +678,7 @@
      .clk            (clk),
      .rst_n          (core_reset_n),
      .scan_en        (scan_en),
-@@ -503,6 +518,7 @@
+@@ -505,6 +520,7 @@
      .fetch_crossing (fetch_crossing[3]),
      .fetch_count    (fetch_count[3]),
      .read_data      (read_data[3]),
@@ -686,7 +686,7 @@
      .read_occupied  (read_occupied[3])
    );
  
-@@ -519,6 +535,7 @@
+@@ -521,6 +537,7 @@
      .fetch_crossing (fetch_crossing[4]),
      .fetch_count    (fetch_count[4]),
      .read_data      (read_data[4]),
@@ -694,7 +694,7 @@
      .read_occupied  (read_occupied[4])
    );
  
-@@ -535,6 +552,7 @@
+@@ -537,6 +554,7 @@
      .fetch_crossing (fetch_crossing[5]),
      .fetch_count    (fetch_count[5]),
      .read_data      (read_data[5]),
@@ -702,7 +702,7 @@
      .read_occupied  (read_occupied[5])
    );
  
-@@ -551,6 +569,7 @@
+@@ -553,6 +571,7 @@
      .fetch_crossing (fetch_crossing[6]),
      .fetch_count    (fetch_count[6]),
      .read_data      (read_data[6]),
@@ -710,7 +710,7 @@
      .read_occupied  (read_occupied[6])
    );
  
-@@ -567,6 +586,7 @@
+@@ -569,6 +588,7 @@
      .fetch_crossing (fetch_crossing[7]),
      .fetch_count    (fetch_count[7]),
      .read_data      (read_data[7]),
@@ -718,7 +718,7 @@
      .read_occupied  (read_occupied[7])
    );
  
-@@ -605,13 +625,17 @@
+@@ -607,13 +627,17 @@
  
    // ROW CONFIGURATION
    // The window constants are copied into the core domain once, so that the
@@ -737,7 +737,7 @@
    logic                                     row_half_match;
    logic [NUM_QUARTERS-1:0][NUM_QUARTERS-1:0] row_neighbors;
  
-@@ -622,14 +646,17 @@
+@@ -624,14 +648,17 @@
      row_shift_b_en <= config_values.shift_b_en;
      row_win_base <= config_values.win_base;
      row_win_shift <= config_values.win_shift;
@@ -758,7 +758,7 @@
    logic [NUM_QUARTERS-1:0][NUM_QUARTERS-1:0][13:0] frame_offset;
  
    for (genvar inner = 0; inner < NUM_QUARTERS; inner++) begin : gen_frame_inner
-@@ -644,6 +671,46 @@
+@@ -646,6 +673,46 @@
      end
    end
  
@@ -805,7 +805,7 @@
    // PAIRING ROWS
    for (genvar row = 0; row < NUM_ROWS; row++) begin : gen_row
      localparam int QUARTER = row % NUM_QUARTERS;
-@@ -663,15 +730,18 @@
+@@ -665,15 +732,18 @@
        .shift_b_en     (row_shift_b_en),
        .win_base       (row_win_base),
        .win_shift      (row_win_shift),
@@ -827,12 +827,13 @@
      );
    end
  
-@@ -685,9 +755,10 @@
+@@ -687,10 +757,11 @@
      .phase            (phase),
      .ring_clear       (ring_clear),
      .row_flags        (row_flags),
 +    .row_wide_flags   (row_wide_flags),
      .select_crossing  (select_crossing),
+     .select_read_cycle(select_read_cycle),
      .select_first_row (select_first_row),
 -    .inner_data       (read_data[NUM_QUARTERS-1:0]),
 +    .inner_data       (read_copy),

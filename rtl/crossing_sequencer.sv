@@ -27,8 +27,9 @@ module crossing_sequencer
   output logic [BX_W-1:0]                  inner_fetch_crossing,
   output logic                             outer_fetch,
   output logic [BX_W-1:0]                  outer_fetch_crossing,
-  output logic [BX_W-1:0]                  read_crossing,
+  output logic [CYCLE_W-1:0]               cycle_count,          // free-running, for the age of records
   output logic [BX_W-1:0]                  select_crossing,      // crossing of the selector's picks
+  output logic [CYCLE_W-1:0]               select_read_cycle,    // cycle count in cycle 0 of that read
   output logic [3:0]                       select_first_row,
 
   // EVENTS
@@ -107,9 +108,14 @@ module crossing_sequencer
   end
 
   // READ SCHEDULE
+  localparam int SELECT_CYCLE = 6;
+
   // The inner count of crossing c is fetched in phase 1 of internal crossing
   // c + R - 1 and the outer count two cycles later. The crossing number then
-  // travels with the read, one stage per crossing.
+  // travels with the read, one stage per crossing. A misalignment cancels the
+  // outer fetch of the inner fetch in its cycle: the ring clear that it starts
+  // drops that read, and the outer fetch would clear the count of a stub that
+  // the new alignment stores in the pulse's cycle.
   logic            outer_pending;
   logic [BX_W-1:0] read_stage_1;
   logic [BX_W-1:0] read_stage_2;
@@ -122,13 +128,12 @@ module crossing_sequencer
       outer_fetch <= 1'b0;
     end else begin
       inner_fetch <= next_phase & next_store_enable;
-      outer_pending <= inner_fetch;
+      outer_pending <= inner_fetch & !misaligned;
       outer_fetch <= outer_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_crossing <= next_crossing - ring_offset;
     inner_fetch_crossing <= next_crossing + BX_W'(1) - ring_offset;
     if (phase) begin
       outer_fetch_crossing <= inner_fetch_crossing;
@@ -138,6 +143,22 @@ module crossing_sequencer
     end else begin
       select_crossing <= read_stage_3;
       select_first_row <= 4'(read_stage_3 % BX_W'(NUM_ROWS));
+      select_read_cycle <= cycle_count - CYCLE_W'(SELECT_CYCLE);
+    end
+  end
+
+  // AGE OF RECORDS
+  // A record is dated by the cycle count in cycle 0 of its read, and the
+  // count runs on whatever RING_OFFSET, the alignment or ENABLE do, so a
+  // record's age counts the cycles since its own read. Cycle 0 of the read of
+  // crossing c is the phase-0 cycle of internal crossing c + R, one cycle
+  // after the inner fetch, and select_crossing is loaded at the end of cycle
+  // SELECT_CYCLE of that read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + CYCLE_W'(1);
     end
   end
 

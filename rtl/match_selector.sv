@@ -13,6 +13,7 @@ module match_selector
   // FLAGS AND SCHEDULE
   input  logic [NUM_ROWS-1:0][NUM_LANES-1:0]              row_flags,
   input  logic [BX_W-1:0]                                 select_crossing,
+  input  logic [CYCLE_W-1:0]                              select_read_cycle,
   input  logic [3:0]                                      select_first_row,
 
   // STUBS
@@ -330,13 +331,14 @@ module match_selector
   // PICK REGISTERS
   // Word 0 is picked in phase 1 and word 1 in phase 0. A word 1 pick is first
   // of its crossing only if word 0 gave none.
-  logic [1:0]      pick_valid;
-  logic [1:0][3:0] pick_row;
-  logic [1:0][2:0] pick_lane;
-  logic            pick_word;
-  logic            pick_first;
-  logic [BX_W-1:0] pick_crossing;
-  logic            word_0_picked;
+  logic [1:0]         pick_valid;
+  logic [1:0][3:0]    pick_row;
+  logic [1:0][2:0]    pick_lane;
+  logic               pick_word;
+  logic               pick_first;
+  logic [BX_W-1:0]    pick_crossing;
+  logic [CYCLE_W-1:0] pick_read_cycle;
+  logic               word_0_picked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -357,6 +359,7 @@ module match_selector
     pick_lane <= next_lane;
     pick_word <= !phase;
     pick_crossing <= select_crossing;
+    pick_read_cycle <= select_read_cycle;
   end
 
   // MATCH COUNT
@@ -416,6 +419,7 @@ module match_selector
       inner_quarter = pick_row[pick][1:0];
       outer_quarter = pick_lane[pick][2:1];
       next_record[pick].bx = pick_crossing;
+      next_record[pick].read_cycle = pick_read_cycle;
       next_record[pick].first = pick == 0 ? pick_first : 1'b0;
       next_record[pick].inner_quarter = inner_quarter;
       next_record[pick].inner_slot = pick_row[pick][3:2];

@@ -9,7 +9,7 @@ module pair_queue
   // RECORDS FROM THE SELECTOR
   input  logic [1:0]           record_valid,      // bit 0 is first in scan order
   input  spf_record_t [1:0]    record,
-  input  logic [BX_W-1:0]      read_crossing,     // crossing being read, for the stale rule
+  input  logic [CYCLE_W-1:0]   cycle_count,       // free-running, for the stale rule
 
   // PAIR OUTPUT
   output logic                 pair_valid,
@@ -27,6 +27,7 @@ module pair_queue
   // QUEUE ENTRY
   typedef struct packed {
     logic [BX_W-1:0]    bx;
+    logic [CYCLE_W-1:0] read_cycle;
     logic [1:0]         inner_quarter;
     logic [1:0]         inner_slot;
     logic [1:0]         outer_quarter;
@@ -36,10 +37,14 @@ module pair_queue
     logic               wide_only;
   } entry_t;
 
-  function automatic logic is_stale(input logic [BX_W-1:0] bx, input logic [BX_W-1:0] reading);
-    logic [BX_W-1:0] age;
-    age = reading - bx;
-    return age >= BX_W'(STALE_AGE);
+  // A record is stale from cycle STALE_CYCLES of its read on. Its age in
+  // cycles is taken modulo 2 * STALE_CYCLES; a record in the slot or at the
+  // head of the queue is dropped once stale, and every record behind the head
+  // is younger than the head, so no waiting record reaches twice that age.
+  function automatic logic is_stale(input logic [CYCLE_W-1:0] read_cycle, input logic [CYCLE_W-1:0] now);
+    logic [CYCLE_W-1:0] age;
+    age = now - read_cycle;
+    return age >= CYCLE_W'(STALE_CYCLES);
   endfunction
 
   // INCOMING RECORDS
@@ -48,6 +53,7 @@ module pair_queue
 
   for (genvar index = 0; index < 2; index++) begin : g_incoming
     assign incoming[index].bx = record[index].bx;
+    assign incoming[index].read_cycle = record[index].read_cycle;
     assign incoming[index].inner_quarter = record[index].inner_quarter;
     assign incoming[index].inner_slot = record[index].inner_slot;
     assign incoming[index].outer_quarter = record[index].outer_quarter;
@@ -84,8 +90,8 @@ module pair_queue
   logic head_stale;
 
   assign queue_empty = (queue_count == '0);
-  assign slot_stale = slot_valid & is_stale(slot_entry.bx, read_crossing);
-  assign head_stale = !queue_empty & is_stale(head_entry.bx, read_crossing);
+  assign slot_stale = slot_valid & is_stale(slot_entry.read_cycle, cycle_count);
+  assign head_stale = !queue_empty & is_stale(head_entry.read_cycle, cycle_count);
 
   // BYPASS CANDIDATES
   // A first record that meets an occupied slot is placed only once this cycle's issue is known,

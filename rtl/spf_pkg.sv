@@ -10,7 +10,8 @@ package spf_pkg;
   localparam int PAIR_W       = 48;
   localparam int OFFSET_MIN   = 2;
   localparam int OFFSET_MAX   = 126;
-  localparam int STALE_AGE    = 64;
+  localparam int CYCLE_W      = 8;      // free-running cycle count that dates each read
+  localparam int STALE_CYCLES = 128;    // a record is stale from this cycle of its read on
 
   // STUB WORD
   function automatic logic [POS_W-1:0] stub_pos(input logic [STUB_W-1:0] stub);
@@ -46,6 +47,7 @@ package spf_pkg;
   // PAIR RECORD FROM THE SELECTOR
   typedef struct packed {
     logic [BX_W-1:0]         bx;
+    logic [CYCLE_W-1:0]      read_cycle;        // cycle count in cycle 0 of the record's read
     logic                    first;             // first record of its crossing
     logic [1:0]              inner_quarter;
     logic [1:0]              inner_slot;

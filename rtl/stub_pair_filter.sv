@@ -77,8 +77,9 @@ module stub_pair_filter
   logic [BX_W-1:0]                              inner_fetch_crossing;
   logic                                         outer_fetch;
   logic [BX_W-1:0]                              outer_fetch_crossing;
-  logic [BX_W-1:0]                              read_crossing;
+  logic [CYCLE_W-1:0]                           cycle_count;
   logic [BX_W-1:0]                              select_crossing;
+  logic [CYCLE_W-1:0]                           select_read_cycle;
   logic [3:0]                                   select_first_row;
   logic [NUM_LANES-1:0]                         lane_valid;
   logic [NUM_LANES-1:0][STUB_W-1:0]             lane_stub;
@@ -163,8 +164,9 @@ module stub_pair_filter
     .inner_fetch_crossing (inner_fetch_crossing),
     .outer_fetch          (outer_fetch),
     .outer_fetch_crossing (outer_fetch_crossing),
-    .read_crossing        (read_crossing),
+    .cycle_count          (cycle_count),
     .select_crossing      (select_crossing),
+    .select_read_cycle    (select_read_cycle),
     .select_first_row     (select_first_row),
     .late_event           (late_event),
     .excess_event         (excess_event),
@@ -686,6 +688,7 @@ module stub_pair_filter
     .ring_clear       (ring_clear),
     .row_flags        (row_flags),
     .select_crossing  (select_crossing),
+    .select_read_cycle(select_read_cycle),
     .select_first_row (select_first_row),
     .inner_data       (read_data[NUM_QUARTERS-1:0]),
     .inner_occupied   (read_occupied[NUM_QUARTERS-1:0]),
@@ -704,7 +707,7 @@ module stub_pair_filter
     .config_values     (config_values),
     .record_valid      (record_valid),
     .record            (record),
-    .read_crossing     (read_crossing),
+    .cycle_count       (cycle_count),
     .pair_valid        (pair_valid),
     .pair_ready        (pair_ready),
     .pair_data         (pair_data),
