@@ -525,8 +525,11 @@ puts "metal: [llength $used] spare cells used, [llength $changed] nets changed"
 # ROUTING
 # The changed nets lose their wires and are routed again below met4. The base
 # keeps every net that a metal revision taps below met4, so no met4 wire goes
-# with them. Every other wire is fixed while the router runs, because the
-# router otherwise moves neighbours, met4 included, to make way.
+# with them. The wires of every net that reaches met4 or met5, and of the
+# clock nets, are fixed while the router runs, because the router otherwise
+# moves them to make way. Other neighbours may move on met1 to met3, which the
+# port spares need: with every wire fixed, pins of abutting spares at the port
+# could not be reached and long changed nets broke the antenna rule.
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -535,7 +538,8 @@ foreach net $changed {
 }
 set fixed {}
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"} {
+  if {[$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"
+      && ([$net getSigType] eq "CLOCK" || [llength [held_layers $net]] > 0)} {
     $net setWireType FIXED
     lappend fixed $net
   }
