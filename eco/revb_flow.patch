@@ -47,6 +47,21 @@
  
  # ROUTED REPAIR
  # Extraction reads long nets well above the global routes' estimate, so the
+--- a/flow/settings/eco.tcl
++++ b/flow/settings/eco.tcl
+@@ -2,7 +2,11 @@
+ # Small changes to the netlist or the placement moved setup slack by up to
+ # 0.3 ns between layouts, and a metal revision adds load to nets of the final
+ # layout, so the stage leaves setup a margin.
+-set eco_setup_margin 0.10     ;# ns; the stage repairs setup slack below it
++# Revision B's stage repairs setup only where it fails: on layout BP12 the
++# repair of its 0.05 ns against a margin of 0.10 reworked 626 cells, and the
++# nets it routed again took detours that left setup at -0.41 ns, by the
++# stage's own extraction and by sign-off alike.
++set eco_setup_margin 0.0      ;# ns; the stage repairs setup slack below it
+ 
+ # CLOCK PIN SLEW
+ # Sign-off holds clock pins to 150 ps at the typical corner. Where a limit is
 --- a/flow/settings/place.tcl
 +++ b/flow/settings/place.tcl
 @@ -1,5 +1,9 @@
@@ -73,28 +88,3 @@
  # ANTENNAS
  set diode_master sky130_fd_sc_hd__diode_2
  set antenna_margin 30
---- a/flow/settings/eco.tcl
-+++ b/flow/settings/eco.tcl
-@@ -2,7 +2,11 @@
- # Small changes to the netlist or the placement moved setup slack by up to
- # 0.3 ns between layouts, and a metal revision adds load to nets of the final
- # layout, so the stage leaves setup a margin.
--set eco_setup_margin 0.10     ;# ns; the stage repairs setup slack below it
-+# Revision B's stage repairs setup only where it fails: on layout BP12 the
-+# repair of its 0.05 ns against a margin of 0.10 reworked 626 cells, and the
-+# nets it routed again took detours that left setup at -0.41 ns, by the
-+# stage's own extraction and by sign-off alike.
-+set eco_setup_margin 0.0      ;# ns; the stage repairs setup slack below it
- 
- # CLOCK PIN SLEW
- # Sign-off holds clock pins to 150 ps at the typical corner. Where a limit is
-@@ -10,6 +14,8 @@
- # the next larger size, clock gates included, whose clock pins sign-off's
- # check leaves out. The base's layout is released and revision A1 changes it
- # by metal alone, so the base's stage resizes nothing.
--set eco_clock_slew_limit {}     ;# ns at the typical corner, or empty for none
-+# Revision B's worst clock pins slewed 147 ps on layout BP13, against the
-+# limit of 150 ps, so its stage keeps a tenth of the limit in hand.
-+set eco_clock_slew_limit 0.135  ;# ns at the typical corner, or empty for none
- set eco_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
- set eco_clock_rounds 4        ;# rounds of resizing, each judged on the timing it leaves

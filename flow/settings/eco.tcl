@@ -8,8 +8,9 @@ set eco_setup_margin 0.10     ;# ns; the stage repairs setup slack below it
 # Sign-off holds clock pins to 150 ps at the typical corner. Where a limit is
 # set here, the stage gives the tree's buffer ahead of any clock pin above it
 # the next larger size, clock gates included, whose clock pins sign-off's
-# check leaves out. The base's layout is released and revision A1 changes it
-# by metal alone, so the base's stage resizes nothing.
-set eco_clock_slew_limit {}     ;# ns at the typical corner, or empty for none
+# check leaves out. The worst clock pins slewed 147 ps in an earlier layout of
+# revision B and 174 ps in the base's, so the stage keeps a tenth of the limit
+# in hand.
+set eco_clock_slew_limit 0.135  ;# ns at the typical corner, or empty for none
 set eco_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set eco_clock_rounds 4        ;# rounds of resizing, each judged on the timing it leaves
