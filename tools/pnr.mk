@@ -185,9 +185,9 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def scripts/layout_picture.tcl
 	  || { tail -20 $(PNR_LOGS)/final_picture.log; exit 1; }
 
 # SRAM INPUT SLEW
-check-sram-slew: $(PNR_DIR)/6_final.def $(PNR_DIR)/parasitics/6_final/slow.spef
+check-sram-slew: $(PNR_DIR)/7_eco.def $(PNR_DIR)/parasitics/7_eco/slow.spef
 	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(PNR_SDC) \
-	  CHECK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/parasitics/6_final/slow.spef \
+	  CHECK_DEF=$(PNR_DIR)/7_eco.def CHECK_SPEF=$(PNR_DIR)/parasitics/7_eco/slow.spef \
 	  $(PNR_TOOL) -exit -threads $(CHECK_THREADS) scripts/check_sram_slew.tcl
 
 # BAND CROSSINGS
