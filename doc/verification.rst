@@ -37,6 +37,12 @@ Checks
      - every macro inside the core, on the manufacturing grid, fixed and
        clear of the others, and every supply pin on a supply net of its kind
      - the power grid itself and its IR drop
+   * - SRAM input slew
+     - ``check-sram-slew``
+     - the worst slew at ss at the input pins of every bank, in groups by
+       pin name, against the 0.5 ns that the flow holds them to, on the ECO
+       stage's layout (``7_eco.def``) with its slow parasitics
+     - the fast and typical corners
    * - scan shift
      - ``scan-shift``
      - all eight chains shift on the layout netlist, each returns its pattern

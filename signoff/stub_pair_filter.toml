@@ -65,7 +65,7 @@ needs = ["$layout/3_place.def"]
 
 [[fault]]
 name = "sram_address_slew"
-build = "tclsh tests/faults/layout_fault.tcl load_pin $layout/parasitics/6_final/slow.spef u_bank_0.u_sram.u_macro 'addr1[0]' 100"
-command = "make check-sram-slew PNR_DIR=$layout -o $layout/6_final.def -o $layout/parasitics/6_final/slow.spef"
+build = "tclsh tests/faults/layout_fault.tcl load_pin $layout/parasitics/7_eco/slow.spef u_bank_0.u_sram.u_macro 'addr1[0]' 100"
+command = "make check-sram-slew PNR_DIR=$layout -o $layout/7_eco.def -o $layout/parasitics/7_eco/slow.spef"
 says = "FAIL  addr1"
-needs = ["$layout/6_final.def", "$layout/parasitics/6_final/slow.spef"]
+needs = ["$layout/7_eco.def", "$layout/parasitics/7_eco/slow.spef"]

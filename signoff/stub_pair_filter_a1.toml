@@ -64,3 +64,10 @@ build = "tclsh tests/faults/layout_fault.tcl nudge_macro build/pnr/7_eco.def u_b
 command = "make build/a1/pnr/base.checked PNR_DIR=$layout METAL_BASE=build/pnr METAL_DIGEST=eco/a1_base.sha256"
 says = "differs from the released base"
 needs = ["build/pnr/7_eco.def"]
+
+[[fault]]
+name = "sram_address_slew"
+build = "tclsh tests/faults/layout_fault.tcl load_pin $layout/parasitics/7_eco/slow.spef u_bank_0.u_sram.u_macro 'addr1[0]' 100"
+command = "make check-sram-slew PNR_DIR=$layout -o $layout/7_eco.def -o $layout/parasitics/7_eco/slow.spef"
+says = "FAIL  addr1"
+needs = ["$layout/7_eco.def", "$layout/parasitics/7_eco/slow.spef"]
