@@ -65,7 +65,7 @@ PNR_INPUTS_7_eco       := $(PNR_COMMON) $(PNR_SDC_FILES) $(METAL_BASE)/7_eco.odb
 endif
 
 .PHONY: floorplan pdn place cts route final gds eco picture final-picture check-floorplan \
-  check-sram-slew check-final check-placed crossings doc-picture pnr-clean FORCE
+  check-sram-slew check-sram-hold check-final check-placed crossings doc-picture pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn:       $(PNR_DIR)/2_pdn.odb
@@ -189,6 +189,16 @@ check-sram-slew: $(PNR_DIR)/7_eco.def $(PNR_DIR)/parasitics/7_eco/slow.spef
 	PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) SDC_FILE=$(PNR_SDC) \
 	  CHECK_DEF=$(PNR_DIR)/7_eco.def CHECK_SPEF=$(PNR_DIR)/parasitics/7_eco/slow.spef \
 	  $(PNR_TOOL) -exit -threads $(CHECK_THREADS) scripts/check_sram_slew.tcl
+
+# SRAM READ HOLD
+# Each corner in a session of its own, with its own parasitics. Both corners
+# run before the target fails, so that the table shows both.
+check-sram-hold: $(PNR_DIR)/7_eco.def $(PNR_DIR)/parasitics/7_eco/slow.spef $(PNR_DIR)/parasitics/7_eco/fast.spef
+	status=0; for corner in slow fast; do \
+	  PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(PNR_DIR) CHECK_SDC=$(PNR_REPORT_SDC) CHECK_CORNER=$$corner \
+	    CHECK_DEF=$(PNR_DIR)/7_eco.def CHECK_SPEF=$(PNR_DIR)/parasitics/7_eco/$$corner.spef \
+	    $(PNR_TOOL) -exit -threads $(CHECK_THREADS) scripts/check_sram_hold.tcl || status=1; \
+	done; exit $$status
 
 # BAND CROSSINGS
 crossings: $(PNR_DIR)/3_place.def
