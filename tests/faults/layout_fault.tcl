@@ -72,7 +72,7 @@ switch -- $fault {
   load_pin {
     lassign [lrange $argv 2 end] instance pin factor
     set text [read_text $path]
-    regsub -all {[^A-Za-z0-9_]} [string map {. \\. [ \\[ ] \\]} $instance] {\\&} pattern
+    regsub -all {[^A-Za-z0-9_]} [string map {. \\. [ \\[ ] \\] $ \\$} $instance] {\\&} pattern
     if {![regexp -line "^\\*(\\d+) $pattern\$" $text -> index]} {
       fail "no instance $instance in the name map"
     }
