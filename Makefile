@@ -78,7 +78,7 @@ signoff:
 # A metal revision builds only its last stage on the base's layout, so the
 # stages and checks of the earlier layout stages are left out there.
 LEVEL_LAYOUT := $(if $(METAL_BASE),eco,final gds eco picture final-picture)
-LEVEL_CHECKS := $(if $(METAL_BASE),check-floorplan check-sram-slew check-final,check-floorplan check-placed check-sram-slew check-final)
+LEVEL_CHECKS := $(if $(METAL_BASE),check-floorplan check-sram-slew check-sram-hold check-final,check-floorplan check-placed check-sram-slew check-sram-hold check-final)
 
 # Within a level every step runs alone (-j1), also under make signoff.
 signoff-level:

@@ -5,8 +5,9 @@ The stub-pair filter is verified against the interface document by a
 self-checking testbench with its reference model, and its netlists and layout
 are judged by the sign-off command. We keep a few checks of our own for what
 sign-off leaves out. They follow the scan chains through a shift, look for
-unknown values at the control outputs after reset, and report the two clock
-trees side by side.
+unknown values at the control outputs after reset, report the two clock
+trees side by side, and compare the clock of each SRAM bank's read register
+with the bank's own.
 
 Checks
 ------
@@ -43,6 +44,11 @@ Checks
        pin name, against the 0.5 ns that the flow holds them to, on the ECO
        stage's layout (``7_eco.def``) with its slow parasitics
      - the fast and typical corners
+   * - SRAM read hold
+     - ``check-sram-hold``
+     - at ss and ff, the read registers of every bank clocked no later than
+       the bank's ``clk1``, on the ECO stage's layout
+     - the data path from ``dout1`` and the register's own hold time
    * - scan shift
      - ``scan-shift``
      - all eight chains shift on the layout netlist, each returns its pattern
@@ -181,6 +187,106 @@ arrival cannot be read. The make target runs it in the layout tool on its own
 database. OpenROAD runs the same script on a DEF, but it estimates the tree
 differently (about 0.4 ns later on the mean of ``clk`` at the slow corner of
 one placement), so we compare figures from one tool only.
+
+SRAM read hold
+--------------
+
+Each bank's read register (``read_data``) runs on the bank's data clock, the
+output of its clock gate ``u_data_gate``, and takes ``dout1`` at the rising
+edge of ``clk`` that also clocks port 1 of the macro. The macro's Verilog
+model makes ``dout1`` unknown a short time (``T_HOLD``) after every rising
+edge of ``clk1``, while its Liberty view gives ``dout1`` only a falling-edge
+arc from ``clk1``. The timer therefore checks hold on this path only against
+the earlier rising edge, with about 6 ns of slack, and no constraint bounds
+how much later than ``clk1`` the register's clock may arrive.
+
+``make check-sram-hold`` sets that bound. It reads the ECO stage's layout
+(``7_eco.def``) with ``constraints/func.sdc`` and propagated clocks, at ss with
+``parasitics/7_eco/slow.spef`` and at ff with ``fast.spef``, one corner in each
+session. For every bank it compares the latest arrival of the rising edge at
+the clock pins of the read registers with the earliest arrival at the macro's
+``clk1``, and fails when the difference is above the margin. The constraints'
+5% derates stay on, so the registers are taken late and ``clk1`` early, and no
+credit is given for the part of the tree that both share. The delay from
+``dout1`` to the register and the register's own hold time are not counted
+either.
+
+The margin is 0 ns. Neither view of the macro gives an output hold time, and
+the model's own source calls ``T_HOLD`` arbitrary, so we do not use it.
+
+The registers are found by name: the bank's path, ``read_data``, the bit and
+the suffix that synthesis adds. Synthesis removes the registers of bits that
+nothing reads, so the outer banks 4 to 7 keep 24 of their 32 (bits 1 to 4 and
+17 to 20 go). The check therefore wants a register for every bit of ``dout1``
+that drives a load and none for a bit that drives nothing. It also fails when
+the layout has other than eight banks, when a ``clk1`` pin is missing, when a
+register takes another clock than its bank's ``clk1`` or has no arrival, and
+when a file cannot be read.
+
+On the base layout built from commit 9301bb1 (``7_eco.def``, sha256
+5749f5b6...) every bank fails at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - bank
+     - ``clk1`` at ss (ns)
+     - register at ss (ns)
+     - difference at ss (ns)
+     - difference at ff (ns)
+   * - 0
+     - 3.636
+     - 4.200
+     - +0.564
+     - +0.180
+   * - 1
+     - 3.636
+     - 4.147
+     - +0.510
+     - +0.174
+   * - 2
+     - 3.680
+     - 4.115
+     - +0.435
+     - +0.148
+   * - 3
+     - 3.680
+     - 4.145
+     - +0.464
+     - +0.163
+   * - 4
+     - 3.748
+     - 4.238
+     - +0.490
+     - +0.172
+   * - 5
+     - 3.748
+     - 4.121
+     - +0.373
+     - +0.122
+   * - 6
+     - 3.675
+     - 4.080
+     - +0.405
+     - +0.144
+   * - 7
+     - 3.675
+     - 4.067
+     - +0.392
+     - +0.135
+
+Revision A1's layout, made by the metal stage of commit 3a0a7a2 on this base
+(sha256 29f2d2ee...), and revision B's layout of commit 9301bb1 (ccd07e7c...)
+fail in the same way, with worst banks of +0.564 ns and +0.660 ns at ss. Without the derates the
+base's differences are at most +0.172 ns at ss and +0.038 ns at ff.
+
+The fault ``sram_read_clock_late`` of each sign-off configuration multiplies by
+100 the capacitance of the clock net into ``read_data[0]`` of bank 0 in the
+slow parasitics. On the base layout it moved bank 0 from +0.564 ns to
++1.715 ns at ss, and the check failed with ``check_sram_hold: FAIL at
+ss_100C_1v60``. Sign-off wants a fault's command to pass on the clean copy,
+so this entry fails there while the layouts fail the check.
 
 Seen to fail
 ------------

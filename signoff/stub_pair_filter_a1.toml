@@ -71,3 +71,10 @@ build = "tclsh tests/faults/layout_fault.tcl load_pin $layout/parasitics/7_eco/s
 command = "make check-sram-slew PNR_DIR=$layout -o $layout/7_eco.def -o $layout/parasitics/7_eco/slow.spef"
 says = "FAIL  addr1"
 needs = ["$layout/7_eco.def", "$layout/parasitics/7_eco/slow.spef"]
+
+[[fault]]
+name = "sram_read_clock_late"
+build = "tclsh tests/faults/layout_fault.tcl load_pin $layout/parasitics/7_eco/slow.spef 'u_bank_0.read_data[0]$_DFF_P_' CLK 100"
+command = "make check-sram-hold PNR_DIR=$layout -o $layout/7_eco.def -o $layout/parasitics/7_eco/slow.spef -o $layout/parasitics/7_eco/fast.spef"
+says = "check_sram_hold: FAIL at ss_100C_1v60"
+needs = ["$layout/7_eco.def", "$layout/parasitics/7_eco/slow.spef", "$layout/parasitics/7_eco/fast.spef"]
