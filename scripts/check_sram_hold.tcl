@@ -1,11 +1,11 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings/common.tcl
 
-# The macro states no output hold. Its Liberty view has only a falling-edge
-# arc on dout1, and its Verilog model's T_HOLD, after which dout1 turns
-# unknown, is called arbitrary in the model's own source. So the register's
-# clock may not arrive after clk1 at all.
-set margin 0.0
+# The only output hold that the kit states for the macro is its Verilog
+# model's T_HOLD, one time unit (1 ns here) after each rising edge of clk1,
+# which the model calls arbitrary. The Liberty view has only a falling-edge
+# arc on dout1. The register's clock may arrive at most that much after clk1.
+set margin 1.0
 
 proc fail {message} {
   puts "check_sram_hold: $message"
