@@ -270,14 +270,15 @@ is freed in a cycle can be taken only from the next cycle on. The slot counts
 as free in the cycle in which its record leaves.
 
 While both the slot and the queue hold records, the output takes them in turn.
-A record whose crossing is 64 or more crossings behind the crossing being read
-is stale. It is dropped at the head of the queue or in the slot, without
-waiting for the output, and counted in ``STALE_DROP_COUNT``. A stale record at
-the head of the queue is dropped in a cycle in which the queue sends no record,
-so the output can idle for one cycle for each such record while valid records
-wait behind it, as after a ``pair_ready`` stall longer than the 16 cycles
-allowed below. The queue sends from a head register that is loaded once a
-cycle, so the record behind a dropped head can leave only in the next cycle.
+A record is stale from cycle 128 of its read (64 crossings after its cycle 0),
+whatever ``RING_OFFSET``, the alignment or ``ENABLE`` do meanwhile. It is
+dropped at the head of the queue or in the slot, without waiting for the
+output, and counted in ``STALE_DROP_COUNT``. A stale record at the head of the
+queue is dropped in a cycle in which the queue sends no record, so the output
+can idle for one cycle for each such record while valid records wait behind it,
+as after a ``pair_ready`` stall longer than the 16 cycles allowed below. The
+queue sends from a head register that is loaded once a cycle, so the record
+behind a dropped head can leave only in the next cycle.
 
 With ``pair_ready`` held high, the output takes one pair per cycle while
 records wait, less the cycles that stale records take. The first pair of a
@@ -430,13 +431,15 @@ SLVERR and changes nothing. A read with SLVERR returns 0.
 * A write to ``ID`` or ``STATUS``.
 * An access to a counter while the core is in reset.
 * A write to ``CONTROL`` whose new ``RING_OFFSET`` lies outside 2 to 126.
-* A write to ``CONTROL`` that changes ``RING_OFFSET`` while ``ENABLE`` is 1.
+* A write to ``CONTROL`` that changes ``RING_OFFSET`` while ``ENABLE`` is 1
+  before the write, also when the write clears ``ENABLE``.
 
 ``wstrb`` selects the bytes that a write changes. The rules above judge the
 register's value after the byte merge, so a ``CONTROL`` write whose strobes
 leave out byte 1 never changes the offset. A write to a counter with any
 strobe set clears the whole counter. A write with no strobe set changes
-nothing and gets OKAY, unless the address alone calls for SLVERR.
+nothing and gets OKAY, unless the address alone, or a counter access while the
+core is in reset, calls for SLVERR.
 
 Handshake
 ~~~~~~~~~
@@ -449,7 +452,9 @@ Handshake
   address and the data (taken at that edge or held) and no write response is
   waiting. ``bvalid`` rises in the next cycle and stays high until ``bready``.
   An address or data word that arrives while a response waits is held until
-  the response has been taken.
+  the response has been taken. A response counts as waiting up to and
+  including the edge at which ``bready`` takes it, so the next write is made
+  one edge later at the earliest.
 * ``arready`` is high while no read response is waiting. The slave takes a
   read at an edge where ``arvalid`` and ``arready`` are both high. ``rvalid``,
   ``rdata`` and ``rresp`` follow in the next cycle and stay until ``rready``.
@@ -463,19 +468,29 @@ Enabling and disabling
 ``ENABLE`` reaches the core at the ``axi_clk`` edge that takes the write. A
 stub presented at least two cycles after that edge is judged with the new
 value, and one presented two or more cycles before it with the old value.
-Setting ``ENABLE`` empties the ring, so crossings read afterwards hold only
-stubs presented after the write. Clearing it stops storing and reading. Records
-already formed leave as usual.
+Setting ``ENABLE`` (a write that changes it from 0 to 1) empties the ring, so
+crossings read afterwards hold only stubs presented after the write. A write
+that keeps it at 1 does not. Clearing it stops storing and reading. Reads whose
+cycle 0 ends 6 or more cycles before the edge that clears ``ENABLE`` give all
+their pairs, and later reads give some of their pairs or none. Records already
+formed leave as usual. The register-side reset clears ``ENABLE`` in the same
+way, at the edge at which that side enters reset.
 
 Counters and their clear
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A counter adds every event of a ``clk`` cycle, however many (one per lane for
-``LATE_COUNT`` and ``EXCESS_COUNT``, up to ``8 NUM_ROWS - 2``,
-94 with 12 rows, per word for ``TRUNCATED_COUNT``). A write clears it at the ``axi_clk`` edge that takes the
-write. Events of the two ``clk`` cycles that end at that edge are lost, and
-later events count from 0. A read returns the value at the edge that takes
-the read.
+``LATE_COUNT`` and ``EXCESS_COUNT``, up to ``8 NUM_ROWS - 2``, 94 with 12 rows,
+per word for ``TRUNCATED_COUNT``). Each event is counted at one ``clk`` edge.
+For a stub presented in the cycle that ends at edge ``t``, ``LATE_COUNT`` or
+``EXCESS_COUNT`` counts it at edge ``t + 4``, and ``MISALIGN_COUNT`` counts a
+``bx_zero`` of that cycle at edge ``t + 2``. ``UNSERVED_COUNT`` counts at the
+edge that ends cycle 0 of the read, ``TRUNCATED_COUNT`` and
+``QUEUE_DROP_COUNT`` at the edge that ends cycle 9 of the read for word 0 and
+cycle 10 for word 1, and ``STALE_DROP_COUNT`` at the edge that ends the cycle
+of the drop. A read returns the count before the edge that takes it. A write
+clears the counter at the ``axi_clk`` edge that takes the write, so the events
+counted at that edge are lost and later ones count from 0.
 
 Resets
 ------
@@ -504,7 +519,10 @@ at edge ``k + 3``. With ``test_mode`` high both pins act directly.
      - returns the slave, ``CONTROL`` and ``NEIGHBORS`` to their reset values,
        so pairing stops. The constants keep their values, and records in flight
        leave with the values they started with. While it lasts the slave takes
-       no transfer. A transfer that was under way is lost.
+       no transfer. A transfer that was under way is lost. A write taken at
+       the edge at which that side enters reset is still made and gets no
+       response. ``CONTROL`` and ``NEIGHBORS`` then take their reset values,
+       and a counter written at that edge is not cleared.
 
 The two clocks must run while either reset is applied.
 
