@@ -281,13 +281,24 @@ queue sends from a head register that is loaded once a cycle, so the record
 behind a dropped head can leave only in the next cycle.
 
 With ``pair_ready`` held high, the output takes one pair per cycle while
-records wait, less the cycles that stale records take. The first pair of a
-crossing is on the port (``pair_valid`` high) at most 14 cycles after cycle 0
-of its read, whatever the queue holds.
+records wait, less the cycles that stale records take. If it is held high from
+the read on and the output has been idle (``pair_valid`` low) in some cycle
+since the last ``pair_ready`` stall, the first pair of a crossing is on the port
+(``pair_valid`` high) at most 14 cycles after cycle 0 of its read. The planned
+figures are 11 cycles when the first pick is in word 0 and 12 when it is in
+word 1.
+
+Otherwise the first pair can come later, which misses the 14-cycle target. The
+output buffer (the head register and four entries) fills during a stall, and
+while the queue holds records the lane refills one entry for each pop, so the
+buffer stays full. A first record that takes the priority slot is then on the
+port at most 15 cycles after cycle 0 when the first pick is in word 0 and 16
+when it is in word 1. A first record can also find the slot still taken by the
+previous crossing's first record and join the queue. Its pair then comes up to
+two cycles later for each record ahead of it in the queue.
+
 The arithmetic lane reads ``PT_SCALE``, ``PHI_PITCH`` and ``PHI_ORIGIN`` as
 each record passes it, so these should be changed only while no records wait.
-The planned figures are 11 cycles when the first pick is in word 0 and 12 when
-it is in word 1.
 
 The crossing number of a pair is unambiguous only while pairs leave within 127
 crossings of their read. The link formatter must therefore not hold

@@ -216,7 +216,10 @@ crossing's first pair is on the port with ``pair_valid`` high, with
 13 when the output gives its turn to the queue first. The limit is 14, so one
 cycle is spare in the worst case. It is kept for a wire stage that placement
 may ask for in the flag gather or the broadcast, and revision B does not use
-it.
+it. These figures hold once the output has been idle since the last
+``pair_ready`` stall. While the output buffer is still full from a stall, the
+first pair can come later and miss the limit (interface document, Pair
+output).
 
 Pair output
 -----------
@@ -259,13 +262,16 @@ first pick, which takes the slot, never leaves after a later pick of its
 crossing. A check inside the design cannot be added to the testbench, since
 sign-off refuses a testbench that reaches into the design or binds to it.
 
-The pair word's crossing number has 7 bits. A record waiting in the queue
-would become ambiguous after 128 crossings, so records of 64 crossings or
-older are dropped at the head of the queue or in the slot. A stale head is
-dropped without a credit, so no record behind it ever grows older than the
-head. The integration notes bound a ``pair_ready`` stall to 16 cycles, and the
-buffer then adds at most 85 cycles, so a pair leaves within 107 crossings of
-its read.
+The pair word's crossing number has 7 bits. A record waiting in the queue would
+become ambiguous after 128 crossings, so a record is dropped as stale at the
+head of the queue or in the slot from cycle 128 of its read (64 crossings).
+Each record carries an 8-bit free-running cycle count taken in cycle 0 of its
+read, so its age does not depend on ``RING_OFFSET``, the alignment or
+``ENABLE``. A stale head is dropped without a credit, so no record behind it
+ever grows older than the head, and no waiting record reaches the 256 cycles at
+which the count would wrap. The integration notes bound a ``pair_ready`` stall
+to 16 cycles, and the buffer then adds at most 85 cycles, so a pair leaves
+within 107 crossings of its read.
 
 Arithmetic lane
 ---------------
