@@ -161,6 +161,12 @@ if {$violations > 0 || [llength $clock_pins] > 0} {
     repair_timing -setup -setup_margin $route_setup_margin
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -hold -hold_margin $route_hold_margin
+    # Hold buffers can lengthen a reset path that test mode times, as two did
+    # on revision B's path from rst_n to a register of the window, so setup
+    # with test_mode high is repaired once more.
+    set_case_analysis 1 [get_ports test_mode]
+    repair_timing -setup -setup_margin $route_setup_margin
+    set_case_analysis 0 [get_ports test_mode]
   }
 
   # Only new and resized cells may move, so every other cell is locked while
