@@ -64,14 +64,17 @@
  # Sign-off holds clock pins to 150 ps at the typical corner. Where a limit is
 --- a/flow/settings/place.tcl
 +++ b/flow/settings/place.tcl
-@@ -1,5 +1,9 @@
+@@ -1,5 +1,12 @@
  # GLOBAL PLACEMENT
 -set place_density 0.62
 +# The larger netlist in the same outline leaves the placer less room between
-+# the least feasible density (0.54) and its target. The target keeps the
-+# base's ratio of about 1.22 between the two, which it needs to spread cells
-+# away from congestion.
-+set place_density 0.66
++# the least feasible density (0.54) and its target. At a target of 0.66 the
++# band, where the wide window's flags and the banks' read copies meet the
++# rows, asked the global route for up to 172% of its tracks, with 115 gcell
++# edges short, and detailed routing left detours that slewed 6 ns. At 0.70
++# the same band asked for up to 147% with no edge short (0.62 gave 156%), and
++# detailed routing closed in a quarter of the time.
++set place_density 0.70
  set tie_padding   1           ;# sites beside conb_1, which breaks npc.2 on some neighbours
  
  # SPARE CELLS
