@@ -1,1 +1,1 @@
-9ab6b7a6731b0f88fd761e50ac422078d29794acae6600221654cb2830935572  build/pnr/7_eco.def
+3ef533e51b274daeef08599e66e9509a1dff93a5531e69409dea05476e59c5d8  build/pnr/7_eco.def
