@@ -153,7 +153,14 @@ set gates {}
 global_route -start_incremental
 
 # REGISTER SIDE
+# The spare flops take the register side's reset ahead of the buffers that
+# repair put before the register block's reset pins. That wide net reaches
+# pins drawn on met1 (SET_B of sdfstp), where the rerouted net got router
+# contacts to li1 beside the cells' own, which breaks ct.1_b.
 set reset_net [pin_net [find_inst u_registers.enable] RESET_B]
+while {[regexp {__(clk)?buf_[0-9]+$} [[[[$reset_net getFirstOutput] getInst] getMaster] getName]]} {
+  set reset_net [[[[$reset_net getFirstOutput] getInst] findITerm A] getNet]
+}
 set data_held [register_q u_registers.data_held]
 set group [lmap bit {0 1 2 3 4 5 6 7} {find_inst spare_register_sdfrtp_$bit}]
 set group_centre [location_of [lindex $group 0]]
@@ -315,13 +322,22 @@ foreach bit {0 1 2 3 4 5 6 7} {
 set strobe [spare_gate mux2 $port_side lane_mask_write_strobe [list \
   A0 [port_input s_axi_wstrb\[2\]] A1 [register_q u_registers.held_strobe\[2\]] S $data_held] port]
 
-# The mask loads when the CONTROL write is applied with byte 2 strobed.
+# The mask loads when the CONTROL write is applied with byte 2 strobed. With
+# test_mode high the select comes late, from rst_n through the bypassed
+# synchronizer within its 10 ns bound, so each pair of mask flops has a load
+# gate of its own beside it: one gate for all eight slews too slowly.
 if {$hold_value == 1} {
   set strobe_low [spare_gate inv $group_centre lane_mask_write_strobe_low [list A $strobe]]
-  set load [spare_gate nor2 $group_centre lane_mask_load [list A $control_select B $strobe_low]]
-} else {
-  set load_low [spare_gate nand2 $group_centre lane_mask_load_low [list A $control_select B $strobe]]
-  set load [spare_gate inv $group_centre lane_mask_load [list A $load_low]]
+}
+set loads {}
+foreach pair {0 1 2 3} {
+  set place [location_of [lindex $group [expr {2 * $pair}]]]
+  if {$hold_value == 1} {
+    lappend loads [spare_gate nor2 $place lane_mask_load_$pair [list A $control_select B $strobe_low]]
+  } else {
+    set load_low [spare_gate nand2 $place lane_mask_load_low_$pair [list A $control_select B $strobe]]
+    lappend loads [spare_gate inv $place lane_mask_load_$pair [list A $load_low]]
+  }
 }
 
 # The spare flops' D pins leave the tie net for the hold mux.
@@ -329,7 +345,8 @@ set mask {}
 foreach bit {0 1 2 3 4 5 6 7} flop $group {
   set q [pin_net $flop Q]
   lappend mask $q
-  set next [spare_gate mux2 [location_of $flop] lane_mask_next_$bit [list A0 $q A1 [lindex $write_data $bit] S $load]]
+  set next [spare_gate mux2 [location_of $flop] lane_mask_next_$bit \
+    [list A0 $q A1 [lindex $write_data $bit] S [lindex $loads [expr {$bit / 2}]]]]
   connect_pin $flop D $next
   connect_pin $flop RESET_B $reset_net
 }
