@@ -4,8 +4,10 @@ set tie_padding   1           ;# sites beside conb_1, which breaks npc.2 on some
 
 # SPARE CELLS
 # The register-block group is sized by a trial of the lane mask on the base
-# netlist. Clusters hold one cell of each kind that a small fix needs, and the
-# strong buffer repeats a long net.
+# netlist. Its NOR gates drive the load selects of the mask flops, which come
+# late in the capture mode, so they are of the double size. Clusters hold one
+# cell of each kind that a small fix needs, and the strong buffer repeats a
+# long net.
 set spare_register_pattern  u_registers.*
 set spare_register_flops {
   sky130_fd_sc_hd__sdfrtp_1 8
@@ -13,7 +15,7 @@ set spare_register_flops {
 set spare_register_gates {
   sky130_fd_sc_hd__mux2_1   16
   sky130_fd_sc_hd__nand2_1  4
-  sky130_fd_sc_hd__nor2_1   4
+  sky130_fd_sc_hd__nor2_2   4
   sky130_fd_sc_hd__inv_1    4
   sky130_fd_sc_hd__buf_8    8
 }
