@@ -1,1 +1,1 @@
-3ef533e51b274daeef08599e66e9509a1dff93a5531e69409dea05476e59c5d8  build/pnr/7_eco.def
+983d203be23ad4ee66e38df31730033f2bb67927ef2ec4b88bea099b0933ee13  build/pnr/7_eco.def
