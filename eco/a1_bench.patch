@@ -219,10 +219,10 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
 +  // LANE MASK
 +  int            mask_writes;         // writes that changed LANE_MASK
 +
-   // STALE RECORDS
-   longint        stale_zero[5];       // alignment and ring offset of this cycle and the four before it
-   int            stale_offset[5];
-@@ -208,6 +211,8 @@
+   // REPORTING
+   function automatic void fail(string message);
+     errors++;
+@@ -204,6 +207,8 @@
      if (span_writes > 0)
        $display("pairing writes while pairing runs %0d, reads in their spans %0d (%0d gave the old value's pairs, %0d the new value's), reads after them predicted again %0d",
                 span_writes, span_inside, board.span_old, board.span_new, span_after);
@@ -231,7 +231,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -756,11 +761,14 @@
+@@ -722,11 +727,14 @@
    // The register side enters reset at the edge after this cycle, or in this cycle when the pin acts
    // directly
    function automatic void apply_axi_reset();
@@ -246,7 +246,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
    endfunction
  
    // AXI MASTER
-@@ -928,11 +936,17 @@
+@@ -894,11 +902,17 @@
      int cleared;
      bit [31:0] neighbors_before;
      bit half_before;
@@ -264,7 +264,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      if (enabled_before && model.registers.enable() && state == 0 && model.aligned
          && (model.registers.get(ADDR_NEIGHBORS) != neighbors_before || model.registers.half_match() != half_before))
        respan(edge_number);
-@@ -1184,11 +1198,12 @@
+@@ -1151,11 +1165,12 @@
        hold_until = cycle + cycles;
    endtask
  
@@ -279,7 +279,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      hold_until = cycle + 4;
      run_cycles(4);
    endtask
-@@ -2445,7 +2460,7 @@
+@@ -2413,7 +2428,7 @@
      int stale_drops;
  
      // RESET VALUES
@@ -288,7 +288,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      check_read(ADDR_CONTROL, 32'h0000_4000);
      check_read(ADDR_NEIGHBORS, 32'h0000_CE73);
      check_read(ADDR_STATUS, 32'h0000_0000);
-@@ -2465,7 +2480,7 @@
+@@ -2433,7 +2448,7 @@
      end
      axi_write(ADDR_CONTROL, 32'hFFFF_FFFF);
      axi_write(ADDR_CONTROL, 32'hFFFF_FE02);
@@ -297,7 +297,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      axi_write(ADDR_CONTROL, 32'h0000_0200);
      check_read(ADDR_CONTROL, 32'h0000_0200);
  
-@@ -2825,6 +2840,343 @@
+@@ -2793,6 +2808,343 @@
      drain_and_check();
    endtask
  
@@ -641,15 +641,15 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
    //============================================================================
    // MAIN
    //============================================================================
-@@ -2872,6 +3224,7 @@
+@@ -2840,6 +3192,7 @@
      span_writes = 0;
      span_inside = 0;
      span_after = 0;
 +    mask_writes = 0;
-     foreach (stale_zero[index]) begin
-       stale_zero[index] = 0;
-       stale_offset[index] = 0;
-@@ -2943,6 +3296,7 @@
+     traffic = TRAFFIC_OFF;
+     traffic_crossings = 0;
+     traffic_first = -1;
+@@ -2907,6 +3260,7 @@
        "bx_zero":   test_bx_zero();
        "registers": test_registers();
        "output":    test_output();

@@ -178,10 +178,6 @@ module spf_tb;
   int            span_inside;         // reads in a write's span whose pairs the write changes
   int            span_after;          // reads after the span, predicted again with the new value
 
-  // STALE RECORDS
-  longint        stale_zero[5];       // alignment and ring offset of this cycle and the four before it
-  int            stale_offset[5];
-
   // REPORTING
   function automatic void fail(string message);
     errors++;
@@ -305,40 +301,10 @@ module spf_tb;
     board.add(read);
   endfunction
 
-  // STALE RECORDS
-  // The block counts a record stale once the crossing being read is 64 or more crossings past the
-  // record's. That crossing is the crossing counter less the ring offset, and the counter stands for
-  // the port cycle two cycles earlier. The bench counts from the port cycle one cycle earlier, a cycle
-  // ahead of the counter, with the alignment and offset of each of the last five cycles, so it never
-  // marks a crossing later than the block can count it stale. It starts in cycle 4 of the read, before
-  // the records are formed in cycle 8.
-  function automatic bit may_be_stale(int crossing);
-    for (int index = 0; index < 5; index++) begin
-      longint elapsed;
-      int     reading;
-      elapsed = cycle - 1 - stale_zero[index];
-      if (elapsed < 0)
-        continue;
-      reading = int'((elapsed / 2 - stale_offset[index]) % RING_DEPTH);
-      if ((((reading - crossing) % RING_DEPTH) + RING_DEPTH) % RING_DEPTH >= 64)
-        return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic void track_stale();
-    for (int index = 4; index > 0; index--) begin
-      stale_zero[index] = stale_zero[index - 1];
-      stale_offset[index] = stale_offset[index - 1];
-    end
-    stale_zero[0] = model.zero_cycle;
-    stale_offset[0] = model.registers.ring_offset();
-    foreach (board.open[crossing])
-      for (int index = 0; index < board.open[crossing].size(); index++)
-        if (board.open[crossing][index].stale_from < 0 && cycle >= board.open[crossing][index].read.cycle0 + 4
-            && may_be_stale(crossing))
-          board.mark_stale(board.open[crossing][index], cycle);
-    board.form_records(cycle);
+  // Losses that the scoreboard found while closing reads
+  function automatic void report_losses();
+    while (board.problems.size() > 0)
+      fail(board.problems.pop_front());
   endfunction
 
   // PAIR OUTPUT CHECKS
@@ -1109,7 +1075,7 @@ module spf_tb;
     drive_resets();
     check_pair_port();
     drive_stubs();
-    track_stale();
+    board.form_records(cycle);
     drive_pair_ready();
     if (cycle % 2 == 1)
       axi_drive(1'b0);
@@ -1119,6 +1085,7 @@ module spf_tb;
     end
     apply_axi_reset();
     board.close_old(cycle);
+    report_losses();
   endfunction
 
   always @(negedge clk) begin
@@ -1280,6 +1247,7 @@ module spf_tb;
         quiet = 0;
     end
     board.close_all(cycle);
+    report_losses();
     ready_mode = saved_mode;
   endtask
 
@@ -2872,10 +2840,6 @@ module spf_tb;
     span_writes = 0;
     span_inside = 0;
     span_after = 0;
-    foreach (stale_zero[index]) begin
-      stale_zero[index] = 0;
-      stale_offset[index] = 0;
-    end
     traffic = TRAFFIC_OFF;
     traffic_crossings = 0;
     traffic_first = -1;

@@ -5,6 +5,7 @@ package spf_tb_pkg;
   localparam int MAX_PAIR_AGE   = 254;   // cycles, so the 7-bit crossing number stays unambiguous
   localparam int LATENCY_LIMIT  = 14;
   localparam int STALE_SETTLE   = 64;    // cycles after a long stall in which stale records may still leave
+  localparam int STALE_CYCLES   = 128;   // a record is stale from this cycle of its read on
   localparam int QUEUE_DEPTH    = 16;    // pair queue entries
   localparam int FORM_MARGIN    = 4;     // cycles by which a record's leaving must precede a formation to count
 
@@ -122,7 +123,7 @@ package spf_tb_pkg;
     longint    gone[$];       // cycle by which it has left the slot and the queue, -1 while unknown
     bit        got[$];        // taken at the port
     int        evidence[$];   // queued records formed after it and taken since
-    longint    stale_from;    // first cycle in which its crossing may count as stale, -1 before
+    longint    stale_from;    // first cycle in which its records count as stale
 
     function new(spf_read predicted, bit uncertain);
       read = predicted;
@@ -138,7 +139,7 @@ package spf_tb_pkg;
       last_seen = -1;
       last_order = -1;
       formed = 0;
-      stale_from = -1;
+      stale_from = predicted.cycle0 + STALE_CYCLES;
       size_records(predicted.pairs.size());
     endfunction
 
@@ -274,6 +275,7 @@ package spf_tb_pkg;
     longint      formed_total;        // records formed since the last core reset
     longint      gone_times[$];       // cycles at which formed records were known to have left
     longint      gone_settled;        // those of them at or before the formation being counted
+    string       problems[$];         // losses found while closing reads, for the bench to report
 
     function new();
       allow_old = 1'b0;
@@ -444,14 +446,9 @@ package spf_tb_pkg;
       end
     endfunction
 
-    // From this cycle on the read's crossing may count as stale
-    function void mark_stale(spf_expected entry, longint now);
-      if (entry.stale_from < 0)
-        entry.stale_from = now;
-    endfunction
-
-    // A missing pair was dropped as stale only if its crossing could count as stale before it was
-    // known to have left, and by a full queue only if enough records were in flight when it formed.
+    // A missing pair was dropped as stale only if its record reached the stale cycle before it was
+    // known to have left, and by a full queue only if enough records were in flight when it formed. A
+    // certain pair that neither rule can have dropped is a loss of its own.
     function void account(spf_expected entry, longint now);
       int lost;
       lost = entry.flexible ? entry.missing() : entry.read.pairs.size() - entry.received;
@@ -475,9 +472,19 @@ package spf_tb_pkg;
           continue;
         leave(entry, position, now);
         left = entry.gone[position];
-        stale = position < entry.formed && entry.stale_from >= 0 && entry.stale_from <= left;
+        stale = position < entry.formed && entry.stale_from <= left;
         full = position < entry.formed && entry.inflight[position] >= QUEUE_DEPTH;
-        if (entry.optional || entry.flexible || (stale && full) || (!stale && !full)) begin
+        if (!entry.optional && !entry.flexible && !stale && !full)
+          problems.push_back($sformatf("pair %0d (%012h) of crossing %0d (cycle 0 at %0d) is missing, but it was neither stale nor behind a full queue (%0d records in flight when it formed, gone by cycle %0d)",
+                                       position, entry.read.pairs[position], entry.read.crossing, entry.read.cycle0,
+                                       entry.inflight[position], left));
+        // The record of an uncertain read may never have formed, and one that did can only have been
+        // dropped by a rule that admits it
+        if (entry.optional && !entry.flexible) begin
+          stale_high += stale;
+          queue_high += full;
+        end
+        else if (entry.flexible || stale == full) begin
           stale_high += stale || !full;
           queue_high += full || !stale;
         end
