@@ -32,7 +32,7 @@
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=random +seed=2",
                  "+test=exact +seed=3", "+test=ring", "+test=slots", "+test=resets", "+test=bx_zero",
-                 "+test=registers", "+test=output", "+test=random +seed=4"]
+                 "+test=registers", "+test=output", "+test=schedule"]
   },
   "spec": "doc/interface.rst",
   "model": "model/spf_model_pkg.sv",

@@ -212,7 +212,7 @@ diff -ruN a/model/spf_model_pkg.sv b/model/spf_model_pkg.sv
 diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
 --- a/tb/spf_tb.sv
 +++ b/tb/spf_tb.sv
-@@ -178,6 +178,9 @@
+@@ -180,6 +180,9 @@
    int            span_inside;         // reads in a write's span whose pairs the write changes
    int            span_after;          // reads after the span, predicted again with the new value
  
@@ -222,7 +222,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
    // REPORTING
    function automatic void fail(string message);
      errors++;
-@@ -204,6 +207,8 @@
+@@ -206,6 +209,8 @@
      if (span_writes > 0)
        $display("pairing writes while pairing runs %0d, reads in their spans %0d (%0d gave the old value's pairs, %0d the new value's), reads after them predicted again %0d",
                 span_writes, span_inside, board.span_old, board.span_new, span_after);
@@ -231,7 +231,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -722,11 +727,14 @@
+@@ -726,11 +731,14 @@
    // The register side enters reset at the edge after this cycle, or in this cycle when the pin acts
    // directly
    function automatic void apply_axi_reset();
@@ -246,7 +246,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
    endfunction
  
    // AXI MASTER
-@@ -894,11 +902,17 @@
+@@ -898,11 +906,17 @@
      int cleared;
      bit [31:0] neighbors_before;
      bit half_before;
@@ -264,7 +264,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      if (enabled_before && model.registers.enable() && state == 0 && model.aligned
          && (model.registers.get(ADDR_NEIGHBORS) != neighbors_before || model.registers.half_match() != half_before))
        respan(edge_number);
-@@ -1151,11 +1165,12 @@
+@@ -1155,11 +1169,12 @@
        hold_until = cycle + cycles;
    endtask
  
@@ -279,7 +279,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      hold_until = cycle + 4;
      run_cycles(4);
    endtask
-@@ -2413,7 +2428,7 @@
+@@ -2417,7 +2432,7 @@
      int stale_drops;
  
      // RESET VALUES
@@ -288,7 +288,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      check_read(ADDR_CONTROL, 32'h0000_4000);
      check_read(ADDR_NEIGHBORS, 32'h0000_CE73);
      check_read(ADDR_STATUS, 32'h0000_0000);
-@@ -2433,7 +2448,7 @@
+@@ -2437,7 +2452,7 @@
      end
      axi_write(ADDR_CONTROL, 32'hFFFF_FFFF);
      axi_write(ADDR_CONTROL, 32'hFFFF_FE02);
@@ -297,7 +297,7 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      axi_write(ADDR_CONTROL, 32'h0000_0200);
      check_read(ADDR_CONTROL, 32'h0000_0200);
  
-@@ -2793,6 +2808,343 @@
+@@ -2828,6 +2843,343 @@
      drain_and_check();
    endtask
  
@@ -638,10 +638,10 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
 +      fail($sformatf("bench: only %0d stubs came on masked lanes", model.masked));
 +  endtask
 +
-   //============================================================================
-   // MAIN
-   //============================================================================
-@@ -2840,6 +3192,7 @@
+   // CHANGES OF THE READ SCHEDULE
+   // Records age from their own read, whatever ENABLE, the ring offset, the register-side reset or the
+   // alignment do while they wait, and a stub presented with a misaligned bx_zero is stored by the new
+@@ -3128,6 +3480,7 @@
      span_writes = 0;
      span_inside = 0;
      span_after = 0;
@@ -649,11 +649,11 @@ diff -ruN a/tb/spf_tb.sv b/tb/spf_tb.sv
      traffic = TRAFFIC_OFF;
      traffic_crossings = 0;
      traffic_first = -1;
-@@ -2907,6 +3260,7 @@
+@@ -3196,6 +3549,7 @@
        "bx_zero":   test_bx_zero();
        "registers": test_registers();
        "output":    test_output();
 +      "mask":      test_mask();
+       "schedule":  test_schedule();
        default:     fail($sformatf("unknown test %s", test_name));
      endcase
-     finish_run();

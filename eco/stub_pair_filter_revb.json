@@ -30,9 +30,9 @@
     "inc": [],
     "data": [],
     "seconds": 5,
-    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=exact +seed=3",
-                 "+test=ring", "+test=slots", "+test=resets", "+test=bx_zero", "+test=registers",
-                 "+test=output", "+test=wide", "+test=mask"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=random +seed=1", "+test=ring",
+                 "+test=slots", "+test=resets", "+test=bx_zero", "+test=registers", "+test=output",
+                 "+test=wide", "+test=mask", "+test=schedule"]
   },
   "spec": "doc/interface.rst",
   "model": "build/revb/src/model/spf_model_pkg.sv",

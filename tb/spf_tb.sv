@@ -150,6 +150,8 @@ module spf_tb;
   longint        window_to;
   longint        window_transfers;
   bit            starvation_check;
+  bit            keep_taken;        // pairs taken are kept in taken_words
+  bit [47:0]     taken_words[$];
 
   // AXI MASTER
   spf_axi_op     write_queue[$];      // writes not yet made
@@ -383,6 +385,8 @@ module spf_tb;
       if (trace)
         $display("cycle %0d: pair %012h of crossing %0d, on the port since cycle %0d", cycle, pair_data, pair_data[6:0],
                  appear_cycle);
+      if (keep_taken)
+        taken_words.push_back(pair_data);
       problem = board.take(pair_data, appear_cycle, cycle);
       if (problem != "")
         fail(problem);
@@ -2765,6 +2769,37 @@ module spf_tb;
       fail($sformatf("%0d pairs lost in stalls of the permitted length", board.missing_high));
     clear_counters();
 
+    // The first record waits in the slot at the queue's turn
+    // Three crossings of two, two and one picks fill the output buffer behind a stall, the last record
+    // from the slot, so the queue has the next turn. The next crossing's first record then waits in
+    // the slot and its word 1 record in the queue, which must let the first go ahead.
+    for (int round = 0; round < 4; round++) begin
+      absolute = absolute_now() + 2;
+      for (int index = 0; index < 3; index++) begin
+        plan = empty_plan();
+        add_inner(plan, index, 300 + 50 * round, 0);
+        add_outer(plan, index, 301 + 50 * round);
+        if (index < 2)
+          add_outer(plan, index, 302 + 50 * round);
+        push_plan(plan, absolute + index, crossing_start(absolute + index));
+      end
+      plan = empty_plan();
+      add_inner(plan, 3, 600 + 50 * round, 0);
+      add_outer(plan, 3, 601 + 50 * round);
+      add_outer(plan, 3, 1500);
+      add_outer(plan, 3, 602 + 50 * round);
+      push_plan(plan, absolute + 3, crossing_start(absolute + 3));
+      stall_from = read_start(absolute) + 8;
+      stall_to = stall_from + STALL_LIMIT;
+      while (absolute_now() < absolute + 20)
+        tick();
+    end
+    drain();
+    check_counters(queue_drops, stale_drops);
+    if (board.missing_high != 0)
+      fail($sformatf("%0d pairs lost behind a first record in the slot", board.missing_high));
+    clear_counters();
+
     // A stall beyond the permitted length makes queued records stale
     absolute = absolute_now() + 2;
     traffic = TRAFFIC_PAIRS;
@@ -2791,6 +2826,259 @@ module spf_tb;
       end
     end
     drain_and_check();
+  endtask
+
+  // CHANGES OF THE READ SCHEDULE
+  // Records age from their own read, whatever ENABLE, the ring offset, the register-side reset or the
+  // alignment do while they wait, and a stub presented with a misaligned bx_zero is stored by the new
+  // alignment. Each case runs with +case=NAME alone, or with every case whose name starts with NAME.
+  localparam int HOLD_DISABLE = 0;
+  localparam int HOLD_RESET   = 1;
+  localparam int HOLD_PULSE   = 2;
+
+  string schedule_only;
+
+  function automatic bit schedule_selected(string name);
+    return schedule_only.len() == 0
+           || (name.len() >= schedule_only.len() && name.substr(0, schedule_only.len() - 1) == schedule_only);
+  endfunction
+
+  // The first crossing from earliest on that has the given number under the present alignment
+  function automatic longint next_crossing_numbered(longint earliest, int number);
+    return earliest + ((number - earliest) % RING_DEPTH + RING_DEPTH) % RING_DEPTH;
+  endfunction
+
+  // Drains the output and holds one case to its pair count, with no pair dropped
+  task automatic schedule_check(string name, longint taken_before, int expected);
+    int queue_drops;
+    int stale_drops;
+    drain();
+    check_counters(queue_drops, stale_drops);
+    $display("schedule %s: %0d of %0d pairs, %0d queue drops, %0d stale drops", name, transfers - taken_before,
+             expected, queue_drops, stale_drops);
+    if (transfers - taken_before != expected || queue_drops != 0 || stale_drops != 0)
+      fail($sformatf("schedule %s: %0d pairs left and %0d queue and %0d stale drops were counted, expected %0d pairs and no drop",
+                     name, transfers - taken_before, queue_drops, stale_drops, expected));
+    clear_counters();
+  endtask
+
+  // ENABLE, HALF_MATCH and ring offset 8 with windows that take every outer stub of the same half
+  task automatic configure_hold();
+    int origin[4];
+    int phi_origin[4];
+    origin = '{0, 0, 0, 0};
+    phi_origin = '{100, 1100, 2100, 3100};
+    if (model.registers.enable())
+      write_control(1'b0, model.registers.half_match(), model.registers.ring_offset());
+    write_constants(32'h0000_0000, 32'h0000_07FF, origin, 32'h0000_3000, 32'h0000_0090, phi_origin);
+    axi_write(ADDR_NEIGHBORS, 32'h0000_FFFF);
+    write_control(1'b1, 1'b1, 8);
+  endtask
+
+  // Six crossings two apart, each with one inner stub and two outer stubs in word 0 that match it,
+  // read while pair_ready is high one cycle in seventeen. About 20 cycles after the last read, with 9
+  // or 10 records waiting, the change comes and pair_ready stays high. Every pair must leave.
+  task automatic hold_case(string name, int change, int pulse_crossing = 0);
+    longint absolute;
+    longint taken_before;
+    longint change_cycle;
+    int     lead;
+    int     waiting;
+    if (!schedule_selected(name))
+      return;
+    clear_counters();
+    axi_idle();
+    taken_before = transfers;
+    lead = model.registers.ring_offset() + 27;
+    absolute = absolute_now() + 2;
+    if (change == HOLD_PULSE)
+      absolute = next_crossing_numbered(absolute + lead, pulse_crossing) - lead;
+    ready_mode = READY_PATTERN;
+    ready_period = STALL_LIMIT + 1;
+    ready_high = 1;
+    for (int index = 0; index < 6; index++) begin
+      spf_crossing_stubs plan;
+      plan = empty_plan();
+      add_inner(plan, 0, 1000, 7);
+      add_outer(plan, 0, 1000);
+      add_outer(plan, 0, 1001);
+      push_plan(plan, absolute + 2 * index, crossing_start(absolute + 2 * index));
+    end
+
+    // The reads are 27 to 17 crossings before a pulse, which lands on phase 0 of its crossing
+    if (change == HOLD_PULSE) begin
+      change_cycle = crossing_start(absolute + lead);
+      bx_zero_cycles.push_back(change_cycle);
+    end
+    else
+      change_cycle = read_start(absolute + 10) + 20;
+    while (cycle < change_cycle - 1)
+      tick();
+    waiting = 12 - int'(transfers - taken_before);
+    if (waiting < 9)
+      fail($sformatf("bench: schedule %s has only %0d records waiting at the change", name, waiting));
+    $display("schedule %s: %0d records wait at cycle %0d", name, waiting, change_cycle);
+
+    case (change)
+      HOLD_DISABLE: begin
+        axi_write(ADDR_CONTROL, 32'h0000_0802);
+        axi_write(ADDR_CONTROL, 32'h0000_4402);
+        ready_mode = READY_HIGH;
+      end
+      HOLD_RESET: begin
+        axi_rst_n_request = 1'b0;
+        run_cycles(6);
+        axi_rst_n_request = 1'b1;
+        ready_mode = READY_HIGH;
+        run_cycles(8);
+      end
+      default:
+        ready_mode = READY_HIGH;
+    endcase
+    schedule_check(name, taken_before, 12);
+  endtask
+
+  // One inner and one outer stub of the same crossing come with a misaligned bx_zero in phase 0 of
+  // crossing R - age, where the read of the old alignment that the pulse cuts short is of the stubs'
+  // crossing. The new alignment stores both, and their pair forms in cycle 0 of their read.
+  task automatic same_cycle_case(int offset, int age);
+    string  name;
+    longint taken_before;
+    longint absolute;
+    longint pulse;
+    int     bx;
+    int     x;
+    name = $sformatf("same_cycle_offset%0d_age%0d", offset, age);
+    if (!schedule_selected(name))
+      return;
+    if (model.registers.ring_offset() != offset || !model.registers.enable()) begin
+      if (model.registers.enable())
+        write_control(1'b0, 1'b0, model.registers.ring_offset());
+      write_control(1'b1, 1'b0, offset);
+    end
+    clear_counters();
+    taken_before = transfers;
+    absolute = next_crossing_numbered(absolute_now() + 6, offset - age);
+    pulse = crossing_start(absolute);
+    bx = (RING_DEPTH - age) % RING_DEPTH;
+    x = random.range(100, 1900);
+    bx_zero_cycles.push_back(pulse);
+    push_stub(1, make_stub(x, 0, 0), bx, pulse, 1'b1);
+    push_stub(6, make_stub(x, 0, 0), bx, pulse, 1'b1);
+    while (cycle < pulse + 2 * (offset - age) + 2 + LATENCY_LIMIT + 8)
+      tick();
+    schedule_check(name, taken_before, 1);
+  endtask
+
+  // STALE CYCLE
+  // Five records fill the output buffer behind pair_ready held low. A later crossing's first record
+  // waits in the priority slot and its second at the head of the queue, behind the first. The buffer
+  // frees an entry in the cycle after a transfer, so with pair_ready rising in cycle r of the later
+  // read the slot's record can go to the lane in cycle r + 1 and the queue's in cycle r + 2. Each
+  // leaves if that is before cycle 128 of its read and is dropped as stale otherwise. The cases run on
+  // both parities of cycle 0.
+  task automatic stale_cycle_case(int ready_cycle);
+    string  name;
+    string  parity;
+    longint absolute;
+    longint taken_before;
+    int     stale;
+    bit     first_left;
+    bit     second_left;
+    bit     first_seen;
+    bit     second_seen;
+    int     queue_drops;
+    int     stale_drops;
+    spf_crossing_stubs plan;
+    parity = "odd";
+    if (model.zero_cycle % 2 == 0)
+      parity = "even";
+    name = $sformatf("stale_cycle_%0d_%s", ready_cycle, parity);
+    if (!schedule_selected(name))
+      return;
+    taken_before = transfers;
+    absolute = absolute_now() + 2;
+    plan = empty_plan();
+    add_inner(plan, 0, 1000, 0);
+    for (int slot = 0; slot < 4; slot++)
+      add_outer(plan, 0, 1000 + slot);
+    push_plan(plan, absolute, crossing_start(absolute));
+    plan = empty_plan();
+    add_inner(plan, 1, 1000, 0);
+    add_outer(plan, 1, 1000);
+    push_plan(plan, absolute + 1, crossing_start(absolute + 1));
+    add_outer(plan, 1, 1001);
+    push_plan(plan, absolute + 3, crossing_start(absolute + 3));
+    stall_from = read_start(absolute);
+    stall_to = read_start(absolute + 3) + ready_cycle;
+    first_left = ready_cycle + 1 < STALE_CYCLES;
+    second_left = ready_cycle + 2 < STALE_CYCLES;
+    stale = 2 - first_left - second_left;
+    taken_words.delete();
+    keep_taken = 1'b1;
+    while (cycle < stall_to + 40)
+      tick();
+    drain();
+    keep_taken = 1'b0;
+    check_counters(queue_drops, stale_drops);
+    $display("schedule %s: %0d of %0d pairs, %0d queue drops, %0d stale drops", name, transfers - taken_before,
+             7 - stale, queue_drops, stale_drops);
+    if (transfers - taken_before != 7 - stale || queue_drops != 0 || stale_drops != stale)
+      fail($sformatf("schedule %s: %0d pairs left and %0d queue and %0d stale drops were counted, expected %0d pairs and %0d stale drops",
+                     name, transfers - taken_before, queue_drops, stale_drops, 7 - stale, stale));
+
+    // The slot's record is outer slot 0 and the queue's outer slot 1
+    first_seen = 1'b0;
+    second_seen = 1'b0;
+    foreach (taken_words[index])
+      if (taken_words[index][6:0] == 7'(absolute + 3)) begin
+        first_seen |= taken_words[index][14:13] == 2'd0;
+        second_seen |= taken_words[index][14:13] == 2'd1;
+      end
+    if (first_seen != first_left)
+      fail($sformatf("schedule %s: the slot's record %s, but it could reach the lane in cycle %0d of its read",
+                     name, first_seen ? "left" : "was dropped", ready_cycle + 1));
+    if (second_seen != second_left)
+      fail($sformatf("schedule %s: the queue's record %s, but it could reach the lane in cycle %0d of its read",
+                     name, second_seen ? "left" : "was dropped", ready_cycle + 2));
+    clear_counters();
+  endtask
+
+  task automatic test_schedule();
+    int pulses[6];
+    int offsets[4];
+    if (!$value$plusargs("case=%s", schedule_only))
+      schedule_only = "";
+    configure_hold();
+    align();
+    clear_counters();
+
+    // RECORDS WAITING THROUGH A CHANGE
+    hold_case("disable", HOLD_DISABLE);
+    configure_hold();
+    hold_case("axi_reset", HOLD_RESET);
+    configure_hold();
+    pulses = '{40, 60, 64, 70, 90, 110};
+    foreach (pulses[index])
+      hold_case($sformatf("pulse_%0d", pulses[index]), HOLD_PULSE, pulses[index]);
+
+    // THE STALE CYCLE
+    for (int parity = 0; parity < 2; parity++) begin
+      if (parity == 1) begin
+        align(model.zero_cycle % 2 == 0);
+        clear_counters();
+      end
+      for (int ready_cycle = STALE_CYCLES - 3; ready_cycle < STALE_CYCLES; ready_cycle++)
+        stale_cycle_case(ready_cycle);
+    end
+
+    // STUBS WITH A MISALIGNED BX_ZERO
+    write_control(1'b0, 1'b0, model.registers.ring_offset());
+    axi_write(ADDR_WINDOW, 32'h0000_0000);
+    offsets = '{4, 6, 8, 10};
+    foreach (offsets[index])
+      for (int age = 0; age < 3; age++)
+        same_cycle_case(offsets[index], age);
   endtask
 
   //============================================================================
@@ -2862,6 +3150,7 @@ module spf_tb;
     window_to = NEVER;
     window_transfers = 0;
     starvation_check = 1'b0;
+    keep_taken = 1'b0;
     address_offer = null;
     data_offer = null;
     read_offer = null;
@@ -2907,6 +3196,7 @@ module spf_tb;
       "bx_zero":   test_bx_zero();
       "registers": test_registers();
       "output":    test_output();
+      "schedule":  test_schedule();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
