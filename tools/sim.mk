@@ -13,7 +13,7 @@ SIM_FILES  := $(SIM_RTL) $(SIM_SRAM) $(SIM_LIBRARY_CELLS) $(SIM_BENCH)
 SIM_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 
 # A run is named by its test and seed, so random-1 runs +test=random +seed=1
-SIM_RUNS   := workload latency random-1 random-2 exact-3 ring slots resets bx_zero registers output random-4
+SIM_RUNS   := workload latency random-1 random-2 exact-3 ring slots resets bx_zero registers output random-4 schedule
 RUN        ?= $(SIM_RUNS)
 
 .PHONY: sim sim-verilator sim-poppy model-check
