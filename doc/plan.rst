@@ -558,9 +558,12 @@ The outline, pins and pin order are the base's. The floorplan patch sets the
 base's die, and the floorplan script places the macros and pins by the same
 rules, so they land where the base has them. Sign-off's ``frozen`` check holds
 the final layout's pins, pin order and outline to the base's final layout.
-Utilization at the floorplan is 45.7%. The least feasible placement density
-rises from 0.51 to 0.54, so the placement target rises from 0.62 to 0.66 to
-keep the base's headroom between the two (run record, Revision B routing).
+Utilization at the floorplan is 46.8%, against the base's 44.9%. The least
+feasible placement density rises from 0.51 to 0.54. The placement target is
+0.70: at 0.66, which kept the base's headroom between the two (run record,
+Revision B routing), the netlist of release 1.2 asked the global route for up
+to 172% of the band's tracks and detailed routing left long detours, while
+0.70 asked for 147% and routed clean (run record, Release 1.2).
 
 Spare cells
 -----------
@@ -618,22 +621,22 @@ the flops left the read-data gates driving that distance in the trial.
      - 16
      - 20
      - 1
-     - 8, 16 and 9 of clusters
+     - 8, 17 and 8 of clusters
    * - ``nand2_1``
      - 4
      - 8
      - 1
-     - 0, 3
-   * - ``nor2_1``
+     - 0, 2
+   * - ``nor2_2`` beside the flops, ``nor2_1`` elsewhere
      - 4
      - 8
      - 1
-     - 1, 5
+     - 4, 4
    * - ``inv_1``
      - 4
      - 4
      - 2
-     - 1, 1
+     - 1, 2
    * - ``a21oi_1``, ``o21ai_1``
      - 
      - 
@@ -643,7 +646,7 @@ the flops left the read-data gates driving that distance in the trial.
      - 8
      - 4
      - 1
-     - 8, 0 and 8 of clusters
+     - 8, 1 and 8 of clusters
    * - tie cell
      - 1 for both parts
      - 
@@ -653,14 +656,18 @@ the flops left the read-data gates driving that distance in the trial.
 The lane mask takes eight muxes beside the flops to hold the mask, and at
 the port eight for the write data (held or from the port), one for the strobe
 of byte 2 and eight for the readback into ``rdata[23:16]``. The readback
-decode of ``araddr[7:2] = 1`` with ``arvalid``, ``running`` and ``rvalid``
-takes eight two-input gates and an inverter, and the load enable two gates.
+decode of ``araddr[7:2] = 1`` with the read data's load select takes six
+two-input gates, two inverters and a strong buffer. The load enable takes an
+inverter and four NOR2 gates, one beside each pair of mask flops: with the
+test mode's reset bypass the ``CONTROL`` select arrives late, within the
+10 ns bound from ``rst_n``, and one gate for all eight flops slewed too slowly
+to meet it. The NOR2 gates beside the flops are therefore of double size.
 The carry registers of the eight lanes sit at the west end of the band, 500
 to 900 um from the register block, so each mask bit leaves the group through
 a ``buf_8`` and ends on a cluster's ``buf_8`` beside its lane, whose large gate
 keeps the long wire within the antenna rule. After the lane mask the group
-keeps 12 muxes, 9 NAND2, 6 NOR2, 6 inverters and 4 strong buffers, and the 40
-clusters keep 31 muxes, 32 strong buffers and 80 flops. A second change of the
+keeps 11 muxes, 10 NAND2, 4 NOR2, 5 inverters and 3 strong buffers, and the 40
+clusters keep 32 muxes, 32 strong buffers and 80 flops (layout AP18). A second change of the
 lane mask's size in the band fits in the clusters along it. Its register-side
 part would need the group's flops and most of its muxes again, so the group
 alone does not hold a second register of eight bits.
@@ -682,8 +689,10 @@ cells of the base on met1 to met3 alone. ``make a1-<target>`` builds it in
   and 12 of their registers stayed undecided in ``equiv`` (run AR2).
 * ``eco/a1_metal.tcl`` is the layout stage. It reads the base's final
   database, finds every object by query, takes the spare nearest to each
-  function, rewires, and routes the changed nets again below met4 while every
-  other wire stays fixed. No cell is added, removed or moved, fill included.
+  function, rewires, and routes the changed nets again below met4. The wires
+  of every net that reaches met4 or met5, and of the clock nets, stay fixed,
+  and other neighbours may move on met1 to met3 to make way for pins of
+  abutting spares. No cell is added, removed or moved, fill included.
   The stage fails on a route that does not close or on an antenna violation.
 * ``eco/a1_base.sha256`` holds the digest of the released base's final DEF.
   The stage stops if the base it starts from differs.
@@ -700,14 +709,15 @@ the data gate of every ``CONTROL`` register, and its sense by propagating
 constants through one of those gates. A select is tapped in a form whose
 wires keep below met4 in the base: its own net, or the output or input of an
 inverter or buffer beside it, with the sense turned where the form is
-inverted. The read-data registers' select has met4 in P12, so A1 reads it
-through the inverter that the base already has. Each readback mux stands on
+inverted. The read-data registers' select has met4 in the base layout P15, as
+in P12, so A1 reads it through a buffer or inverter that the base already
+has. Each readback mux stands on
 the read-data register's D pin, whose net the base keeps below met4, unless
 no spare mux stands within 60 um of the gate that loads the register. That
 gate may be a weak cell beside the register, so the mux then stands ahead of
 it, on its data input, in the sense in which the gate passes the data; on
-P12 this holds for read data 18, whose register the placer put at the south
-edge, 216 um from the port spares. Each lane's carry register takes its
+P15 this holds for read data 23, whose nearest free spare mux stood just over
+60 um from that gate. Each lane's carry register takes its
 valid through a mux with its other input tied low, so a masked lane's stub is
 dropped one register before the combiner, and the mask applies from the
 ``axi_clk`` edge that takes the write. Revision number bit 1 moves from the
@@ -717,8 +727,12 @@ The router moves neighbours to make way and lifts a detour to met4 where
 met1 to met3 are full. The base therefore keeps below met4, from its first
 route, every net that the lane mask taps (the register block's holding, read
 and control nets, the AXI inputs behind their buffers and the lanes' carry
-inputs), and revision A1 routes with met3 as its top layer and every other
-wire fixed.
+inputs), and revision A1 routes with met3 as its top layer and the wires that
+reach met4 fixed. The mask flops take the register side's reset ahead of the
+repair buffers before the register block's reset pins, because the buffered
+net reaches ``SET_B`` pins drawn on met1, where a rerouted wire got router
+contacts to li1 beside the cells' own and broke the contact length rule
+(ct.1_b).
 
 Verification
 ------------
