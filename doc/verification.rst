@@ -331,8 +331,8 @@ Mutant draws
 Sign-off draws its mutants from the text of each expression, and the
 default draw is caught in full (30 of 30, and 20 of 20 in control logic). We
 also ran two other draws (``--seed 3`` and ``--seed 5``) with
-``--only bench,coverage,mutants``. They found two gaps in the testbench, which
-now has a check for each:
+``--only bench,coverage,mutants``. They found three gaps in the testbench,
+which now has a check for each:
 
 * With ``pair_ready`` high, a later pair of a crossing must leave in the cycle
   after the one before it, unless a pair of another crossing comes between. A
@@ -344,11 +344,23 @@ now has a check for each:
   reach each node of the selector's scan count, because random traffic did
   not place single flags on rows 5 and 6 below a scan start of 8 to 11 with a
   third flagged row.
+* A crossing's first record waiting in the slot must go ahead of its queued
+  records also when the queue has the turn. In the ``--seed 5`` draw, the
+  compare that marks a queued record as one that waits for the slot
+  (``pair_queue.sv:202``, inverted) was caught only by ``random +seed=4``,
+  which is not in sign-off's list. The ``output`` run now fills the
+  output buffer behind a stall of 16 cycles with the last record from the
+  slot, so that the queue has the next turn while a first record waits in the
+  slot and a word 1 record of its crossing in the queue.
 
-The ``--seed 3`` draw still catches 25 of 30, one short of its bar. The five
-survivors cannot change any output, and sign-off's prover gave up on each
-within its time limit. A side-by-side simulation of each with the RTL over
-all twelve runs showed no output difference in any cycle.
+The ``--seed 3`` draw catches 25 to 27 of 30, against a bar of 26, as its
+prover settles more or fewer of the survivors below within its time limit.
+On the present sources one run gave the first five as survivors, and another
+proved the two ``pairing_row`` mutants equivalent, set the ``high_full``
+mutant aside and drew the ``broadcast_occupied`` mutant in its place. None of
+them can change any output. A side-by-side simulation of each of the first
+five with the RTL over all twelve runs showed no output difference in any
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +378,7 @@ all twelve runs showed no output difference in any cycle.
      - the write command registers load only when a stub is accepted, so
        the extra writes rewrite the last stub in place, and every slot is
        written by a real command before its count marks it occupied
-   * - ``match_selector.sv:105``, ``high_full`` without reset
+   * - ``match_selector.sv:106``, ``high_full`` without reset
      - a stale value clears within two phase-1 cycles of the reset release
        and only clocks data registers that every crossing reloads before
        its records form
@@ -374,6 +386,10 @@ all twelve runs showed no output difference in any cycle.
      - it differs only after a cycle with no fetch or with ``ring_clear``
        high, and the clear has emptied every row before the spurious word
        is broadcast
+   * - ``stub_pair_filter.sv:586``, ``broadcast_occupied`` without reset
+     - ``ring_clear`` is high through the core reset, so the register is
+       cleared at the first edge of ``clk`` in reset, and the clock runs
+       while either reset is applied
 
 Testbench checks
 ----------------
@@ -386,7 +402,8 @@ in the four-state runs of ``make sim`` with the copy's files in
 consistency checks that come with them (a pair taken before its record is
 counted as formed, a write that catches other than four reads in its span,
 two writes that reach one read, a counter read that comes after the stall's
-end, a reset pin that does not fall) were each seen to fail on a copy of the
+end, a reset pin that does not fall, a change of the read schedule that finds
+fewer than nine records waiting) were each seen to fail on a copy of the
 testbench changed to break them. The figures come from sign-off's bench check
 on the present RTL (``--only bench,coverage,mutants``: all twelve runs pass,
 coverage passes, and the mutants are caught 30 of 30 and 20 of 20), whose runs
@@ -399,27 +416,31 @@ Drop counters
 the scoreboard works out pair by pair, besides their sum. A missing pair can
 have been dropped by a full queue only if at least 16 records formed before it
 had not yet left when it was formed, since the slot, the lane and the output
-buffer hold the others. It can have been dropped as stale only if its crossing
-could count as stale before the pair is known to have left. The bench marks a
-crossing as possibly stale from the port cycle before the present one, under
-the alignment and ring offset of each of the last five cycles, so it is never
-later than the block. A record is known to have left once it is taken, once a
-later pair of its read is taken, or once a queued record formed after it is
-taken (two of them for a first record, which may wait in the slot and take its
-turn in between). Records are counted as formed in cycle 8 of their read for
-word 0 and cycle 9 for word 1, and the bench fails if a pair is taken before
-then. A pair that only one rule admits counts toward both bounds of that
-counter, and one that both admit toward the upper bounds of both.
+buffer hold the others. It can have been dropped as stale only if it had not
+left by cycle 128 of its read, the first cycle in which its record is stale
+whatever ``RING_OFFSET``, the alignment or ``ENABLE`` have done since. The
+bench takes that cycle as exact. A record is known to have left once it is
+taken, once a later pair of its read is taken, or once a queued record formed
+after it is taken (two of them for a first record, which may wait in the slot
+and take its turn in between). Records are counted as formed in cycle 8 of
+their read for word 0 and cycle 9 for word 1, and the bench fails if a pair is
+taken before then. A pair that only one rule admits counts toward both bounds
+of that counter, and one that both admit toward the upper bounds of both. A
+pair that neither rule admits fails the run, unless its read has two
+predictions or is uncertain (near a misaligned ``bx_zero``, a change of
+``ENABLE`` or a register-side reset). The
+record of an uncertain read may never have formed, so its missing pair counts
+only toward the upper bound of each rule that admits it.
 
 Every counter check applies it. In sign-off's runs the ``workload`` run
 predicts 2,385 queue drops and no stale drop exactly, the ``latency`` run 131
 and none, the ``output`` run's stale case below no queue drop and 10 stale
-drops, and 39 of the 45 checks over the twelve runs have a single value for
+drops, and 63 of the 68 checks over the twelve runs have a single value for
 each counter.
 Copies of the queue that count stale drops as queue drops, or queue drops as
-stale drops, keep the sum and fail: the first in ``output`` (10 queue drops
-where none may be) and ``bx_zero``, the second in ``workload`` (2,385 stale
-drops where none may be) and ``output``.
+stale drops, keep the sum and fail: the first in ``output`` and ``schedule``
+(a stale drop counted where no queue drop may be), the second in ``workload``
+(2,385 stale drops where none may be) and ``output``.
 
 Writes while pairing runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,6 +489,84 @@ stale records are dropped after the stall and ``pair_valid`` is low in 5
 cycles. A copy of the queue that takes two cycles for each stale record at its
 head fails it with 14 cycles for 10 drops.
 
+Changes of the read schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record ages from its own read. Clearing ``ENABLE``, a new ``RING_OFFSET``,
+the register-side reset and a misaligned ``bx_zero`` all change which crossing
+is read next, but none of them may make a waiting record stale early. A stub
+presented with a misaligned ``bx_zero`` is stored by the new alignment and
+read with the next read of its crossing. The ``schedule`` run holds the block
+to both in the cases below, 7,832 cycles in all. ``+case=NAME`` runs only the
+cases whose names begin with NAME. Each case checks its exact pair count and
+both drop counters, on top of the scoreboard. Sign-off's list of the base runs
+it in place of ``random +seed=4``, which ``make sim`` still runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - case
+     - stimulus
+     - expected
+   * - ``disable``
+     - ring offset 8 with ``HALF_MATCH``, six crossings two apart, each of an
+       inner stub on lane 0 and two matching outer stubs on lane 4, read while
+       ``pair_ready`` is high one cycle in 17. About 20 cycles after the last
+       read, with 10 records waiting, ``CONTROL`` is written 0x0802 and then
+       0x4402 (``ENABLE`` cleared, then offset 68), and ``pair_ready`` stays
+       high from then on.
+     - all 12 pairs, no drop
+   * - ``axi_reset``
+     - as ``disable``, with ``axi_rst_n`` low for 6 cycles in place of the
+       writes (11 records waiting)
+     - all 12 pairs, no drop
+   * - ``pulse_40`` to ``pulse_110``
+     - as ``disable``, with the reads 27 to 17 crossings before a misaligned
+       ``bx_zero`` in phase 0 of crossing 40, 60, 64, 70, 90 or 110, and
+       ``pair_ready`` high from the pulse on (10 records waiting)
+     - all 12 pairs, no drop
+   * - ``stale_cycle_R_even``, ``stale_cycle_R_odd``
+     - five records fill the output buffer behind ``pair_ready`` held low, and
+       a later crossing's two records wait in the slot and at the head of the
+       queue until ``pair_ready`` rises in cycle R (125 to 127) of their read,
+       on both parities of cycle 0
+     - the slot's record leaves if it can reach the lane (cycle R + 1) before
+       cycle 128, the queue's (cycle R + 2) likewise, and the others are
+       counted stale
+   * - ``same_cycle_offsetR_ageA``
+     - offset R (4, 6, 8, 10), an inner stub on lane 1 and an outer stub on
+       lane 6 of age A (0, 1, 2) under the new alignment, so for crossing 0,
+       127 or 126, both with a misaligned ``bx_zero`` in phase 0 of crossing
+       R - A, where the read that the pulse cuts short is of that crossing
+     - one pair (inner quarter 1, outer quarter 2, pT 255), and
+       ``MISALIGN_COUNT`` 1 with every other counter 0
+
+The ``stale_cycle`` cases count on the output buffer freeing an entry in the
+cycle after a transfer, so the slot's record reaches the lane one cycle after
+``pair_ready`` rises and the queue's, which goes after the slot's, one cycle
+later.
+
+The run was seen to fail on these copies of the RTL:
+
+* A queue that judges a record's age by the crossing being read, which it
+  takes as the crossing counter less the present ``RING_OFFSET``, fails
+  ``disable`` and ``axi_reset`` with 7 of 12 pairs and 5 stale drops, and
+  ``pulse_40`` to ``pulse_70`` with 3 or 4 stale drops. ``pulse_90`` and
+  ``pulse_110`` pass on it, since none of their waiting records then looks
+  64 crossings old. The scoreboard's check of pairs that no rule admits also
+  fails ``bx_zero`` on it.
+* A sequencer that lets the outer fetch of a read fetched in the cycle of a
+  misaligned ``bx_zero`` go ahead fails every ``same_cycle`` case with no
+  pair and no counter moved but ``MISALIGN_COUNT``.
+* Records dated a cycle early (``SELECT_CYCLE`` 7) fail
+  ``stale_cycle_125_even``, and a cycle late (5) ``stale_cycle_126_even``.
+  Bit 0 of the date stuck at 0 in the selector's pick register fails
+  ``stale_cycle_125_odd``, and in the slot alone ``stale_cycle_126_odd``,
+  where the slot's record is dropped and the queue's leaves in its place.
+  Bit 7 of the cycle count stuck at 0 fails ``schedule`` and ``output`` with
+  pairs that no rule admits.
+
 Resets with test_mode high
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -491,7 +590,7 @@ First record and scan order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The two branches of ``pair_queue`` that take a crossing's first record from
-the second record of a cycle (lines 164 and 176) cannot be reached, and the
+the second record of a cycle (lines 170 and 182) cannot be reached, and the
 design plan (Pair output) gives the reason and lists the logic that serves no
 case. Sign-off refuses a testbench that reaches into the design or binds to
 it, so the testbench holds the ports to what the reason implies, in every run:
@@ -504,18 +603,24 @@ that message, first pick after the second.
 Known gaps
 ----------
 
-* First-pair latency after a 16-cycle stall reaches 15 cycles. The bench
-  prints it and does not check it, because the 14-cycle limit is stated with
-  ``pair_ready`` high.
+* The requirement of at most 14 cycles from a crossing's read to its first
+  pair without back-pressure is missed by one cycle (15) for crossings read
+  after a ``pair_ready`` stall while the output buffer is still full. The head
+  register and the four entries fill during the stall, and while the queue
+  holds records the lane refills one entry for each pop, so the slot's record
+  waits behind four others. The bench prints this latency as
+  ``latency_after_stall_cycles`` and checks 14 cycles only for crossings read
+  after the output has been idle since the last stall.
 * The selector's scan count has nodes 16 positions apart that no input can
   exercise, since flagged rows always lie within 12 positions. Mutants drawn
   there will survive in the same way.
 * The drop counters are held to ranges, which are wide where a missing pair
-  may have gone either way: after the 160-cycle stall in ``output`` (84 queue
-  drops against 0 to 90, 17 stale drops against 11 to 101) and around the
-  misaligned pulses of ``bx_zero`` (38 stale drops against 7 to 155, since the
-  reads near a pulse are uncertain). There a fault that moved some drops from
-  one counter to the other would pass.
+  may have gone either way: after the 160-cycle stall in ``output`` (72 queue
+  drops against 0 to 78, 17 stale drops against 11 to 89) and around the
+  misaligned pulses of ``bx_zero`` (no drop, against 0 to 70 queue drops and
+  0 to 47 stale drops, since the reads near a pulse are uncertain). There a
+  fault that moved some drops from one counter to the other would pass, and
+  so would a pair of an uncertain read lost without being counted.
 * Writes while pairing runs are tested on crossings with one row and one word,
   so a crossing gives the old value's pairs or the new value's. The interface
   also lets one crossing mix the two by rows or words, which no run produces
@@ -533,6 +638,14 @@ Known gaps
 * The backlog sweep below runs in revision B's testbench only. The base
   testbench already uses sign-off's 12 runs, and the base RTL's queue and slot
   are unchanged in revision B.
+* Sign-off takes at most 12 runs, so each list leaves some runs to
+  ``make sim`` alone (Changes of the read schedule, Revision B, Lane mask).
+  Under sign-off, revision B's coverage and mutants see ``random +seed=1``
+  alone of the random runs.
+* The ``schedule`` run tests the changes of the read schedule at ring offset 8
+  and the stub with a misaligned ``bx_zero`` at offsets 4 to 10 only. Its
+  ``stale_cycle`` cases fail on a change of the output buffer's timing that
+  the interface would allow.
 
 Revision B
 ----------
@@ -557,8 +670,9 @@ address of both revisions (``eco/revb_tests.patch``).
   crossing whose only pick is in word 1 followed by one whose first pick is in
   word 0. The worst first-pair latency is 12 cycles. A copy of the queue in
   which the queue always goes before the slot fails it with 15 to 18 cycles.
-* Sign-off takes at most 12 runs, so revision B's list runs ``wide`` in place
-  of ``random +seed=4``, which ``make revb-sim`` still runs.
+* Sign-off takes at most 12 runs, so revision B's list runs ``wide``,
+  ``mask`` and ``schedule`` in place of ``random +seed=2``, ``random +seed=4``
+  and ``exact +seed=3``, which ``make revb-sim`` still runs.
 * ``WIDE_ENABLE`` written while pairing runs is tested as ``NEIGHBORS`` is
   (Testbench checks, Writes while pairing runs): the ``registers`` run writes
   both of its values on both parities, over crossings with one outer stub in
@@ -645,15 +759,17 @@ as in the other runs.
        second reset, followed by a write of ``ENABLE`` and the offset alone,
        opens every lane.
 
-Sign-off takes at most 12 runs. A1's list runs ``mask`` in place of
-``random +seed=4``, and revision B's in place of ``random +seed=2``. Both
-simulators still run the left-out runs in ``make sim`` of each revision.
+Sign-off takes at most 12 runs. A1's list runs ``mask`` and ``schedule`` in
+place of ``random +seed=2`` and ``random +seed=4``, and revision B's list is
+given above. Both simulators still run the left-out runs in ``make sim`` of
+each revision.
 
 Sign-off's checks ``lock,design,bench,coverage,mutants`` pass on the patched
 sources of both revisions. All 12 runs pass, coverage reaches 100% of the
-lines and 99.1% of the branches (all but the two ``pair_queue`` branches
-above), and 30 of 30 and 20 of 20 mutants are caught. No mutant of that draw
-lies in the mask logic, which the faults below exercise instead.
+lines and 99.1% of the branches in A1 and 99.2% in revision B (all but the two
+``pair_queue`` branches above), and 30 of 30 and 20 of 20 mutants are caught.
+No mutant of that draw lies in the mask logic, which the faults below exercise
+instead.
 
 The ``mask`` run was seen to fail on a copy of the A1 RTL for each fault below
 (not kept), in the four-state simulator. The table gives the first check that
