@@ -604,13 +604,19 @@ Known gaps
 ----------
 
 * The requirement of at most 14 cycles from a crossing's read to its first
-  pair without back-pressure is missed by one cycle (15) for crossings read
-  after a ``pair_ready`` stall while the output buffer is still full. The head
+  pair without back-pressure is missed for crossings read after a
+  ``pair_ready`` stall while the output buffer is still full. The head
   register and the four entries fill during the stall, and while the queue
   holds records the lane refills one entry for each pop, so the slot's record
-  waits behind four others. The bench prints this latency as
-  ``latency_after_stall_cycles`` and checks 14 cycles only for crossings read
-  after the output has been idle since the last stall.
+  waits behind four others: 15 cycles for a first pick in word 0, 16 in word
+  1, and two more for each queued record ahead of a first record that finds
+  the slot taken (interface document, Pair output). The bench prints this
+  latency as ``latency_after_stall_cycles`` (15 at most in its runs) and
+  checks 14 cycles only for crossings read after the output has been idle
+  since the last stall.
+* The model clears a counter written at the ``axi_clk`` edge at which the
+  register side enters reset, where the RTL does not (interface document,
+  Resets). No run writes a counter at that edge.
 * The selector's scan count has nodes 16 positions apart that no input can
   exercise, since flagged rows always lie within 12 positions. Mutants drawn
   there will survive in the same way.
