@@ -6,19 +6,19 @@ stub_pair_filter,bench_latency_word1_cycles,12
 stub_pair_filter,bench_pairs_per_cycle,1
 stub_pair_filter,bench_workload_pairs,2415
 stub_pair_filter,bench_workload_queue_drops,2385
-stub_pair_filter,cell_area_um2,528051
+stub_pair_filter,cell_area_um2,530463
 stub_pair_filter,core_area_um2,2.5649e+06
 stub_pair_filter,die_area_um2,2.63747e+06
-stub_pair_filter,excepted_endpoints,3168
+stub_pair_filter,excepted_endpoints,2940
 stub_pair_filter,exceptions,8
-stub_pair_filter,hold_slack_ns,0.079416
+stub_pair_filter,hold_slack_ns,0.090395
 stub_pair_filter,max_delays_ns,10
 stub_pair_filter,period_ns,12.5
-stub_pair_filter,power_mw,129.266
-stub_pair_filter,setup_slack_ns,0.447825
-stub_pair_filter,synth_cells,38958
-stub_pair_filter,timed_endpoints,55269
-stub_pair_filter,wire_length_um,3.2432e+06
+stub_pair_filter,power_mw,129.122
+stub_pair_filter,setup_slack_ns,0.301723
+stub_pair_filter,synth_cells,39777
+stub_pair_filter,timed_endpoints,56355
+stub_pair_filter,wire_length_um,3.29857e+06
 stub_pair_filter_a1,bench_cycles,2592
 stub_pair_filter_a1,bench_latency_after_stall_cycles,11
 stub_pair_filter_a1,bench_latency_cycles,11
@@ -26,19 +26,19 @@ stub_pair_filter_a1,bench_latency_word1_cycles,12
 stub_pair_filter_a1,bench_pairs_per_cycle,1
 stub_pair_filter_a1,bench_workload_pairs,2415
 stub_pair_filter_a1,bench_workload_queue_drops,2385
-stub_pair_filter_a1,cell_area_um2,528051
+stub_pair_filter_a1,cell_area_um2,530463
 stub_pair_filter_a1,core_area_um2,2.5649e+06
 stub_pair_filter_a1,die_area_um2,2.63747e+06
-stub_pair_filter_a1,excepted_endpoints,3232
+stub_pair_filter_a1,excepted_endpoints,3004
 stub_pair_filter_a1,exceptions,8
-stub_pair_filter_a1,hold_slack_ns,0.079416
+stub_pair_filter_a1,hold_slack_ns,0.091962
 stub_pair_filter_a1,max_delays_ns,10
 stub_pair_filter_a1,period_ns,12.5
-stub_pair_filter_a1,power_mw,129.375
-stub_pair_filter_a1,setup_slack_ns,0.446663
-stub_pair_filter_a1,synth_cells,38971
-stub_pair_filter_a1,timed_endpoints,55317
-stub_pair_filter_a1,wire_length_um,3.2617e+06
+stub_pair_filter_a1,power_mw,129.214
+stub_pair_filter_a1,setup_slack_ns,0.301723
+stub_pair_filter_a1,synth_cells,40706
+stub_pair_filter_a1,timed_endpoints,56403
+stub_pair_filter_a1,wire_length_um,3.31732e+06
 stub_pair_filter_revb,bench_backlog_latency_cycles,12
 stub_pair_filter_revb,bench_cycles,2592
 stub_pair_filter_revb,bench_latency_after_stall_cycles,11
@@ -47,16 +47,16 @@ stub_pair_filter_revb,bench_latency_word1_cycles,12
 stub_pair_filter_revb,bench_pairs_per_cycle,1
 stub_pair_filter_revb,bench_workload_pairs,2415
 stub_pair_filter_revb,bench_workload_queue_drops,2385
-stub_pair_filter_revb,cell_area_um2,544486
+stub_pair_filter_revb,cell_area_um2,550975
 stub_pair_filter_revb,core_area_um2,2.5649e+06
 stub_pair_filter_revb,die_area_um2,2.63747e+06
-stub_pair_filter_revb,excepted_endpoints,3840
+stub_pair_filter_revb,excepted_endpoints,4092
 stub_pair_filter_revb,exceptions,8
-stub_pair_filter_revb,hold_slack_ns,0.084248
+stub_pair_filter_revb,hold_slack_ns,0.107392
 stub_pair_filter_revb,max_delays_ns,10
 stub_pair_filter_revb,period_ns,12.5
-stub_pair_filter_revb,power_mw,134.643
-stub_pair_filter_revb,setup_slack_ns,0.054197
-stub_pair_filter_revb,synth_cells,41559
-stub_pair_filter_revb,timed_endpoints,57624
-stub_pair_filter_revb,wire_length_um,3.56278e+06
+stub_pair_filter_revb,power_mw,134.777
+stub_pair_filter_revb,setup_slack_ns,0.086851
+stub_pair_filter_revb,synth_cells,42084
+stub_pair_filter_revb,timed_endpoints,58714
+stub_pair_filter_revb,wire_length_um,3.57691e+06
