@@ -92,7 +92,11 @@ command is registered and is at the SRAM pins one cycle later, and the SRAM
 writes it at the falling edge of the cycle after. The read side fetches the
 count of crossing ``c`` one crossing ahead, in phase 1 of internal crossing
 ``c + R - 1``, and addresses word 0 in cycle 0, phase 0 of internal crossing
-``c + R``. The outer banks are read two cycles later.
+``c + R``. The outer banks are read two cycles later. A misaligned
+``bx_zero`` empties the ring and cancels the outer fetch of the read whose
+inner fetch falls in its cycle. The clear drops that read anyway, and its
+outer fetch would clear the count of an outer stub that the new alignment
+stores in the pulse's cycle.
 
 Acceptance window
 ~~~~~~~~~~~~~~~~~
