@@ -391,6 +391,16 @@ register at its pins has about 5 ns of margin. The pair output has about
 pins, and ``pair_ready`` has about 4.0 ns from the pin to the pointer and head
 register enables.
 
+Each bank's read register runs on the bank's gated data clock and takes
+``dout1`` at the rising edge that also clocks port 1. The tree balances the
+macro's ``clk1`` against the clock gate's own pin, so the register's clock
+comes one gate and one buffer after ``clk1``, while the macro's model holds
+``dout1`` for 1 ns after that edge (verification notes, SRAM read hold). The
+ECO stage therefore puts a ``sky130_fd_sc_hd__clkdlybuf4s15_1`` ahead of the
+``clk1`` of any bank whose read register is clocked more than 0.8 ns after
+``clk1`` at ss, counted as ``check-sram-hold`` counts it. The buffer delays port
+1 by about 0.36 ns at ss, which comes off the read path's margin.
+
 Floorplan
 ---------
 

@@ -1,1 +1,1 @@
-983d203be23ad4ee66e38df31730033f2bb67927ef2ec4b88bea099b0933ee13  build/pnr/7_eco.def
+31c3d9208c4e73687484174110f4c4bf690e7704e4e105b322e06b78a01abdaa  build/pnr/7_eco.def

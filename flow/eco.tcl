@@ -89,6 +89,65 @@ if {$eco_clock_slew_limit ne ""} {
   puts "eco: no clock-pin slew limit set, so the clock buffers stay as they are"
 }
 
+# SRAM READ CLOCK
+# Each bank's read register takes dout1 at the rising edge that also clocks
+# port 1, through the bank's data clock gate and the buffers below it, while
+# the tree balances clk1 against the gate's own clock pin. The kit's model
+# holds dout1 for 1 ns after that edge (check_sram_hold). The lag of a bank
+# is its latest read register's late clock arrival less its clk1's early
+# one at the slow corner, as that check counts it, as {lag bank clk1_pin},
+# worst first.
+proc clock_arrival {pin edge} {
+  sta::redirect_string_begin
+  set failed [catch { report_arrival -scene slow -digits 6 $pin } message]
+  set text [sta::redirect_string_end]
+  if {$failed || ![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "eco: no rising clk arrival at [get_full_name $pin]: $message $text"
+  }
+  return [expr {$edge eq "early" ? $early : $late}]
+}
+
+proc sram_read_lags {} {
+  set registers {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[regexp {^(.+)\.read_data\[[0-9]+\]} [get_full_name [get_cells -of_objects $pin]] -> bank]} {
+      dict lappend registers $bank $pin
+    }
+  }
+  set lags {}
+  foreach macro [get_cells -hierarchical -filter "ref_name == $::bank_master"] {
+    if {![regexp {^(.+)\.u_sram\.u_macro$} [get_full_name $macro] -> bank] || ![dict exists $registers $bank]} {
+      error "eco: no read registers for [get_full_name $macro]"
+    }
+    set clock_pin [get_pins -of_objects $macro -filter "lib_pin_name == clk1"]
+    set late [tcl::mathfunc::max {*}[lmap pin [dict get $registers $bank] { clock_arrival $pin late }]]
+    lappend lags [list [expr {$late - [clock_arrival $clock_pin early]}] $bank [get_full_name $clock_pin]]
+  }
+  if {[llength $lags] != 8} { error "eco: [llength $lags] banks found, 8 expected" }
+  return [lsort -real -decreasing -index 0 $lags]
+}
+
+# The entries of a list of lags above the bound.
+proc sram_read_over {lags} {
+  set over {}
+  foreach entry $lags {
+    if {[lindex $entry 0] > $::eco_sram_read_lag} {
+      lappend over $entry
+    }
+  }
+  return $over
+}
+
+if {$eco_sram_read_lag ne ""} {
+  set sram_lags [sram_read_lags]
+  set sram_late [sram_read_over $sram_lags]
+  puts [format "eco: %d banks clock their read register more than %.3f ns after clk1 at the slow corner, the worst %s by %.3f ns" \
+    [llength $sram_late] $eco_sram_read_lag [lindex $sram_lags 0 1] [lindex $sram_lags 0 0]]
+} else {
+  set sram_late {}
+  puts "eco: no SRAM read clock lag set, so clk1 stays as it is"
+}
+
 # VIOLATIONS
 # The routed database is repaired only where it breaks a limit or its setup
 # slack falls below the margin, because every rerouted net may take a longer
@@ -113,7 +172,7 @@ proc count_violations {} {
 set violations [count_violations]
 puts "eco: $violations kinds of violation and pins over a limit"
 set block [ord::get_db_block]
-if {$violations > 0 || [llength $clock_pins] > 0} {
+if {$violations > 0 || [llength $clock_pins] > 0 || [llength $sram_late] > 0} {
   # SNAPSHOT
   array set before {}
   foreach inst [$block getInsts] {
@@ -148,6 +207,26 @@ if {$violations > 0 || [llength $clock_pins] > 0} {
     puts [format "eco: round %d left %d clock pins above %.3f ns%s" $round [llength $clock_pins] $eco_clock_slew_limit \
       [expr {[llength $clock_pins] ? ", the worst [lindex $clock_pins 0 1] at [lindex $clock_pins 0 0]" : ""}]]
     if {[llength $resized] == 0} break
+  }
+
+  # SRAM READ CLOCK
+  # Each round puts one delay buffer ahead of the clk1 pin of each bank whose
+  # lag is still above the bound, judged again after the clock buffers.
+  for {set round 1} {$eco_sram_read_lag ne "" && $round <= $eco_sram_read_rounds} {incr round} {
+    set sram_late [sram_read_over [sram_read_lags]]
+    if {[llength $sram_late] == 0} break
+    foreach entry $sram_late {
+      lassign $entry lag bank clock_pin
+      set buffer [insert_buffer -buffer_cell $eco_sram_read_buffer -load_pins [get_pins $clock_pin] \
+        -buffer_name eco_sram_read -net_name eco_sram_read]
+      puts [format "eco: round %d put %s ahead of %s, whose read register lagged clk1 by %.3f ns" \
+        $round [get_full_name $buffer] $clock_pin $lag]
+    }
+  }
+  if {$eco_sram_read_lag ne ""} {
+    set sram_lags [sram_read_lags]
+    puts [format "eco: the worst bank, %s, clocks its read register %.3f ns after clk1 at the slow corner" \
+      [lindex $sram_lags 0 1] [lindex $sram_lags 0 0]]
   }
 
   # REPAIR

@@ -14,3 +14,13 @@ set eco_setup_margin 0.10     ;# ns; the stage repairs setup slack below it
 set eco_clock_slew_limit 0.135  ;# ns at the typical corner, or empty for none
 set eco_clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set eco_clock_rounds 4        ;# rounds of resizing, each judged on the timing it leaves
+
+# SRAM READ CLOCK
+# The stage delays a bank's clk1 where its read register is clocked more
+# than this after clk1 at the slow corner. The bound keeps a fifth of the
+# model's 1 ns hold of dout1 in hand.
+# One delay buffer ahead of clk1 delays port 1 by about 0.36 ns at the slow
+# corner, which comes off the read path's 5.5 ns of setup slack.
+set eco_sram_read_lag 0.80    ;# ns at the slow corner, or empty for none
+set eco_sram_read_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
+set eco_sram_read_rounds 2    ;# buffers at most ahead of one clk1
