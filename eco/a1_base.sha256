@@ -1,1 +1,1 @@
-31c3d9208c4e73687484174110f4c4bf690e7704e4e105b322e06b78a01abdaa  build/pnr/7_eco.def
+712ee6526c0a92a8d11979d3dcb40bd9a3829a989aa203cd3a7cc3057430d085  build/pnr/7_eco.def

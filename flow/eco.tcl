@@ -293,25 +293,33 @@ if {$violations > 0 || [llength $clock_pins] > 0 || [llength $sram_late] > 0} {
   # ROUTE
   # The router runs only where something changed, because a run on an
   # unchanged database costs minutes and changes nothing.
-  # Antennas are repaired only where the routed nets break the rule: a repair
+  # Antennas are repaired on the routed nets, not ahead of routing: a repair
   # ahead of routing judges every net by its global route, and on revision
   # B's BP14 it put 95 diodes and jumpers on 432 nets that the ECO had not
   # touched, whose routed wires met the rule.
   if {[array size touched] > 0} {
     detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
       -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
-    set antenna_nets [check_antennas -report_file $reports_dir/7_eco_antennas.rpt]
-    if {![string is integer -strict $antenna_nets]} {
-      error "eco: the antenna check gave no count: $antenna_nets"
-    }
-    puts "eco: $antenna_nets nets over the antenna rule after routing"
-    if {$antenna_nets > 0} {
-      repair_antennas $diode_master -ratio_margin $antenna_margin
-      detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
-        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
-      check_antennas -report_file $reports_dir/7_eco_antennas.rpt
-    }
   }
+
+  # ANTENNAS
+  # Every routed net is judged, with a margin below each ratio that the rule
+  # allows, and gets diodes where it is over the limit less the margin. The
+  # diodes' nets are then routed again.
+  set diodes [repair_antennas $diode_master -diode_only -ratio_margin $eco_antenna_margin]
+  if {![string is integer -strict $diodes]} {
+    error "eco: the antenna repair gave no count: $diodes"
+  }
+  puts "eco: $diodes diodes on nets within $eco_antenna_margin% of the antenna rule"
+  if {$diodes > 0} {
+    detailed_route -output_drc $reports_dir/7_eco_drc.rpt \
+      -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+  }
+  set antenna_nets [check_antennas -report_file $reports_dir/7_eco_antennas.rpt]
+  if {![string is integer -strict $antenna_nets]} {
+    error "eco: the antenna check gave no count: $antenna_nets"
+  }
+  puts "eco: $antenna_nets nets over the antenna rule after routing"
 }
 
 # FILL

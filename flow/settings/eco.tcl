@@ -24,3 +24,9 @@ set eco_clock_rounds 4        ;# rounds of resizing, each judged on the timing i
 set eco_sram_read_lag 0.80    ;# ns at the slow corner, or empty for none
 set eco_sram_read_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
 set eco_sram_read_rounds 2    ;# buffers at most ahead of one clk1
+
+# ANTENNAS
+# The router's antenna check passes a ratio equal to the limit, where
+# sign-off's check reads the same wires at the limit and fails them, so the
+# stage gives a diode to every routed net within this margin of a limit.
+set eco_antenna_margin 0.01   ;# percent below each ratio that the rule allows
