@@ -340,6 +340,12 @@ foreach pair {0 1 2 3} {
   }
 }
 
+# The spare flops' reset pins leave the tie net for a strong buffer on the
+# register side's reset, so the wide reset net gains one input and not eight
+# reset pins and their wires, which took its driver over its capacitance and
+# slew limits.
+set mask_reset [spare_gate buf [location_of [[$reset_net getFirstOutput] getInst]] lane_mask_reset [list A $reset_net]]
+
 # The spare flops' D pins leave the tie net for the hold mux.
 set mask {}
 foreach bit {0 1 2 3 4 5 6 7} flop $group {
@@ -348,7 +354,7 @@ foreach bit {0 1 2 3 4 5 6 7} flop $group {
   set next [spare_gate mux2 [location_of $flop] lane_mask_next_$bit \
     [list A0 $q A1 [lindex $write_data $bit] S [lindex $loads [expr {$bit / 2}]]]]
   connect_pin $flop D $next
-  connect_pin $flop RESET_B $reset_net
+  connect_pin $flop RESET_B $mask_reset
 }
 
 # The mask bits leave the register block through strong buffers, toward the
