@@ -24,23 +24,23 @@ adds the lane mask. Revision B adds the wide window and the same lane mask.
      - sign-off
      - state
    * - base
-     - P12
-     - R13
+     - P17
+     - R23
      - SIGNOFF PASS with the release bars
    * - A1
-     - AP13
-     - AR8
-     - SIGNOFF PASS with the release bars; ``frozen`` against P12 passes 8 of 8 items
+     - AP20
+     - AR17
+     - SIGNOFF FAIL: ``electrical`` (reset driver ``_36900_`` over its capacitance and slew limits); ``frozen`` against P17 passes 8 of 8 items; not for hand-off
    * - B
-     - BP15
-     - BR15
-     - SIGNOFF PASS with the release bars; ``frozen`` against P12 (outline, pins and pin order) passes 3 of 3 items
+     - BP18
+     - BR19
+     - SIGNOFF PASS with the release bars; ``frozen`` against P17 (outline, pins and pin order) passes 3 of 3 items
 
 The three runs judged layouts that ``make signoff SIGNOFF_FLAGS=--release``
-built from one clean checkout of release 1.1, commit 5502854 (README, Release
-1.1; runs, Release 1.1, pass 6). Release 1.0's layouts P6 and BP7, signed off
-in runs R7 and BR4, carry no spare cells and are replaced. Figures below
-name the layout and run they come from.
+built from one clean checkout of release 1.2, commit 7102519 (README, Release
+1.2; runs, Release 1.2). Release 1.1's layouts P12, AP13 and BP15 and release
+1.0's P6 and BP7 are replaced. Figures below name the layout and run they
+come from.
 
 Hand-off views
 --------------

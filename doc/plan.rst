@@ -467,7 +467,9 @@ Signals use met1 to met4. Power uses met4 straps (sparse in the band) and met5
 straps over everything. A turned bank's met4 supply stripes run parallel to
 met5, so the macro grid lays met5 straps exactly over each bank's stripes, with
 one pattern per orientation. The static drop limit is 3% per rail with 6 mW
-per bank.
+per bank. The ECO stage gives a diode to every routed net within 0.01% of an
+antenna limit, since the router's own check passes a ratio equal to the limit
+that sign-off's check fails.
 
 Pins: the stub lanes on the west edge, the pair output on the east edge, and
 the AXI port, clocks, resets, ``bx_zero`` and scan on the south edge, each bus
@@ -681,7 +683,7 @@ to 900 um from the register block, so each mask bit leaves the group through
 a ``buf_8`` and ends on a cluster's ``buf_8`` beside its lane, whose large gate
 keeps the long wire within the antenna rule. After the lane mask the group
 keeps 11 muxes, 10 NAND2, 4 NOR2, 5 inverters and 3 strong buffers, and the 40
-clusters keep 32 muxes, 32 strong buffers and 80 flops (layout AP18). A second change of the
+clusters keep 32 muxes, 32 strong buffers and 80 flops (layout AP20). A second change of the
 lane mask's size in the band fits in the clusters along it. Its register-side
 part would need the group's flops and most of its muxes again, so the group
 alone does not hold a second register of eight bits.
@@ -723,14 +725,14 @@ the data gate of every ``CONTROL`` register, and its sense by propagating
 constants through one of those gates. A select is tapped in a form whose
 wires keep below met4 in the base: its own net, or the output or input of an
 inverter or buffer beside it, with the sense turned where the form is
-inverted. The read-data registers' select has met4 in the base layout P15, as
-in P12, so A1 reads it through a buffer or inverter that the base already
+inverted. The read-data registers' select has met4 in the base layout P17, as
+in P12 and P15, so A1 reads it through a buffer or inverter that the base already
 has. Each readback mux stands on
 the read-data register's D pin, whose net the base keeps below met4, unless
 no spare mux stands within 60 um of the gate that loads the register. That
 gate may be a weak cell beside the register, so the mux then stands ahead of
 it, on its data input, in the sense in which the gate passes the data; on
-P15 this holds for read data 23, whose nearest free spare mux stood just over
+P17 this holds for read data 23, whose nearest free spare mux stood just over
 60 um from that gate. Each lane's carry register takes its
 valid through a mux with its other input tied low, so a masked lane's stub is
 dropped one register before the combiner, and the mask applies from the

@@ -46,8 +46,8 @@ Checks
      - the fast and typical corners
    * - SRAM read hold
      - ``check-sram-hold``
-     - at ss and ff, the read registers of every bank clocked no later than
-       the bank's ``clk1``, on the ECO stage's layout
+     - at ss and ff, the read registers of every bank clocked at most 1 ns
+       after the bank's ``clk1``, on the ECO stage's layout
      - the data path from ``dout1`` and the register's own hold time
    * - scan shift
      - ``scan-shift``
@@ -229,9 +229,11 @@ the layout has other than eight banks, when a ``clk1`` pin is missing, when a
 register takes another clock than its bank's ``clk1`` or has no arrival, and
 when a file cannot be read.
 
-On the base layout built from commit 9301bb1 (``7_eco.def``, sha256
-5749f5b6...) every bank's read registers are clocked after its ``clk1``, within
-the margin:
+On the base layout P17 (``7_eco.def``, sha256 712ee652...), in the release
+run of release 1.2, every bank's read registers are clocked after its
+``clk1``, within the margin. The ECO stage has put a delay buffer ahead of
+``clk1`` of banks 2 and 3, whose registers lagged by 1.002 and 0.995 ns at ss
+before it (design plan, Timing budgets):
 
 .. list-table::
    :header-rows: 1
@@ -243,57 +245,55 @@ the margin:
      - difference at ss (ns)
      - difference at ff (ns)
    * - 0
-     - 3.636
-     - 4.200
-     - +0.564
-     - +0.180
+     - 3.606
+     - 4.270
+     - +0.664
+     - +0.210
    * - 1
-     - 3.636
-     - 4.147
-     - +0.510
-     - +0.174
+     - 3.606
+     - 4.100
+     - +0.493
+     - +0.177
    * - 2
-     - 3.680
-     - 4.115
-     - +0.435
-     - +0.148
+     - 3.970
+     - 4.630
+     - +0.660
+     - +0.218
    * - 3
-     - 3.680
-     - 4.145
-     - +0.464
-     - +0.163
+     - 3.960
+     - 4.624
+     - +0.663
+     - +0.224
    * - 4
-     - 3.748
-     - 4.238
-     - +0.490
-     - +0.172
+     - 3.738
+     - 4.225
+     - +0.486
+     - +0.169
    * - 5
-     - 3.748
-     - 4.121
-     - +0.373
-     - +0.122
+     - 3.739
+     - 4.066
+     - +0.327
+     - +0.105
    * - 6
-     - 3.675
-     - 4.080
-     - +0.405
-     - +0.144
+     - 3.623
+     - 4.027
+     - +0.404
+     - +0.143
    * - 7
-     - 3.675
-     - 4.067
-     - +0.392
-     - +0.135
+     - 3.623
+     - 4.029
+     - +0.406
+     - +0.141
 
-Revision A1's layout, made by the metal stage of commit 3a0a7a2 on this base
-(sha256 29f2d2ee...), and revision B's layout of commit 9301bb1 (ccd07e7c...)
-show the same, with worst banks of +0.564 ns and +0.660 ns at ss. Without the
-derates the base's differences are at most +0.172 ns at ss and +0.038 ns at
-ff.
+Revision A1's layout AP20, made by the metal stage on P17, and revision B's
+BP18 show the same, with worst banks of +0.664 ns and +0.663 ns at
+ss.
 
 The fault ``sram_read_clock_late`` of each sign-off configuration multiplies by
 100 the capacitance of the clock net into ``read_data[0]`` of bank 0 in the
-slow parasitics. On the base layout it moved bank 0 from +0.564 ns to
-+1.715 ns at ss, and the check failed with ``check_sram_hold: FAIL at
-ss_100C_1v60``.
+slow parasitics. On the base layout of commit 9301bb1 it moved bank 0 from
++0.564 ns to +1.715 ns at ss, and the check failed with ``check_sram_hold:
+FAIL at ss_100C_1v60``.
 
 Seen to fail
 ------------

@@ -825,6 +825,316 @@ BR6 and BR7.
      - 0
      - 544,486
      - `release 1.1`_, pass 7, SIGNOFF PASS, 32 passed
+   * - P13
+     - 9301bb1
+     - ECO
+     - +0.25
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 
+     - `release 1.2`_, one register clock pin at 174 ps
+   * - P14
+     - 00db22f
+     - ECO, clock buffers resized
+     - +0.25
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 
+     - `release 1.2`_
+   * - R15
+     - 00db22f
+     - sign-off of P14
+     - +0.257
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 524,716
+     - `release 1.2`_, every check but ``record`` passed
+   * - AP14
+     - 9301bb1
+     - metal ECO of P13, every other wire fixed
+     - 
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - `release 1.2`_, 3 antenna violations, stage stopped
+   * - AP15
+     - 3a0a7a2
+     - metal ECO of P13, met4 nets and clocks fixed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.2`_, ``frozen`` 8 of 8
+   * - AP16
+     - a198056
+     - metal ECO of P14
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.2`_
+   * - AR10
+     - a198056
+     - sign-off of AP16, stopped
+     - -0.825 (capture)
+     - 
+     - 
+     - 
+     - 2 (sign-off)
+     - 
+     - `release 1.2`_, ct.1_b at a met1 ``SET_B`` pin
+   * - AP17
+     - a198056 and a trial
+     - metal ECO of P14, li1 blocked, load gates by pairs
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.2`_, not kept
+   * - AR11
+     - a198056 and a trial
+     - slack, frozen and drc of AP17
+     - -0.224 (capture)
+     - 
+     - 
+     - 
+     - 4 (sign-off)
+     - 
+     - `release 1.2`_
+   * - P15
+     - ede6591
+     - ECO, double-size NOR spares
+     - +0.30
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 
+     - `release 1.2`_
+   * - R16
+     - ede6591
+     - slack, clocks and drc of P15
+     - +0.302
+     - 0
+     - +0.090
+     - 
+     - 0
+     - 
+     - `release 1.2`_, passed
+   * - AP18
+     - 39f3126
+     - metal ECO of P15
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.2`_, 63 spare gates, 128 nets
+   * - AR12
+     - 39f3126
+     - slack, frozen and drc of AP18
+     - +0.302
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.2`_, passed; capture +1.536
+   * - BP16
+     - 9301bb1
+     - ECO, density 0.66
+     - -2.37 (sign-off)
+     - -8.85
+     - +0.10
+     - 172% peak
+     - 0
+     - 
+     - `release 1.2`_, 29 pins over the slew limit
+   * - BT1
+     - 9301bb1
+     - global route, density 0.62
+     - 
+     - 
+     - 
+     - 156% peak
+     - 
+     - 
+     - `release 1.2`_, stopped there
+   * - BP17
+     - 9301bb1
+     - ECO, density 0.70
+     - +0.15
+     - 0
+     - +0.11
+     - 147% peak
+     - 0
+     - 
+     - `release 1.2`_, shift and capture -0.048 (sign-off)
+   * - BP18
+     - b30e4ea
+     - ECO, setup with test_mode high after hold repair
+     - +0.17
+     - 0
+     - +0.11
+     - 147% peak
+     - 0
+     - 
+     - `release 1.2`_
+   * - BR17
+     - b30e4ea
+     - sign-off of BP18
+     - +0.087
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 550,975
+     - `release 1.2`_, every check but ``record`` passed
+   * - R17, AR13, BR18
+     - 39f3126 and b30e4ea
+     - ``--record`` runs of the figure checks on P15, AP18 and BP18
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.2`_, figures in ``runs/signoff.csv`` at a03603f
+   * - P16
+     - 3f34ace
+     - ECO, clock delay buffers ahead of clk1 of banks 2 and 3
+     - +0.30
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 
+     - `release 1.2`_, read registers at most 0.664 ns after clk1 at ss
+   * - R18
+     - 3f34ace
+     - slack, electrical, clocks and drc of P16
+     - +0.302
+     - 0
+     - +0.089
+     - 
+     - 0
+     - 
+     - `release 1.2`_, passed
+   * - AP19
+     - 3f34ace
+     - metal ECO of P16
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.2`_, 63 spare gates, 128 nets
+   * - AR14
+     - 3f34ace
+     - slack, frozen and drc of AP19
+     - +0.302
+     - 0
+     - +0.090
+     - 
+     - 0 (sign-off)
+     - 
+     - `release 1.2`_, passed; capture +1.540
+   * - R20
+     - 5796403
+     - release sign-off of P16
+     - +0.302
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 
+     - `release 1.2`_, failed antenna (``stub_data[53]`` at 400.00 on met4)
+   * - P17
+     - 7102519
+     - ECO, diodes within 0.01% of an antenna limit
+     - +0.30
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 
+     - `release 1.2`_, one diode on ``stub_data[53]``
+   * - R21
+     - 7102519
+     - antenna of P17
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.2`_, passed
+   * - R22
+     - 7102519
+     - slack of P17
+     - +0.302
+     - 0
+     - +0.089
+     - 
+     - 
+     - 
+     - `release 1.2`_, passed
+   * - AP20
+     - 7102519
+     - metal ECO of P17
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.2`_, 63 spare gates, 128 nets
+   * - AR16
+     - 7102519
+     - antenna and frozen of AP20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.2`_, passed
+   * - R23, AR17, BR19
+     - 7102519
+     - release sign-off of P17, AP20 and BP18
+     - +0.302, +0.302, +0.087
+     - 0
+     - +0.089, +0.090, +0.107
+     - 
+     - 0
+     - 
+     - `release 1.2`_, base and B SIGNOFF PASS, A1 failed electrical
+   * - AP21, AR18
+     - after 7102519
+     - metal ECO of P17, mask resets through a spare buffer; electrical, slack, frozen and antenna
+     - +0.302
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.2`_, passed what it ran; no DRC, no release sign-off
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
@@ -842,3 +1152,4 @@ BR6 and BR7.
 .. _spares and A1: spares_a1.rst
 .. _release 1.1: release_1_1.rst
 .. _clock trunk: clock_trunk.rst
+.. _release 1.2: release_1_2.rst

@@ -2,62 +2,65 @@
 
 `stub_pair_filter` is the stub-pair tracklet prefilter of a double-stack pT-module test chip, a flat sky130hd block for an 80 MHz clock. Every bunch crossing it pairs the stubs of the inner and outer module, keeps the pairs whose position difference fits a bend-scaled window, and sends one 48-bit pair per cycle with crude pT and phi to the link formatter. Stubs arrive on eight lanes and wait in eight 256 x 32 SRAM banks, each a 128-crossing ring. Twelve pairing rows compare the inner stubs of a crossing with its outer stubs, and an AXI4-Lite port holds the geometry, the windows, the ring offset and the counters. Both layouts carry spare cells for fixes by metal alone. Revision A1 is the base's first metal revision and adds a lane mask; revision B adds a wide window for displaced tracks and the same lane mask, in the same outline and pins.
 
-<img src="doc/layout.png" alt="routed layout of the base revision, P12" width="420">
+<img src="doc/layout.png" alt="routed layout of the base revision, P17" width="420">
 
-The base revision's routed layout P12 (the eight SRAM banks in a north and a south row of four, the pairing band across the middle, and channels between the banks), drawn by `make doc-picture`. Revision A1's layout AP13 is in `doc/layout_a1.png` and revision B's BP15 in `doc/layout_revb.png` (drawn in the repeat of the release run, pass 7).
+The base revision's routed layout P17 (the eight SRAM banks in a north and a south row of four, the pairing band across the middle, and channels between the banks), drawn by `make doc-picture`. Revision A1's layout AP20 is in `doc/layout_a1.png` and revision B's BP18 in `doc/layout_revb.png`.
 
 ## Status
 
-**Release 1.1 is commit 5502854, signed off at all three levels.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 38 min 43 s and gave SIGNOFF PASS with the release bars at every level: the base in run R13 on layout P12, revision B in BR15 on BP15 and revision A1 in AR8 on AP13. `scripts/compare_arcs.py` on the three hand-offs of that run found 0 optimistic arcs. Commit 726296f, the earlier release run of 1.1 (R12, AR7, BR11 on BP13), is replaced: BP15 adds four larger clock buffers to BP13 for clock-pin slew margin. The release holds spare cells in both layouts, revision A1 (the base's first metal revision, which adds the lane mask by metal alone), the lane mask in revision B, the scan capture mode in every sign-off configuration, the equivalence proof of every final netlist inside `make signoff`, timing models that no compared arc finds more optimistic than sign-off, and a GDS merge that repeats byte for byte. `signoff/pending` is empty. A repeat of the release run on another machine, from a clean clone of ec95822 (documents only since 5502854), gave SIGNOFF PASS at every level with the same three DEF and GDS digests in 77 min 17 s (R14, AR9, BR16; runs, Release 1.1, pass 7). Release 1.0 (commit a31080b) is replaced.
+**Release 1.2 is commit 7102519, signed off for the base and revision B; revision A1 is not signed off.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 94 min 56 s: SIGNOFF PASS with the release bars for the base in run R23 on layout P17 and for revision B in BR19 on BP18, and SIGNOFF FAIL for revision A1 in AR17 on AP20, whose `electrical` check found the register side's reset driver `_36900_` at 166.3 fF against 108 fF and 2.26 ns of slew against 1.5 ns at ss, since A1's metal stage hangs the eight mask flops' reset pins on that net. The make stopped there, so revision B's hand-off folder was not written by that run. A metal stage that drives those reset pins through a spare buffer (AP21, uncommitted in that run, committed after it) passed sign-off's `electrical`, `slack`, `frozen` and `antenna` checks, but has had no sign-off with the release bars (runs, Release 1.2). Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made again by its metal stage on the new base (runs, Release 1.2). `signoff/pending` is empty. Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
 
 ## Targets and results
 
-| target | specification | base, R13 (P12) | revision A1, AR8 (AP13) | revision B, BR15 (BP15) |
+| target | specification | base, R23 (P17) | revision A1, AR17 (AP20) | revision B, BR19 (BP18) |
 |---|---|---|---|---|
-| core clock 80 MHz at ss | 12.5 ns, setup slack >= 0 | +0.448 ns | +0.447 ns | +0.054 ns |
-| hold at ff | slack >= 0 | +0.079 ns | +0.079 ns | +0.084 ns |
-| scan shift and capture at 25 MHz | setup and hold >= 0 | setup +0.676 ns in both, hold +0.079 ns | setup +0.669 ns in both, hold +0.079 ns | setup +0.069 ns in both, hold +0.084 ns |
-| clock-pin slew at tt | <= 150 ps (register clock pins) | 130 ps; clock gates up to 162 ps, not judged by sign-off | 130 ps; clock gates as the base | 134 ps; clock gates up to 134 ps |
-| port registers near the mean arrival | port skew <= 0.5 ns | 0.139 ns | 0.143 ns | 0.372 ns |
-| mean `clk` arrival at ss | (no limit) | 4.09 ns | 4.11 ns | 4.60 ns |
-| cells | about 38,000; sign-off allows 1.5 times | 38,806 logic cells | 38,807 | 41,417 (2,611 more than the base) |
+| core clock 80 MHz at ss | 12.5 ns, setup slack >= 0 | +0.302 ns | +0.302 ns | +0.087 ns |
+| hold at ff | slack >= 0 | +0.089 ns | +0.090 ns | +0.107 ns |
+| scan shift and capture at 25 MHz | setup and hold >= 0 | setup +2.490 ns in both, hold +0.089 ns | setup +1.536 ns in both, hold +0.090 ns | setup +0.087 ns in both, hold +0.107 ns |
+| first pair after a crossing's read, without back-pressure | at most 14 cycles | 12 cycles once the output has idled since the last stall; **missed** after a stall while the output buffer is still full: 15 in the testbench's runs, 16 and more in the interface's worst cases | as the base | as the base |
+| clock-pin slew at tt | <= 150 ps (register clock pins) | 134 ps; clock gates up to 388 ps on P16 (R18's folder), not judged by sign-off | 134 ps; clock gates as the base | 130 ps; clock gates not measured on BP18 |
+| SRAM read register clocked after `clk1` | at most the macro model's hold of 1 ns (`check-sram-hold`) | up to 0.664 ns at ss | up to 0.664 ns at ss | up to 0.663 ns at ss |
+| port registers near the mean arrival | port skew <= 0.5 ns | 0.148 ns | 0.153 ns | 0.354 ns |
+| mean `clk` arrival at ss | (no limit) | 3.87 ns | 3.87 ns | 3.89 ns |
+| cells | about 38,000; sign-off allows 1.5 times | 39,591 logic cells | 40,493 | 41,900 |
 | outline | die at most 2,637,500 um2, 1.6:1 | 2,637,470 um2 | the base's | the base's die; pins, pin order and outline kept (`frozen`) |
 | static IR drop, 6 mW per SRAM | 3% per rail | 0.77% | 0.77% | 0.78% |
 | DRC markers, LVS, antennas | clean | 0, LVS passes, 0 antenna violations | the same | the same |
 | equivalence | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass; EQUIVALENT | `equiv` and `rtl` pass; EQUIVALENT | `equiv` and `rtl` pass; EQUIVALENT |
-| power, workload at tt | (no limit) | 129.3 mW (estimate) | 129.4 mW (estimate) | 134.6 mW (estimate) |
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
+| power, workload at tt | (no limit) | 129.1 mW (estimate) | 129.2 mW (estimate) | 134.8 mW (estimate) |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks | **SIGNOFF FAIL**: `electrical` (AR17 on AP20) | SIGNOFF PASS, 32 checks |
 
-Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 5502854; the clock gates' slew comes from `scripts/gate_clock_slew.tcl` on that run's sign-off folders. Runs and their records are listed in `runs/README.rst`.
+Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 7102519: the latency from sign-off's bench figures (`bench_max_latency_cycles`, `bench_max_latency_after_stall_cycles`), the read-register clocks from `make check-sram-hold` inside that run, and the clock gates' slew from `scripts/gate_clock_slew.tcl` on run R18's folder of P16; `scripts/compare_arcs.py` was not run on this release's hand-offs. Runs and their records are listed in `runs/README.rst`.
 
-Revision A1's own targets come from sign-off's `frozen` check of AR8 against the base's final layout P12:
+Revision A1's own targets come from sign-off's `frozen` check of AR17 against the base's final layout P17:
 
-| A1 target | result (AR8) |
+| A1 target | result (AR17) |
 |---|---|
-| spare cells used, no cell added, removed or moved (fill included) | 60 spare gates and the register-block group's 8 flops rewired (AP13's stage); cells added 0, removed 0, resized 0, moved 0 |
-| nets rerouted, on met1 to met3 and the vias below met4 | 126 nets rerouted; via3, met4, via4 and met5: 0 changes |
+| spare cells used, no cell added, removed or moved (fill included) | 63 spare gates and the register-block group's 8 flops rewired (AP20's stage); `base_layers` 0 changes |
+| nets rerouted, on met1 to met3 and the vias below met4 | 128 nets changed and routed again; the router may also move other nets' wires on li1 to met3 (400 in a comparison of the two DEFs, runs, Release 1.2); via3, met4, via4 and met5: 0 changes |
 | base layers, pins, pin order, outline | 0 changes each; `frozen` passes 8 of 8 items |
 
-## Release 1.1
+## Release 1.2
 
-- **Commit:** 5502854. Its layouts are P12 (base, DEF sha256 9ab6b7a6...), BP15 (revision B, 28b4fd20...) and AP13 (revision A1), with the DEF digests in `runs/release_1_1.rst`. `eco/a1_base.sha256` holds P12's, and A1's stage stops on any other base.
-- **Holds:** everything of release 1.0, plus the spare cells (design plan, Spare cells), revision A1 as `eco/a1_rtl.patch`, `eco/a1_bench.patch` and the metal script `eco/a1_metal.tcl` with its sign-off configuration and `make a1-<target>`, the lane mask in revision B, the capture mode's constraints, and the hand-off folders of all three levels (`make handoff`, `make revb-handoff`, `make a1-handoff`; A1's also holds sign-off's `frozen` lines).
-- **Differences from 1.0:** the base's die and pins are unchanged, and so is its function apart from the revision number's tie cells. The spares add 529 cells (5,164 um2, about 0.3 points of utilization). The base's setup slack at ss rose from +0.121 ns (R7) to +0.448 ns; revision B's fell from +0.201 ns (BR4) to +0.054 ns (BR15), since its ECO stage now repairs only failing setup (runs, Release 1.1). The `clk` tree stays the stock tree, since trunks of placed buffers were tried and none beat it (runs, Clock trunk for clk). Its mean arrival at ss rose from 3.73 ns (R7) to 4.09 ns, and in revision B from 3.98 ns to 4.60 ns. `make signoff` now runs two jobs side by side.
-- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 5502854 in 9 min 50 s, at the lowest priority beside the release run.
+- **Commit:** 7102519. Its layouts are P17 (base, DEF sha256 712ee652...), BP18 (revision B, 6b5d53fa...) and AP20 (revision A1), with the DEF and GDS digests in `runs/release_1_2.rst`. `eco/a1_base.sha256` holds P17's, and A1's stage stops on any other base.
+- **Holds:** everything of release 1.1, plus the two RTL mends (design plan, The ring; Pair output), the `schedule` testbench run, `check-sram-hold` and `check-sram-slew` on the layout that sign-off judges at every level, the base's clock-pin slew repair in its ECO stage, the ECO stage's delay buffer ahead of a bank's `clk1` where its read register lags `clk1` by more than 0.8 ns at ss (design plan, Timing budgets), its diodes on routed nets within 0.01% of an antenna limit, and the interface document's rules for the counters' clear, the handshake, enabling, responses and the stale rule.
+- **How each revision is mended:** the base by a new layout, P17, since the 8-bit record count adds 177 flops and 819 cells in synthesis where the spare groups hold 88 flops over the die; revision B by a new layout, BP18; revision A1 by its metal stage on P17, as in release 1.1, not signed off (runs, Release 1.2).
+- **Differences from 1.1:** the base's die and pins are unchanged. The base's logic cells rose from 38,806 to 39,591, and its setup slack at ss fell from +0.448 ns to +0.302 ns. Revision B's setup slack rose from +0.054 ns to +0.087 ns. The register-block group's four NOR gates are now `nor2_2` in the base; revision B keeps `nor2_1`. Revision B places at a target density of 0.70 in place of 0.66 (design plan, Revision B).
+- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 7102519 in 24 min 33 s, at the lowest priority beside the release run.
 - **Known limitations:**
-  - Revision B closes with little setup margin: +0.054 ns at ss. Its worst clock pin slews 134 ps at tt (16 ps of margin), after its ECO stage upsized four clock buffers.
-  - In the base and revision A1, six clock gates of the pairing rows slew 159 to 162 ps at tt on their clock pins, over 150 ps. Sign-off's slew check counts register clock pins only and passes; `scripts/gate_clock_slew.tcl` on R13 shows them. The base is released, so they stay.
-  - Revision B's port skew is 0.372 ns at ss against 0.5 ns (0.235 ns in 1.0).
-  - Revision B's ECO stage leaves no setup margin for a later metal revision of B: it repairs only failing setup, since the repair of its margin lost 0.46 ns on BP12 (runs, Release 1.1). The base keeps its margin of 0.10 ns.
+  - Revision A1 is not signed off in release 1.2: run AR17 on AP20 failed `electrical` (the register side's reset driver over its capacitance and slew limits). The mended metal stage (AP21) passed `electrical`, `slack`, `frozen` and `antenna` in a run of those checks only; its DRC and a sign-off with the release bars have not been run.
+  - The first pair of a crossing read while the output buffer is still full after a `pair_ready` stall comes later than the required 14 cycles: 15 cycles in the testbench's runs, 16 when the first pick is in word 1, and two more for each queued record ahead when the slot is still taken (interface document, Pair output; verification notes, Known gaps).
+  - Each bank's read register is clocked up to 0.664 ns after its `clk1` at ss (0.8 ns at most by the ECO stage's bound), so the capture relies on the macro holding `dout1` that long after the rising edge. The kit's only stated figure is its model's `T_HOLD` of 1 ns, which the model calls arbitrary, and no characterized view confirms it (verification notes, SRAM read hold).
+  - Revision B closes with little setup margin: +0.087 ns at ss. Its ECO stage repairs only failing setup, so a later metal revision of B has no margin; the base's stage keeps 0.10 ns.
+  - Clock gates slew up to 388 ps at tt on their clock pins in the base and revision A1 (13 of 51 gates above 150 ps); `scripts/gate_clock_slew.tcl` ran on run R18's folder of P16 (P17 adds one diode) and was not run on BP18 in this release. The worst two, the selector's `u_record_gate` and `u_high_gate_1` in the base, hang on one leaf net of 0.39 pF whose driver is already the largest clock buffer, so the ECO stage cannot grow it. Sign-off's slew check counts register clock pins only and passes.
+  - Revision B's port skew is 0.354 ns at ss against 0.5 ns.
   - Sign-off's DRC did not check density; the GDS has no metal fill. The SRAM has a typical timing view only, so paths into and out of the banks at ss and ff, the SRAM share of the power and the static drop are estimates.
-  - OpenSTA reads the hand-off models' output arcs with early and late swapped (integration notes, Timing views against sign-off).
-  - The hand-off models keep a guard of 5 ps against the layout tool's timer, which read `pair_data[12]` clock-to-output at ss 2.6 ps later than sign-off; with it no compared arc is optimistic in the release run's hand-offs (integration notes, Timing views against sign-off).
+  - OpenSTA reads the hand-off models' output arcs with early and late swapped, and the models keep a guard of 5 ps against the layout tool's timer (integration notes, Timing views against sign-off).
   - The clock trees' insertion delay was not cut (runs, Clock trunk for clk).
   - Capture mode is timed; no test patterns were generated.
   - Revision B's inner edge for negative bend waits for approval outside the project (design review, DR-18).
-  - A second register change of the lane mask's size at the register block would not fit in the group that is left (design plan, Spare cells).
-  - Revision A1 found its readback spares for read data 18 in a general cluster some 120 um from that register, because the base's placer put the register at the south edge, away from the port spares (runs, Spare cells and revision A1).
-  - The testbench gaps are listed in the verification notes (Known gaps), and the hand-off targets need `jq`.
+  - After revision A1 the register-block group keeps 11 muxes and 4 NOR gates, so a second register change of the lane mask's size would not fit there (design plan, Spare cells).
+  - Sign-off runs at most 12 testbench runs a level, so each level's list leaves some of `make sim`'s runs out (verification notes, Known gaps). The other testbench gaps are listed there too, and the hand-off targets need `jq`.
 
 ## Revisions B and A1
 
