@@ -683,7 +683,8 @@ to 900 um from the register block, so each mask bit leaves the group through
 a ``buf_8`` and ends on a cluster's ``buf_8`` beside its lane, whose large gate
 keeps the long wire within the antenna rule. After the lane mask the group
 keeps 11 muxes, 10 NAND2, 4 NOR2, 5 inverters and 3 strong buffers, and the 40
-clusters keep 32 muxes, 32 strong buffers and 80 flops (layout AP20). A second change of the
+clusters keep 32 muxes, 32 strong buffers and 80 flops (layout AP20; AP21
+takes one more cluster buffer for the mask flops' reset). A second change of the
 lane mask's size in the band fits in the clusters along it. Its register-side
 part would need the group's flops and most of its muxes again, so the group
 alone does not hold a second register of eight bits.
@@ -748,7 +749,9 @@ reach met4 fixed. The mask flops take the register side's reset ahead of the
 repair buffers before the register block's reset pins, because the buffered
 net reaches ``SET_B`` pins drawn on met1, where a rerouted wire got router
 contacts to li1 beside the cells' own and broke the contact length rule
-(ct.1_b).
+(ct.1_b). They take it through a spare strong buffer placed near the reset
+driver (``spare_cluster_06_buf_0`` on P17), since their eight pins on the
+net itself took the driver over its capacitance and slew limits.
 
 Verification
 ------------
