@@ -1127,14 +1127,14 @@ BR6 and BR7.
      - `release 1.2`_, base and B SIGNOFF PASS, A1 failed electrical
    * - AP21, AR18
      - after 7102519
-     - metal ECO of P17, mask resets through a spare buffer; electrical, slack, frozen and antenna
+     - metal ECO of P17, mask resets through a spare buffer; electrical, slack, frozen, antenna and drc
      - +0.302
      - 0
      - 
      - 
      - 0
      - 
-     - `release 1.2`_, passed what it ran; no DRC, no release sign-off
+     - `release 1.2`_, passed what it ran; no release sign-off
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst

@@ -248,6 +248,6 @@ spare strong buffer whose input is the reset net. Placed at the group's
 centre (``spare_register_buf_2``), the stage's route left one short and four
 met2 antenna violations on nets it had changed, and the stage stopped. Taken
 near the reset net's driver, the route closed with no violation: 64 spare
-cells, 130 nets changed. Run AR18 (electrical, slack, frozen, antenna)
-passed every check it ran; its DRC and a sign-off with the release bars were
-not run before this record was written.
+cells, 130 nets changed. Run AR18 (electrical, slack, frozen, antenna, drc)
+passed every check it ran: ``electrical`` 28 of 28, ``frozen`` 8 of 8, no DRC
+marker. A sign-off with the release bars has not been run on AP21.

@@ -8,7 +8,7 @@ The base revision's routed layout P17 (the eight SRAM banks in a north and a sou
 
 ## Status
 
-**Release 1.2 is commit 7102519, signed off for the base and revision B; revision A1 is not signed off.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 94 min 56 s: SIGNOFF PASS with the release bars for the base in run R23 on layout P17 and for revision B in BR19 on BP18, and SIGNOFF FAIL for revision A1 in AR17 on AP20, whose `electrical` check found the register side's reset driver `_36900_` at 166.3 fF against 108 fF and 2.26 ns of slew against 1.5 ns at ss, since A1's metal stage hangs the eight mask flops' reset pins on that net. The make stopped there, so revision B's hand-off folder was not written by that run. A metal stage that drives those reset pins through a spare buffer (AP21, uncommitted in that run, committed after it) passed sign-off's `electrical`, `slack`, `frozen` and `antenna` checks, but has had no sign-off with the release bars (runs, Release 1.2). Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made again by its metal stage on the new base (runs, Release 1.2). `signoff/pending` is empty. Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
+**Release 1.2 is commit 7102519, signed off for the base and revision B; revision A1 is not signed off.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 94 min 56 s: SIGNOFF PASS with the release bars for the base in run R23 on layout P17 and for revision B in BR19 on BP18, and SIGNOFF FAIL for revision A1 in AR17 on AP20, whose `electrical` check found the register side's reset driver `_36900_` at 166.3 fF against 108 fF and 2.26 ns of slew against 1.5 ns at ss, since A1's metal stage hangs the eight mask flops' reset pins on that net. The make stopped there, so revision B's hand-off folder was not written by that run. A metal stage that drives those reset pins through a spare buffer (AP21, uncommitted in that run, committed after it) passed sign-off's `electrical`, `slack`, `frozen`, `antenna` and `drc` checks (AR18), but has had no sign-off with the release bars (runs, Release 1.2). Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made again by its metal stage on the new base (runs, Release 1.2). `signoff/pending` is empty. Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ Revision A1's own targets come from sign-off's `frozen` check of AR17 against th
 - **Differences from 1.1:** the base's die and pins are unchanged. The base's logic cells rose from 38,806 to 39,591, and its setup slack at ss fell from +0.448 ns to +0.302 ns. Revision B's setup slack rose from +0.054 ns to +0.087 ns. The register-block group's four NOR gates are now `nor2_2` in the base; revision B keeps `nor2_1`. Revision B places at a target density of 0.70 in place of 0.66 (design plan, Revision B).
 - **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 7102519 in 24 min 33 s, at the lowest priority beside the release run.
 - **Known limitations:**
-  - Revision A1 is not signed off in release 1.2: run AR17 on AP20 failed `electrical` (the register side's reset driver over its capacitance and slew limits). The mended metal stage (AP21) passed `electrical`, `slack`, `frozen` and `antenna` in a run of those checks only; its DRC and a sign-off with the release bars have not been run.
+  - Revision A1 is not signed off in release 1.2: run AR17 on AP20 failed `electrical` (the register side's reset driver over its capacitance and slew limits). The mended metal stage (AP21) passed `electrical`, `slack`, `frozen`, `antenna` and `drc` in run AR18 of those checks only; a sign-off with the release bars has not been run on it.
   - The first pair of a crossing read while the output buffer is still full after a `pair_ready` stall comes later than the required 14 cycles: 15 cycles in the testbench's runs, 16 when the first pick is in word 1, and two more for each queued record ahead when the slot is still taken (interface document, Pair output; verification notes, Known gaps).
   - Each bank's read register is clocked up to 0.664 ns after its `clk1` at ss (0.8 ns at most by the ECO stage's bound), so the capture relies on the macro holding `dout1` that long after the rising edge. The kit's only stated figure is its model's `T_HOLD` of 1 ns, which the model calls arbitrary, and no characterized view confirms it (verification notes, SRAM read hold).
   - Revision B closes with little setup margin: +0.087 ns at ss. Its ECO stage repairs only failing setup, so a later metal revision of B has no margin; the base's stage keeps 0.10 ns.
