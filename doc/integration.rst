@@ -25,20 +25,22 @@ adds the lane mask. Revision B adds the wide window and the same lane mask.
      - state
    * - base
      - P17
-     - R23
+     - R24
      - SIGNOFF PASS with the release bars
    * - A1
-     - AP20
-     - AR17
-     - SIGNOFF FAIL: ``electrical`` (reset driver ``_36900_`` over its capacitance and slew limits); ``frozen`` against P17 passes 8 of 8 items; not for hand-off
+     - AP21
+     - AR19
+     - SIGNOFF PASS with the release bars; ``frozen`` against P17 (base layers, pins, pin order, outline, and via3 to met5 held) passes 8 of 8 items
    * - B
      - BP18
-     - BR19
+     - BR20
      - SIGNOFF PASS with the release bars; ``frozen`` against P17 (outline, pins and pin order) passes 3 of 3 items
 
 The three runs judged layouts that ``make signoff SIGNOFF_FLAGS=--release``
-built from one clean checkout of release 1.2, commit 7102519 (README, Release
-1.2; runs, Release 1.2). Release 1.1's layouts P12, AP13 and BP15 and release
+built from one clean checkout of release 1.2, commit 0355cc0 (README, Release
+1.2; runs, Release 1.2). Commit 7102519 builds the same P17 and BP18 byte for
+byte, and revision A1's AP20, which failed sign-off (AR17) and is replaced by
+AP21. Release 1.1's layouts P12, AP13 and BP15 and release
 1.0's P6 and BP7 are replaced. Figures below name the layout and run they
 come from.
 
@@ -474,6 +476,61 @@ B's 28 reported port paths came out the same, and of the base's 23 all but
 path (1.5014 ns against 1.4742 ns). The record of pass 5 says that every
 reported path came out the same there; it read the same layout P12, and that
 statement was not checked again.
+
+On the hand-off folders of release 1.2's release run on commit 0355cc0,
+written from P17 (R24), AP21 (AR19) and BP18 (BR20) with the guard of 5 ps,
+all 21 of sign-off's reported port paths of each revision came out the same
+in the script's own run. The base's and A1's models have 0 optimistic arcs,
+with least margins of +0.002 ns at ss and +0.004 ns at tt and ff. Revision
+B's models have 5 optimistic arcs, all input hold arcs of a falling input
+whose figure comes from the own run (no path of sign-off's reports):
+
+.. list-table:: Optimistic arcs, revision B, BP18, BR20
+   :header-rows: 1
+   :widths: 10 22 16 18 18 16
+
+   * - corner
+     - port
+     - arc
+     - own run
+     - model
+     - margin
+   * - tt
+     - ``s_axi_wdata[24]``
+     - hold, fall
+     - 1.378 ns
+     - 1.347 ns
+     - -0.031 ns
+   * - tt
+     - ``stub_data[58]``
+     - hold, fall
+     - 1.197 ns
+     - 1.192 ns
+     - -0.005 ns
+   * - ff
+     - ``s_axi_wdata[24]``
+     - hold, fall
+     - 0.964 ns
+     - 0.936 ns
+     - -0.028 ns
+   * - ff
+     - ``stub_data[40]``
+     - hold, fall
+     - 1.024 ns
+     - 1.016 ns
+     - -0.008 ns
+   * - ff
+     - ``stub_data[58]``
+     - hold, fall
+     - 0.775 ns
+     - 0.761 ns
+     - -0.014 ns
+
+The same ports' rising hold arcs are pessimistic by 0.129 ns
+(``s_axi_wdata[24]`` at tt) and 0.150 ns (``stub_data[58]`` at tt). The
+cause of the falling arcs' shortfall was not found. Until it is, the chip
+should take the hold requirement of revision B's inputs 0.035 ns above the
+models' figures at tt and ff.
 
 .. list-table:: Port arcs by group, base, P6, R7
    :header-rows: 1

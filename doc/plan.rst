@@ -662,7 +662,7 @@ the flops left the read-data gates driving that distance in the trial.
      - 8
      - 4
      - 1
-     - 8, 1 and 8 of clusters
+     - 8, 1 and 9 of clusters
    * - tie cell
      - 1 for both parts
      - 
@@ -683,8 +683,8 @@ to 900 um from the register block, so each mask bit leaves the group through
 a ``buf_8`` and ends on a cluster's ``buf_8`` beside its lane, whose large gate
 keeps the long wire within the antenna rule. After the lane mask the group
 keeps 11 muxes, 10 NAND2, 4 NOR2, 5 inverters and 3 strong buffers, and the 40
-clusters keep 32 muxes, 32 strong buffers and 80 flops (layout AP20; AP21
-takes one more cluster buffer for the mask flops' reset). A second change of the
+clusters keep 32 muxes, 31 strong buffers and 80 flops (layout AP21, whose
+stage also takes a cluster buffer for the mask flops' reset). A second change of the
 lane mask's size in the band fits in the clusters along it. Its register-side
 part would need the group's flops and most of its muxes again, so the group
 alone does not hold a second register of eight bits.

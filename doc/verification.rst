@@ -230,10 +230,11 @@ register takes another clock than its bank's ``clk1`` or has no arrival, and
 when a file cannot be read.
 
 On the base layout P17 (``7_eco.def``, sha256 712ee652...), in the release
-run of release 1.2, every bank's read registers are clocked after its
-``clk1``, within the margin. The ECO stage has put a delay buffer ahead of
-``clk1`` of banks 2 and 3, whose registers lagged by 1.002 and 0.995 ns at ss
-before it (design plan, Timing budgets):
+run of release 1.2 on commit 0355cc0 (runs, Release 1.2, pass 4), every
+bank's read registers are clocked after its ``clk1``, within the margin. The
+ECO stage has put a delay buffer ahead of ``clk1`` of banks 2 and 3, whose
+registers lagged by 1.002 and 0.995 ns at ss before it (design plan, Timing
+budgets):
 
 .. list-table::
    :header-rows: 1
@@ -245,49 +246,50 @@ before it (design plan, Timing budgets):
      - difference at ss (ns)
      - difference at ff (ns)
    * - 0
-     - 3.606
-     - 4.270
-     - +0.664
-     - +0.210
+     - 3.603
+     - 4.266
+     - +0.663
+     - +0.209
    * - 1
-     - 3.606
-     - 4.100
+     - 3.603
+     - 4.096
      - +0.493
-     - +0.177
+     - +0.176
    * - 2
-     - 3.970
-     - 4.630
-     - +0.660
+     - 3.966
+     - 4.626
+     - +0.659
      - +0.218
    * - 3
-     - 3.960
-     - 4.624
+     - 3.957
+     - 4.619
      - +0.663
-     - +0.224
+     - +0.223
    * - 4
-     - 3.738
-     - 4.225
+     - 3.735
+     - 4.221
      - +0.486
      - +0.169
    * - 5
-     - 3.739
-     - 4.066
+     - 3.735
+     - 4.062
      - +0.327
-     - +0.105
+     - +0.104
    * - 6
-     - 3.623
-     - 4.027
+     - 3.619
+     - 4.023
      - +0.404
      - +0.143
    * - 7
-     - 3.623
-     - 4.029
+     - 3.619
+     - 4.025
      - +0.406
      - +0.141
 
-Revision A1's layout AP20, made by the metal stage on P17, and revision B's
-BP18 show the same, with worst banks of +0.664 ns and +0.663 ns at
-ss.
+In the same run, revision A1's layout AP21, made by the metal stage on P17,
+read each bank within 6 ps of the base (worst banks +0.663 ns at ss and
++0.223 ns at ff), and revision B's BP18 had worst banks of +0.664 ns at ss
+and +0.215 ns at ff.
 
 The fault ``sram_read_clock_late`` of each sign-off configuration multiplies by
 100 the capacitance of the clock net into ``read_data[0]`` of bank 0 in the

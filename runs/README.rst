@@ -1134,7 +1134,17 @@ BR6 and BR7.
      - 
      - 0
      - 
-     - `release 1.2`_, passed what it ran; no release sign-off
+     - `release 1.2`_, passed what it ran
+   * - R24, AR19, BR20
+     - 0355cc0
+     - release sign-off of P17, AP21 and BP18
+     - +0.302, +0.302, +0.087
+     - 0
+     - +0.089, +0.089, +0.107
+     - 
+     - 0
+     - 
+     - `release 1.2`_, SIGNOFF PASS for all three
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst

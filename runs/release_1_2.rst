@@ -46,7 +46,7 @@ How each revision is mended
        (38,958 to 39,777). The spare groups hold 88 flops over the whole
        die, so no metal revision can make it.
    * - A1
-     - its metal stage on the new base (AP20)
+     - its metal stage on the new base (AP21)
      - A1 stays the base's first metal revision. ``eco/a1_metal.tcl`` runs on
        P17, whose digest ``eco/a1_base.sha256`` now holds.
    * - B
@@ -189,6 +189,14 @@ All runs are at 8 threads.
        frozen) passed. DEF sha256 ``bf0aaba7...``. Compared with P17, its
        DEF's NETS section has the same 63 new and 17 reconnected nets and
        400 others whose wires differ, on li1 to met3.
+   * - AP21
+     - 4f50f8c
+     - A1's metal stage on P17, with the mask flops' ``RESET_B`` pins on a
+       spare ``buf_8`` near the reset driver (``spare_cluster_06_buf_0``),
+       since the release run's AR17 failed ``electrical`` on AP20 (below):
+       64 spare gates, the group's 8 flops, 130 nets changed, no routing or
+       antenna violation. DEF sha256 ``960ef16e...``; the release run of
+       pass 4 rebuilt it byte for byte.
 
 Recorded figures
 ----------------
@@ -200,9 +208,11 @@ synthesis) wrote them with ``--record --only`` the checks that give
 them (size, placement, routing, power, ir, parasitics, slack, clocks,
 constrained, exceptions, crossings). Revision B's figures are those of run
 BR18 on BP18, which this release keeps. The bench figures come from the
-earlier ``--record`` runs of the bench on the same RTL. P17 and AP20 differ
-from P16 and AP19 by one diode and one net's wires, and were not recorded
-again: the release run's ``record`` check compares their figures with these.
+earlier ``--record`` runs of the bench on the same RTL. P17, AP20 and AP21
+differ from P16 and AP19 by one diode and one net's wires, and AP21 also by
+one spare buffer and two nets, and were not recorded again: the release
+runs' ``record`` check compares their figures with these, and passed in
+R23, BR19, R24, AR19 and BR20.
 
 Release run
 -----------
@@ -250,4 +260,40 @@ met2 antenna violations on nets it had changed, and the stage stopped. Taken
 near the reset net's driver, the route closed with no violation: 64 spare
 cells, 130 nets changed. Run AR18 (electrical, slack, frozen, antenna, drc)
 passed every check it ran: ``electrical`` 28 of 28, ``frozen`` 8 of 8, no DRC
-marker. A sign-off with the release bars has not been run on AP21.
+marker. Pass 4 gave it the release bars.
+
+Pass 4. A clean clone of 0355cc0 with an empty ``build/``, on a new machine
+with no earlier build, ran ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=6`` from 16:44:00Z to 17:43:06Z (59 min 6 s), exit 0, and wrote
+the three hand-off folders.
+
+* R24, base on P17: SIGNOFF PASS, 31 checks passed; DEF ``712ee652...``, GDS
+  ``9bf22af6...``, both as in pass 3. Setup +0.302 ns at ss, hold +0.089 ns
+  at ff, shift and capture setup +2.490 ns.
+* AR19, revision A1 on AP21: SIGNOFF PASS, 32 checks passed, ``electrical``
+  28 of 28, ``frozen`` 8 of 8 (0 cells added, removed, resized or moved; 519
+  nets whose wires differ from P17's); DEF ``960ef16e...``, GDS
+  ``a85f1931...``. Setup +0.302 ns at ss, hold +0.089 ns at ff, shift and
+  capture setup +1.520 ns.
+* BR20, revision B on BP18: SIGNOFF PASS, 32 checks passed, ``frozen`` 3 of
+  3; DEF ``6b5d53fa...``, GDS ``e8f3c42d...``, both as in pass 3. Setup
+  +0.087 ns at ss, hold +0.107 ns at ff.
+
+``check-sram-hold`` read at most +0.663 ns at ss and +0.223 ns at ff in the
+base and in A1, and +0.664 ns and +0.215 ns in B. The make's log interleaves
+the base's and B's builds; each block was assigned here by its banks'
+``clk1`` arrivals, which differ between P17 and BP18. Pass 3's figures above
+were read from the same kind of log without that test, and give the base and
+B the other way round. After the run,
+``scripts/gate_clock_slew.tcl`` on the three sign-off folders found 13 of 51
+clock gates above 150 ps at tt in the base and in A1 (worst 388.2 ps,
+``u_selector.u_record_gate``) and 4 in B (worst 188.9 ps,
+``u_selector.u_high_gate_0``). ``scripts/compare_arcs.py`` on the three
+hand-off folders found all 21 reported port paths of each revision the same,
+0 optimistic arcs in the base and A1, and 5 in B: the falling input hold
+arcs of ``s_axi_wdata[24]`` (-0.031 ns at tt, -0.028 ns at ff),
+``stub_data[58]`` (-0.005 ns at tt, -0.014 ns at ff) and ``stub_data[40]``
+(-0.008 ns at ff), whose cause was not found (integration notes, Timing
+views against sign-off). The pictures of AP21 were drawn from this run's
+layout. ``.ci/run`` passed on another clean clone of 0355cc0 beside it, from
+16:44:08Z to 17:02:24Z.

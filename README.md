@@ -4,23 +4,23 @@
 
 <img src="doc/layout.png" alt="routed layout of the base revision, P17" width="420">
 
-The base revision's routed layout P17 (the eight SRAM banks in a north and a south row of four, the pairing band across the middle, and channels between the banks), drawn by `make doc-picture`. Revision A1's layout AP20 is in `doc/layout_a1.png` and revision B's BP18 in `doc/layout_revb.png`.
+The base revision's routed layout P17 (the eight SRAM banks in a north and a south row of four, the pairing band across the middle, and channels between the banks), drawn by `make doc-picture`. Revision A1's layout AP21 is in `doc/layout_a1.png` and revision B's BP18 in `doc/layout_revb.png`.
 
 ## Status
 
-**Release 1.2 is commit 7102519, signed off for the base and revision B; revision A1 is not signed off.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 94 min 56 s: SIGNOFF PASS with the release bars for the base in run R23 on layout P17 and for revision B in BR19 on BP18, and SIGNOFF FAIL for revision A1 in AR17 on AP20, whose `electrical` check found the register side's reset driver `_36900_` at 166.3 fF against 108 fF and 2.26 ns of slew against 1.5 ns at ss, since A1's metal stage hangs the eight mask flops' reset pins on that net. The make stopped there, so revision B's hand-off folder was not written by that run. A metal stage that drives those reset pins through a spare buffer (AP21, uncommitted in that run, committed after it) passed sign-off's `electrical`, `slack`, `frozen`, `antenna` and `drc` checks (AR18), but has had no sign-off with the release bars (runs, Release 1.2). Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made again by its metal stage on the new base (runs, Release 1.2). `signoff/pending` is empty. Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
+**Release 1.2 is commit 0355cc0, signed off for all three revisions.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 59 min 6 s, exit 0: SIGNOFF PASS with the release bars for the base in run R24 on layout P17, for revision A1 in AR19 on AP21 and for revision B in BR20 on BP18, and wrote the three hand-off folders. P17 and BP18 came out byte for byte as in the release run on commit 7102519 (R23, BR19), whose A1 layout AP20 had failed `electrical`: its metal stage hung the eight mask flops' reset pins on the register side's reset net, and took the driver to 166.3 fF against 108 fF. AP21's stage drives them through a spare buffer near that driver (runs, Release 1.2). Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made again by its metal stage on the new base (runs, Release 1.2). `signoff/pending` is empty. Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
 
 ## Targets and results
 
-| target | specification | base, R23 (P17) | revision A1, AR17 (AP20) | revision B, BR19 (BP18) |
+| target | specification | base, R24 (P17) | revision A1, AR19 (AP21) | revision B, BR20 (BP18) |
 |---|---|---|---|---|
 | core clock 80 MHz at ss | 12.5 ns, setup slack >= 0 | +0.302 ns | +0.302 ns | +0.087 ns |
-| hold at ff | slack >= 0 | +0.089 ns | +0.090 ns | +0.107 ns |
-| scan shift and capture at 25 MHz | setup and hold >= 0 | setup +2.490 ns in both, hold +0.089 ns | setup +1.536 ns in both, hold +0.090 ns | setup +0.087 ns in both, hold +0.107 ns |
+| hold at ff | slack >= 0 | +0.089 ns | +0.089 ns | +0.107 ns |
+| scan shift and capture at 25 MHz | setup and hold >= 0 | setup +2.490 ns in both, hold +0.089 ns | setup +1.520 ns in both, hold +0.089 ns | setup +0.087 ns in both, hold +0.107 ns |
 | first pair after a crossing's read, without back-pressure | at most 14 cycles | 12 cycles once the output has idled since the last stall; **missed** after a stall while the output buffer is still full: 15 in the testbench's runs, 16 and more in the interface's worst cases | as the base | as the base |
-| clock-pin slew at tt | <= 150 ps (register clock pins) | 134 ps; clock gates up to 388 ps on P16 (R18's folder), not judged by sign-off | 134 ps; clock gates as the base | 130 ps; clock gates not measured on BP18 |
-| SRAM read register clocked after `clk1` | at most the macro model's hold of 1 ns (`check-sram-hold`) | up to 0.664 ns at ss | up to 0.664 ns at ss | up to 0.663 ns at ss |
-| port registers near the mean arrival | port skew <= 0.5 ns | 0.148 ns | 0.153 ns | 0.354 ns |
+| clock-pin slew at tt | <= 150 ps (register clock pins) | 134 ps; clock gates up to 388 ps, not judged by sign-off | 134 ps; clock gates up to 388 ps | 130 ps; clock gates up to 189 ps |
+| SRAM read register clocked after `clk1` | at most the macro model's hold of 1 ns (`check-sram-hold`) | up to 0.663 ns at ss, 0.223 ns at ff | up to 0.663 ns at ss, 0.223 ns at ff | up to 0.664 ns at ss, 0.215 ns at ff |
+| port registers near the mean arrival | port skew <= 0.5 ns | 0.148 ns | 0.152 ns | 0.354 ns |
 | mean `clk` arrival at ss | (no limit) | 3.87 ns | 3.87 ns | 3.89 ns |
 | cells | about 38,000; sign-off allows 1.5 times | 39,591 logic cells | 40,493 | 41,900 |
 | outline | die at most 2,637,500 um2, 1.6:1 | 2,637,470 um2 | the base's | the base's die; pins, pin order and outline kept (`frozen`) |
@@ -28,31 +28,31 @@ The base revision's routed layout P17 (the eight SRAM banks in a north and a sou
 | DRC markers, LVS, antennas | clean | 0, LVS passes, 0 antenna violations | the same | the same |
 | equivalence | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass; EQUIVALENT | `equiv` and `rtl` pass; EQUIVALENT | `equiv` and `rtl` pass; EQUIVALENT |
 | power, workload at tt | (no limit) | 129.1 mW (estimate) | 129.2 mW (estimate) | 134.8 mW (estimate) |
-| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks | **SIGNOFF FAIL**: `electrical` (AR17 on AP20) | SIGNOFF PASS, 32 checks |
+| sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
 
-Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 7102519: the latency from sign-off's bench figures (`bench_max_latency_cycles`, `bench_max_latency_after_stall_cycles`), the read-register clocks from `make check-sram-hold` inside that run, and the clock gates' slew from `scripts/gate_clock_slew.tcl` on run R18's folder of P16; `scripts/compare_arcs.py` was not run on this release's hand-offs. Runs and their records are listed in `runs/README.rst`.
+Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 0355cc0: the latency from sign-off's bench figures (`bench_max_latency_cycles`, `bench_max_latency_after_stall_cycles`), the read-register clocks from `make check-sram-hold` inside that run, and the clock gates' slew from `scripts/gate_clock_slew.tcl` on that run's three sign-off folders. `scripts/compare_arcs.py` ran on its three hand-off folders (integration notes, Timing views against sign-off). Runs and their records are listed in `runs/README.rst`.
 
-Revision A1's own targets come from sign-off's `frozen` check of AR17 against the base's final layout P17:
+Revision A1's own targets come from sign-off's `frozen` check of AR19 against the base's final layout P17:
 
-| A1 target | result (AR17) |
+| A1 target | result (AR19) |
 |---|---|
-| spare cells used, no cell added, removed or moved (fill included) | 63 spare gates and the register-block group's 8 flops rewired (AP20's stage); `base_layers` 0 changes |
-| nets rerouted, on met1 to met3 and the vias below met4 | 128 nets changed and routed again; the router may also move other nets' wires on li1 to met3 (400 in a comparison of the two DEFs, runs, Release 1.2); via3, met4, via4 and met5: 0 changes |
+| spare cells used, no cell added, removed or moved (fill included) | 64 spare gates and the register-block group's 8 flops rewired (AP21's stage); sign-off counts 0 cells added, removed, resized or moved; `base_layers` 0 changes |
+| nets rerouted, on met1 to met3 and the vias below met4 | 130 nets changed and routed again; the router may also move other nets' wires on li1 to met3, and sign-off counts 519 nets whose wires differ from P17's; via3, met4, via4 and met5: 0 changes |
 | base layers, pins, pin order, outline | 0 changes each; `frozen` passes 8 of 8 items |
 
 ## Release 1.2
 
-- **Commit:** 7102519. Its layouts are P17 (base, DEF sha256 712ee652...), BP18 (revision B, 6b5d53fa...) and AP20 (revision A1), with the DEF and GDS digests in `runs/release_1_2.rst`. `eco/a1_base.sha256` holds P17's, and A1's stage stops on any other base.
-- **Holds:** everything of release 1.1, plus the two RTL mends (design plan, The ring; Pair output), the `schedule` testbench run, `check-sram-hold` and `check-sram-slew` on the layout that sign-off judges at every level, the base's clock-pin slew repair in its ECO stage, the ECO stage's delay buffer ahead of a bank's `clk1` where its read register lags `clk1` by more than 0.8 ns at ss (design plan, Timing budgets), its diodes on routed nets within 0.01% of an antenna limit, and the interface document's rules for the counters' clear, the handshake, enabling, responses and the stale rule.
-- **How each revision is mended:** the base by a new layout, P17, since the 8-bit record count adds 177 flops and 819 cells in synthesis where the spare groups hold 88 flops over the die; revision B by a new layout, BP18; revision A1 by its metal stage on P17, as in release 1.1, not signed off (runs, Release 1.2).
+- **Commit:** 0355cc0. Its layouts are P17 (base, DEF sha256 712ee652...), AP21 (revision A1, 960ef16e...) and BP18 (revision B, 6b5d53fa...), with the DEF and GDS digests in `runs/release_1_2.rst`. Commit 7102519 builds the same P17 and BP18, and A1's layout AP20, which failed sign-off. `eco/a1_base.sha256` holds P17's, and A1's stage stops on any other base.
+- **Holds:** everything of release 1.1, plus the two RTL mends (design plan, The ring; Pair output), the `schedule` testbench run, `check-sram-hold` and `check-sram-slew` on the layout that sign-off judges at every level, the base's clock-pin slew repair in its ECO stage, the ECO stage's delay buffer ahead of a bank's `clk1` where its read register lags `clk1` by more than 0.8 ns at ss (design plan, Timing budgets), its diodes on routed nets within 0.01% of an antenna limit, A1's mask flops' reset through a spare buffer near the reset driver (design plan, Revision A1), and the interface document's rules for the counters' clear, the handshake, enabling, responses and the stale rule.
+- **How each revision is mended:** the base by a new layout, P17, since the 8-bit record count adds 177 flops and 819 cells in synthesis where the spare groups hold 88 flops over the die; revision B by a new layout, BP18; revision A1 by its metal stage on P17, AP21, as in release 1.1 (runs, Release 1.2).
 - **Differences from 1.1:** the base's die and pins are unchanged. The base's logic cells rose from 38,806 to 39,591, and its setup slack at ss fell from +0.448 ns to +0.302 ns. Revision B's setup slack rose from +0.054 ns to +0.087 ns. The register-block group's four NOR gates are now `nor2_2` in the base; revision B keeps `nor2_1`. Revision B places at a target density of 0.70 in place of 0.66 (design plan, Revision B).
-- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 7102519 in 24 min 33 s, at the lowest priority beside the release run.
+- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 0355cc0 in 18 min 16 s, at the lowest priority beside the release run.
 - **Known limitations:**
-  - Revision A1 is not signed off in release 1.2: run AR17 on AP20 failed `electrical` (the register side's reset driver over its capacitance and slew limits). The mended metal stage (AP21) passed `electrical`, `slack`, `frozen`, `antenna` and `drc` in run AR18 of those checks only; a sign-off with the release bars has not been run on it.
+  - Revision B's hand-off models hold five input hold arcs below the layout's own timing (`scripts/compare_arcs.py` on BP18's folder of the release run): `s_axi_wdata[24]` falling by 0.031 ns at tt and 0.028 ns at ff, `stub_data[58]` falling by 0.005 ns at tt and 0.014 ns at ff, and `stub_data[40]` falling by 0.008 ns at ff. The cause was not found; the chip should take 0.035 ns more hold on revision B's inputs than the models give (integration notes, Timing views against sign-off). The base's and A1's models have no optimistic arc.
   - The first pair of a crossing read while the output buffer is still full after a `pair_ready` stall comes later than the required 14 cycles: 15 cycles in the testbench's runs, 16 when the first pick is in word 1, and two more for each queued record ahead when the slot is still taken (interface document, Pair output; verification notes, Known gaps).
-  - Each bank's read register is clocked up to 0.664 ns after its `clk1` at ss (0.8 ns at most by the ECO stage's bound), so the capture relies on the macro holding `dout1` that long after the rising edge. The kit's only stated figure is its model's `T_HOLD` of 1 ns, which the model calls arbitrary, and no characterized view confirms it (verification notes, SRAM read hold).
+  - Each bank's read register is clocked up to 0.664 ns after its `clk1` at ss in revision B and 0.663 ns in the base and A1 (0.8 ns at most by the ECO stage's bound), so the capture relies on the macro holding `dout1` that long after the rising edge. The kit's only stated figure is its model's `T_HOLD` of 1 ns, which the model calls arbitrary, and no characterized view confirms it (verification notes, SRAM read hold).
   - Revision B closes with little setup margin: +0.087 ns at ss. Its ECO stage repairs only failing setup, so a later metal revision of B has no margin; the base's stage keeps 0.10 ns.
-  - Clock gates slew up to 388 ps at tt on their clock pins in the base and revision A1 (13 of 51 gates above 150 ps); `scripts/gate_clock_slew.tcl` ran on run R18's folder of P16 (P17 adds one diode) and was not run on BP18 in this release. The worst two, the selector's `u_record_gate` and `u_high_gate_1` in the base, hang on one leaf net of 0.39 pF whose driver is already the largest clock buffer, so the ECO stage cannot grow it. Sign-off's slew check counts register clock pins only and passes.
+  - Clock gates slew up to 388 ps at tt on their clock pins in the base and revision A1 (13 of 51 gates above 150 ps), and up to 189 ps in revision B (4 of 51), by `scripts/gate_clock_slew.tcl` on the release run's folders. The worst two, the selector's `u_record_gate` and `u_high_gate_1` in the base, hang on one leaf net of 0.39 pF whose driver is already the largest clock buffer, so the ECO stage cannot grow it. Sign-off's slew check counts register clock pins only and passes.
   - Revision B's port skew is 0.354 ns at ss against 0.5 ns.
   - Sign-off's DRC did not check density; the GDS has no metal fill. The SRAM has a typical timing view only, so paths into and out of the banks at ss and ff, the SRAM share of the power and the static drop are estimates.
   - OpenSTA reads the hand-off models' output arcs with early and late swapped, and the models keep a guard of 5 ps against the layout tool's timer (integration notes, Timing views against sign-off).
