@@ -195,8 +195,8 @@ All runs are at 8 threads.
        spare ``buf_8`` near the reset driver (``spare_cluster_06_buf_0``),
        since the release run's AR17 failed ``electrical`` on AP20 (below):
        64 spare gates, the group's 8 flops, 130 nets changed, no routing or
-       antenna violation. DEF sha256 ``960ef16e...``; the release run of
-       pass 4 rebuilt it byte for byte.
+       antenna violation. DEF sha256 ``960ef16e...`` as pass 4 built it;
+       the digest of the earlier build that AR18 judged was not recorded.
 
 Recorded figures
 ----------------
@@ -294,6 +294,6 @@ hand-off folders found all 21 reported port paths of each revision the same,
 arcs of ``s_axi_wdata[24]`` (-0.031 ns at tt, -0.028 ns at ff),
 ``stub_data[58]`` (-0.005 ns at tt, -0.014 ns at ff) and ``stub_data[40]``
 (-0.008 ns at ff), whose cause was not found (integration notes, Timing
-views against sign-off). The pictures of AP21 were drawn from this run's
+views against sign-off). The picture of AP21 was drawn from this run's
 layout. ``.ci/run`` passed on another clean clone of 0355cc0 beside it, from
 16:44:08Z to 17:02:24Z.
