@@ -37,8 +37,9 @@ adds the lane mask. Revision B adds the wide window and the same lane mask.
      - SIGNOFF PASS with the release bars; ``frozen`` against P17 (outline, pins and pin order) passes 3 of 3 items
 
 The three runs judged layouts that ``make signoff SIGNOFF_FLAGS=--release``
-built from one clean checkout of release 1.2, commit 0355cc0 (README, Release
-1.2; runs, Release 1.2). Commit 7102519 builds the same P17 and BP18 byte for
+built from one clean checkout of commit 0355cc0, and a release run of
+release 1.2, commit 0c27884, which adds only a row of open items, gave the
+same layouts and verdicts (README, Release 1.2; runs, Release 1.2). Commit 7102519 builds the same P17 and BP18 byte for
 byte, and revision A1's AP20, which failed sign-off (AR17) and is replaced by
 AP21. Release 1.1's layouts P12, AP13 and BP15 and release
 1.0's P6 and BP7 are replaced. Figures below name the layout and run they

@@ -1145,6 +1145,16 @@ BR6 and BR7.
      - 0
      - 
      - `release 1.2`_, SIGNOFF PASS for all three
+   * - R25, AR20, BR21
+     - 0c27884
+     - release sign-off of P17, AP21 and BP18, with the pending row
+     - +0.302, +0.302, +0.087
+     - 0
+     - +0.089, +0.089, +0.107
+     - 
+     - 0
+     - 
+     - `release 1.2`_, SIGNOFF PASS for all three, the same digests as R24, AR19, BR20
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst

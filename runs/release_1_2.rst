@@ -297,3 +297,15 @@ arcs of ``s_axi_wdata[24]`` (-0.031 ns at tt, -0.028 ns at ff),
 views against sign-off). The picture of AP21 was drawn from this run's
 layout. ``.ci/run`` passed on another clean clone of 0355cc0 beside it, from
 16:44:08Z to 17:02:24Z.
+
+Pass 5. Commit 0c27884 adds a row of the project's own to ``signoff/pending``
+(the first-pair latency after a stall, 15 cycles against 14), keyed by no
+sign-off check. A run of ``lock`` and ``design`` alone showed that sign-off
+reads the row and lets the checks pass. A clean clone of 0c27884 with an
+empty ``build/`` then ran the same release command from 18:15:55Z to
+19:16:58Z (61 min 3 s), exit 0: R25 (base, 31 checks), AR20 (A1, 32) and BR21
+(B, 32) gave SIGNOFF PASS. The six DEF and GDS digests, setup and hold
+slack, shift setup, clock-pin slew, port skew, power and
+``bench_max_latency_after_stall_cycles`` (15 at each level) equal pass 4's.
+``.ci/run`` passed on another clean clone of 0c27884 from 18:16:01Z to
+18:33:32Z.

@@ -8,7 +8,7 @@ The base revision's routed layout P17 (the eight SRAM banks in a north and a sou
 
 ## Status
 
-**Release 1.2 is commit 0355cc0, signed off for all three revisions.** A clean checkout of it with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 59 min 6 s, exit 0: SIGNOFF PASS with the release bars for the base in run R24 on layout P17, for revision A1 in AR19 on AP21 and for revision B in BR20 on BP18, and wrote the three hand-off folders. P17 and BP18 came out byte for byte as in the release run on commit 7102519 (R23, BR19), whose A1 layout AP20 had failed `electrical`: its metal stage hung the eight mask flops' reset pins on the register side's reset net, and took the driver to 166.3 fF against 108 fF. AP21's stage drives them through a spare buffer near that driver (runs, Release 1.2). Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made again by its metal stage on the new base (runs, Release 1.2). `signoff/pending` is empty. Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
+**Release 1.2 is commit 0c27884, signed off for all three revisions.** A clean checkout of commit 0355cc0 with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 59 min 6 s, exit 0: SIGNOFF PASS with the release bars for the base in run R24 on layout P17, for revision A1 in AR19 on AP21 and for revision B in BR20 on BP18, and wrote the three hand-off folders. Commit 0c27884 adds only the row of `signoff/pending` below; its own release run (R25, AR20, BR21, 61 min 3 s) gave SIGNOFF PASS at each level with the same DEF and GDS digests and the same sign-off figures. P17 and BP18 came out byte for byte as in the release run on commit 7102519 (R23, BR19), whose A1 layout AP20 had failed `electrical`: its metal stage hung the eight mask flops' reset pins on the register side's reset net, and took the driver to 166.3 fF against 108 fF. AP21's stage drives them through a spare buffer near that driver (runs, Release 1.2). Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made again by its metal stage on the new base (runs, Release 1.2). `signoff/pending` holds one row of the project's own, keyed by no sign-off check: the first-pair latency after a `pair_ready` stall, 15 cycles against the required 14 (below). Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ The base revision's routed layout P17 (the eight SRAM banks in a north and a sou
 | core clock 80 MHz at ss | 12.5 ns, setup slack >= 0 | +0.302 ns | +0.302 ns | +0.087 ns |
 | hold at ff | slack >= 0 | +0.089 ns | +0.089 ns | +0.107 ns |
 | scan shift and capture at 25 MHz | setup and hold >= 0 | setup +2.490 ns in both, hold +0.089 ns | setup +1.520 ns in both, hold +0.089 ns | setup +0.087 ns in both, hold +0.107 ns |
-| first pair after a crossing's read, without back-pressure | at most 14 cycles | 12 cycles once the output has idled since the last stall; **missed** after a stall while the output buffer is still full: 15 in the testbench's runs, 16 and more in the interface's worst cases | as the base | as the base |
+| first pair after a crossing's read, without back-pressure | at most 14 cycles | 12 cycles once the output has idled since the last stall; **missed** after a stall while the output buffer is still full: 15 in the testbench's runs, 16 and more in the interface's worst cases; listed in `signoff/pending` | as the base | as the base |
 | clock-pin slew at tt | <= 150 ps (register clock pins) | 134 ps; clock gates up to 388 ps, not judged by sign-off | 134 ps; clock gates up to 388 ps | 130 ps; clock gates up to 189 ps |
 | SRAM read register clocked after `clk1` | at most the macro model's hold of 1 ns (`check-sram-hold`) | up to 0.663 ns at ss, 0.223 ns at ff | up to 0.663 ns at ss, 0.223 ns at ff | up to 0.664 ns at ss, 0.215 ns at ff |
 | port registers near the mean arrival | port skew <= 0.5 ns | 0.148 ns | 0.152 ns | 0.354 ns |
@@ -30,7 +30,7 @@ The base revision's routed layout P17 (the eight SRAM banks in a north and a sou
 | power, workload at tt | (no limit) | 129.1 mW (estimate) | 129.2 mW (estimate) | 134.8 mW (estimate) |
 | sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
 
-Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 0355cc0: the latency from sign-off's bench figures (`bench_max_latency_cycles`, `bench_max_latency_after_stall_cycles`), the read-register clocks from `make check-sram-hold` inside that run, and the clock gates' slew from `scripts/gate_clock_slew.tcl` on that run's three sign-off folders. `scripts/compare_arcs.py` ran on its three hand-off folders (integration notes, Timing views against sign-off). Runs and their records are listed in `runs/README.rst`.
+Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 0355cc0, which the run on 0c27884 repeated: the latency from sign-off's bench figures (`bench_max_latency_cycles`, `bench_max_latency_after_stall_cycles`), the read-register clocks from `make check-sram-hold` inside that run, and the clock gates' slew from `scripts/gate_clock_slew.tcl` on that run's three sign-off folders. `scripts/compare_arcs.py` ran on its three hand-off folders (integration notes, Timing views against sign-off). Runs and their records are listed in `runs/README.rst`.
 
 Revision A1's own targets come from sign-off's `frozen` check of AR19 against the base's final layout P17:
 
@@ -42,11 +42,11 @@ Revision A1's own targets come from sign-off's `frozen` check of AR19 against th
 
 ## Release 1.2
 
-- **Commit:** 0355cc0. Its layouts are P17 (base, DEF sha256 712ee652...), AP21 (revision A1, 960ef16e...) and BP18 (revision B, 6b5d53fa...), with the DEF and GDS digests in `runs/release_1_2.rst`. Commit 7102519 builds the same P17 and BP18, and A1's layout AP20, which failed sign-off. `eco/a1_base.sha256` holds P17's, and A1's stage stops on any other base.
+- **Commit:** 0c27884 (0355cc0 with the pending row). Its layouts are P17 (base, DEF sha256 712ee652...), AP21 (revision A1, 960ef16e...) and BP18 (revision B, 6b5d53fa...), with the DEF and GDS digests in `runs/release_1_2.rst`. Commit 7102519 builds the same P17 and BP18, and A1's layout AP20, which failed sign-off. `eco/a1_base.sha256` holds P17's, and A1's stage stops on any other base.
 - **Holds:** everything of release 1.1, plus the two RTL mends (design plan, The ring; Pair output), the `schedule` testbench run, `check-sram-hold` and `check-sram-slew` on the layout that sign-off judges at every level, the base's clock-pin slew repair in its ECO stage, the ECO stage's delay buffer ahead of a bank's `clk1` where its read register lags `clk1` by more than 0.8 ns at ss (design plan, Timing budgets), its diodes on routed nets within 0.01% of an antenna limit, A1's mask flops' reset through a spare buffer near the reset driver (design plan, Revision A1), and the interface document's rules for the counters' clear, the handshake, enabling, responses and the stale rule.
 - **How each revision is mended:** the base by a new layout, P17, since the 8-bit record count adds 177 flops and 819 cells in synthesis where the spare groups hold 88 flops over the die; revision B by a new layout, BP18; revision A1 by its metal stage on P17, AP21, as in release 1.1 (runs, Release 1.2).
 - **Differences from 1.1:** the base's die and pins are unchanged. The base's logic cells rose from 38,806 to 39,591, and its setup slack at ss fell from +0.448 ns to +0.302 ns. Revision B's setup slack rose from +0.054 ns to +0.087 ns. The register-block group's four NOR gates are now `nor2_2` in the base; revision B keeps `nor2_1`. Revision B places at a target density of 0.70 in place of 0.66 (design plan, Revision B).
-- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 0355cc0 in 18 min 16 s, at the lowest priority beside the release run.
+- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 0c27884 in 17 min 31 s and of 0355cc0 in 18 min 16 s, each at the lowest priority beside a release run.
 - **Known limitations:**
   - Revision B's hand-off models hold five input hold arcs below the layout's own timing (`scripts/compare_arcs.py` on BP18's folder of the release run): `s_axi_wdata[24]` falling by 0.031 ns at tt and 0.028 ns at ff, `stub_data[58]` falling by 0.005 ns at tt and 0.014 ns at ff, and `stub_data[40]` falling by 0.008 ns at ff. The cause was not found; the chip should take 0.035 ns more hold on revision B's inputs than the models give (integration notes, Timing views against sign-off). The base's and A1's models have no optimistic arc.
   - The first pair of a crossing read while the output buffer is still full after a `pair_ready` stall comes later than the required 14 cycles: 15 cycles in the testbench's runs, 16 when the first pick is in word 1, and two more for each queued record ahead when the slot is still taken (interface document, Pair output; verification notes, Known gaps).
