@@ -8,7 +8,7 @@ The base revision's routed layout P17 (the eight SRAM banks in a north and a sou
 
 ## Status
 
-**Release 1.2 is commit 0c27884, signed off for all three revisions.** A clean checkout of commit 0355cc0 with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 59 min 6 s, exit 0: SIGNOFF PASS with the release bars for the base in run R24 on layout P17, for revision A1 in AR19 on AP21 and for revision B in BR20 on BP18, and wrote the three hand-off folders. Commit 0c27884 adds only the row of `signoff/pending` below; its own release run (R25, AR20, BR21, 61 min 3 s) gave SIGNOFF PASS at each level with the same DEF and GDS digests and the same sign-off figures. P17 and BP18 came out byte for byte as in the release run on commit 7102519 (R23, BR19), whose A1 layout AP20 had failed `electrical`: its metal stage hung the eight mask flops' reset pins on the register side's reset net, and took the driver to 166.3 fF against 108 fF. AP21's stage drives them through a spare buffer near that driver (runs, Release 1.2). Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made again by its metal stage on the new base (runs, Release 1.2). `signoff/pending` holds one row of the project's own, keyed by no sign-off check: the first-pair latency after a `pair_ready` stall, 15 cycles against the required 14 (below). Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
+Release 1.2 is commit 0c27884. It passes sign-off with the release bars at all three levels, but is not signed off, because the first-pair latency after a `pair_ready` stall misses the required 14 cycles (15 cycles, `signoff/pending`). A clean checkout of that commit with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 61 min 3 s, exit 0: SIGNOFF PASS for the base in run R25 on layout P17, for revision A1 in AR20 on AP21 and for revision B in BR21 on BP18, with the DEF and GDS digests and sign-off figures of the release run R24, AR19 and BR20 on commit 0355cc0, which differs only by that row of `signoff/pending`. Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made by its metal stage on the new base (runs, Release 1.2). Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Revision A1's own targets come from sign-off's `frozen` check of AR19 against th
 
 ## Release 1.2
 
-- **Commit:** 0c27884 (0355cc0 with the pending row). Its layouts are P17 (base, DEF sha256 712ee652...), AP21 (revision A1, 960ef16e...) and BP18 (revision B, 6b5d53fa...), with the DEF and GDS digests in `runs/release_1_2.rst`. Commit 7102519 builds the same P17 and BP18, and A1's layout AP20, which failed sign-off. `eco/a1_base.sha256` holds P17's, and A1's stage stops on any other base.
+- **Commit:** 0c27884 (0355cc0 with the pending row). Its layouts are P17 (base, DEF sha256 712ee652...), AP21 (revision A1, 960ef16e...) and BP18 (revision B, 6b5d53fa...), with the DEF and GDS digests in `runs/release_1_2.rst`. `eco/a1_base.sha256` holds P17's, and A1's stage stops on any other base.
 - **Holds:** everything of release 1.1, plus the two RTL mends (design plan, The ring; Pair output), the `schedule` testbench run, `check-sram-hold` and `check-sram-slew` on the layout that sign-off judges at every level, the base's clock-pin slew repair in its ECO stage, the ECO stage's delay buffer ahead of a bank's `clk1` where its read register lags `clk1` by more than 0.8 ns at ss (design plan, Timing budgets), its diodes on routed nets within 0.01% of an antenna limit, A1's mask flops' reset through a spare buffer near the reset driver (design plan, Revision A1), and the interface document's rules for the counters' clear, the handshake, enabling, responses and the stale rule.
 - **How each revision is mended:** the base by a new layout, P17, since the 8-bit record count adds 177 flops and 819 cells in synthesis where the spare groups hold 88 flops over the die; revision B by a new layout, BP18; revision A1 by its metal stage on P17, AP21, as in release 1.1 (runs, Release 1.2).
 - **Differences from 1.1:** the base's die and pins are unchanged. The base's logic cells rose from 38,806 to 39,591, and its setup slack at ss fell from +0.448 ns to +0.302 ns. Revision B's setup slack rose from +0.054 ns to +0.087 ns. The register-block group's four NOR gates are now `nor2_2` in the base; revision B keeps `nor2_1`. Revision B places at a target density of 0.70 in place of 0.66 (design plan, Revision B).
