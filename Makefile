@@ -128,7 +128,7 @@ HANDOFF_ENV = PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(HANDOFF_LAYOUT) NUM_COR
   HANDOFF_DIR=$(HANDOFF_DIR)
 
 .PHONY: handoff handoff-timing handoff-frozen
-handoff: $(HANDOFF_FILES) handoff-timing $(if $(HANDOFF_BASE),handoff-frozen)
+handoff: $(HANDOFF_FILES) handoff-timing handoff-arcs $(if $(HANDOFF_BASE),handoff-frozen)
 	@{ printf '%s\n' "$$HANDOFF_INDEX"; \
 	  test -z "$(HANDOFF_BASE)" || printf '%s\n' "$$HANDOFF_INDEX_BASE"; \
 	  echo; \
@@ -139,6 +139,18 @@ handoff: $(HANDOFF_FILES) handoff-timing $(if $(HANDOFF_BASE),handoff-frozen)
 	  echo "GDS       sha256 $$gds, $$judged"; \
 	} > $(HANDOFF_DIR)/README.txt
 	@tail -1 $(HANDOFF_DIR)/README.txt
+
+# MODELS AGAINST SIGN-OFF
+# Every port arc of the written models against sign-off's timing of the same
+# layout (integration notes, Timing views against sign-off). An optimistic
+# arc, or a report or path that can't be read, stops the hand-off.
+ARCS_DIR ?= build/compare_arcs
+.PHONY: handoff-arcs
+handoff-arcs: $(HANDOFF_FILES) handoff-timing
+	@mkdir -p $(ARCS_DIR)
+	status=0; python3 scripts/compare_arcs.py --work $(ARCS_DIR) $(HANDOFF_NAME)=$(HANDOFF_DIR) \
+	  > $(ARCS_DIR)/$(HANDOFF_NAME).rst || status=$$?; \
+	  grep -h "^Optimistic arcs" $(ARCS_DIR)/$(HANDOFF_NAME).rst || true; exit $$status
 
 # LAYOUT
 # The layout is read as it stands and never rebuilt from here, so that a

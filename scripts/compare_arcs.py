@@ -656,9 +656,12 @@ def main(argv):
         label = label or os.path.normpath(folder)
         slug = re.sub(r"[^\w.-]+", "_", label)
         results.append((label, *compare_folder(slug, os.path.abspath(folder), work)))
+    failed = []
     for name, arcs, clocks, checked in results:
         print_checked(name, checked)
-        print_summary(name, arcs)
+        optimistic = print_summary(name, arcs)
+        if optimistic:
+            failed.append(f"{optimistic} in {name}")
         if detail:
             print_detail(name, arcs)
         print(f".. list-table:: Clock pins, {name}")
@@ -669,6 +672,10 @@ def main(argv):
             row(short, f"{c[0] * 1000:.1f} fF", f"{c[1]:.3f} to {c[2]:.3f} ns",
                 f"{a[0] * 1000:.1f} fF", f"{a[1]:.3f} to {a[2]:.3f} ns")
         print()
+    # An optimistic arc gives a chip less margin than the block needs.
+    if failed:
+        print(f"compare_arcs: optimistic arcs, {', '.join(failed)}", file=sys.stderr)
+        sys.exit(1)
 
 
 def print_checked(name, checked):
@@ -712,6 +719,7 @@ def print_summary(name, arcs):
             row(short, group, count, *cells, str(bad))
     print()
     print(f"Optimistic arcs (margin below -0.0005 ns), {name}: {optimistic}\n")
+    return optimistic
 
 
 def print_detail(name, arcs):
