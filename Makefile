@@ -119,6 +119,7 @@ REVB_HANDOFF_DIR ?= build/revb/handoff
 HANDOFF_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES    := func shift capture
 HANDOFF_REPORTS  := setup.rpt hold.rpt effective.sdc
+ARCS_DIR         ?= build/compare_arcs
 
 HANDOFF_LAYOUT_FILES := $(foreach view,odb def gds v,$(HANDOFF_DIR)/$(TOP).$(view))
 HANDOFF_FILES := $(HANDOFF_LAYOUT_FILES) $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP).lef \
@@ -144,7 +145,6 @@ handoff: $(HANDOFF_FILES) handoff-timing handoff-arcs $(if $(HANDOFF_BASE),hando
 # Every port arc of the written models against sign-off's timing of the same
 # layout (integration notes, Timing views against sign-off). An optimistic
 # arc, or a report or path that can't be read, stops the hand-off.
-ARCS_DIR ?= build/compare_arcs
 .PHONY: handoff-arcs
 handoff-arcs: $(HANDOFF_FILES) handoff-timing
 	@mkdir -p $(ARCS_DIR)
@@ -166,21 +166,39 @@ $(HANDOFF_DIR)/scan_chains.txt: FORCE
 	@test -r $(HANDOFF_LAYOUT)/scan_chains.txt || { echo "handoff: no $(HANDOFF_LAYOUT)/scan_chains.txt"; exit 1; }
 	@cmp -s $(HANDOFF_LAYOUT)/scan_chains.txt $@ || cp $(HANDOFF_LAYOUT)/scan_chains.txt $@
 
+# PARASITICS
+# The final layout's extraction with each corner's rules
+HANDOFF_RC := ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast
+define handoff_spef
+$(HANDOFF_DIR)/$(TOP)_$(1).spef: FORCE
+	@mkdir -p $$(@D)
+	@test -r $(HANDOFF_LAYOUT)/parasitics/7_eco/$(2).spef || { echo "handoff: no $(HANDOFF_LAYOUT)/parasitics/7_eco/$(2).spef"; exit 1; }
+	@cmp -s $(HANDOFF_LAYOUT)/parasitics/7_eco/$(2).spef $$@ || cp $(HANDOFF_LAYOUT)/parasitics/7_eco/$(2).spef $$@
+endef
+$(foreach pair,$(HANDOFF_RC),$(eval $(call handoff_spef,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
+# PORT PATHS
+# The worst path of every port, edge and clock at each corner, timed by the
+# session that sign-off times the block with, on the hand-off's DEF and
+# parasitics. The timing models are held against these figures.
+HANDOFF_FIGURES := $(foreach corner,$(HANDOFF_CORNERS),$(ARCS_DIR)/$(HANDOFF_NAME)/$(corner)/figures.tsv)
+$(HANDOFF_FIGURES) &: $(HANDOFF_DIR)/$(TOP).def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+  $(SDC_FILES) scripts/compare_arcs.py scripts/port_timing.tcl
+	python3 scripts/compare_arcs.py --work $(ARCS_DIR) --figures $(HANDOFF_NAME)=$(HANDOFF_DIR)
+
 # TIMING VIEWS
 # Each corner in a session of its own, in the functional mode. The abstract
 # comes with the slow corner.
 $(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.lib: HANDOFF_VIEWS := timing abstract
 $(HANDOFF_DIR)/$(TOP)_%.lib: HANDOFF_VIEWS ?= timing
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP).odb $(PNR_FLOW)/handoff.tcl $(SDC_FILES) \
-  $(foreach rc,slow typical fast,$(HANDOFF_LAYOUT)/parasitics/7_eco/$(rc).spef)
+  $(foreach rc,slow typical fast,$(HANDOFF_LAYOUT)/parasitics/7_eco/$(rc).spef) $(ARCS_DIR)/$(HANDOFF_NAME)/%/figures.tsv
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_SDC=constraints/func.sdc HANDOFF_VIEWS="$(HANDOFF_VIEWS)" \
+	  HANDOFF_FIGURES=$(ARCS_DIR)/$(HANDOFF_NAME)/$*/figures.tsv \
 	  $(PNR_TOOL) -exit $(PNR_FLOW)/handoff.tcl > $(HANDOFF_DIR)/logs/$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/$*.log; exit 1; }
 	@grep -h "^worst slack\|^calibration:" $(HANDOFF_DIR)/logs/$*.log || true
-
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP)_%.lib
-	@test -f $@
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_ss_100C_1v60.lib
 	@test -f $@
 

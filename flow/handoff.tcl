@@ -29,13 +29,10 @@ read_db $out_dir/$design.odb
 # The final layout's extraction, with the rules of this corner.
 set spef $results_dir/parasitics/7_eco/$rc.spef
 read_spef $spef
-if {"timing" in $views} {
-  file copy -force $spef $out_dir/${design}_$corner.spef
-}
 
 # CONSTRAINTS
-# The SDC is read whole, clock port drivers included, so the session times
-# the block as sign-off does. The written model holds no driver either way.
+# The SDC is read whole, clock port drivers included. The written model holds
+# no driver either way.
 
 # Derates and loads of the SDC
 set sdc_derate {early 1.0 late 1.0}
@@ -72,13 +69,18 @@ report_worst_slack -min
 # The written model's output arcs carry no derate, and its ideal ramp at each
 # pin leaves the hold arcs of inputs with long nets short of sign-off. Its
 # output tables are therefore scaled by the SDC's derates, and every port check
-# and output table is then moved as a whole to the safe side of this session's
-# worst path of that port, edge and clock, counted from the clock pin.
-# The guard covers report rounding and the difference between this session's
-# timer and sign-off's: on the release layout P12 this session read the
-# clock-to-output of pair_data[12] at ss 2.6 ps later than sign-off's timer,
-# partly in the clock port's driver (1.1 ps) and partly in the output buffer,
-# and a guard of 2 ps left that hold arc 1 ps optimistic.
+# and output table is then moved as a whole to the safe side of the worst path
+# of that port, edge and clock, counted from the clock pin. Those paths are
+# not this session's: the layout tool's timer splits a port net between the
+# driver and the wire otherwise than sign-off's, which moves the pin's time.
+# On revision B's layout BP18 it put 0.103 ns of s_axi_wdata[24]'s net ahead
+# of the pin at tt, where sign-off's timer put 0.243 ns, with the same arrival
+# at the register to 1 ps. The figures come from scripts/port_timing.tcl, the
+# session that sign-off times the block with, which make runs on the same
+# layout and parasitics (HANDOFF_FIGURES, one file a corner, written by
+# scripts/compare_arcs.py --figures).
+# The guard covers report rounding and the 1 ps within which that session
+# must repeat sign-off's reported port paths (compare_arcs.py).
 set calibration_guard 0.005   ;# ns
 
 proc interpolate {axis values x} {
@@ -111,89 +113,33 @@ proc table_value {template values point} {
   return [interpolate [lindex $axes 0] $column [dict get $point [lindex $variables 0]]]
 }
 
-# Worst path of a port for each clock: {clock {figure F clock_slew S slew S}}
-proc port_paths {port direction edge side} {
-  set from [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
-  sta::redirect_string_begin
-  set failed [catch {
-    report_checks -path_delay $side $from [get_ports $port] -format full_clock_expanded -fields {slew} -digits 6
-  } message]
-  set text [sta::redirect_string_end]
-  if {$failed} { error "calibration: no report of $port ($direction $edge $side): $message" }
-  set found {}
-  set starts [regexp -all -indices -inline {(?n)^Startpoint: } $text]
-  lappend starts [list [string length $text] 0]
-  for {set i 0} {$i < [llength $starts] - 1} {incr i} {
-    set block [string range $text [lindex $starts $i 0] [lindex $starts $i+1 0]-1]
-    if {![regexp {Endpoint: (\S+)\s+\(([^)]*)\)} $block -> end_name end_kind]} { error "calibration: unreadable path of $port" }
-    if {![regexp {^Startpoint: \S+\s+\(([^)]*)\)} $block -> start_kind]} { error "calibration: unreadable path of $port" }
-    # A reset's bound (set_max_delay) lacks a clock and is skipped.
-    if {![regexp {clocked by (\S+)$} $start_kind -> launch] || ![regexp {clocked by (\S+)$} $end_kind -> capture]} continue
-    set clock [expr {$direction eq "input" ? $capture : $launch}]
-    set section launch
-    set path [dict create]
-    foreach line [split $block \n] {
-      set numbers [regexp -all -inline {(?:^|\s)(-?\d+\.\d+)(?=\s)} "$line "]
-      set numbers [lmap {all number} $numbers { set number }]
-      set edge_mark ""
-      regexp {^\s*(?:-?\d+\.\d+\s+)*([\^v])\s+(.*)$} $line -> edge_mark description
-      if {$edge_mark eq ""} { set description [string trim [regsub {^\s*(?:-?\d+\.\d+\s+)*} $line ""]] }
-      if {[string match "data arrival time*" $description]} {
-        if {$section eq "launch"} { dict set path arrival [lindex $numbers end]; set section capture; continue }
-        break
-      }
-      if {[string match "data required time*" $description] || [string match "*slack*" $description]} break
-      if {[regexp {^clock \S+ \((rise|fall) edge\)} $description]} { dict set path edge_$section [lindex $numbers end]; continue }
-      if {[string match "library * time" $description]} { dict set path library_time [lindex $numbers 0]; continue }
-      if {[regexp {^clock (uncertainty|reconvergence)} $description]} { set section checks; continue }
-      if {$edge_mark eq ""} continue
-      if {$description eq "$port (in)" || $description eq "$port (out)"} {
-        dict set path pin_time [lindex $numbers end]
-        dict set path slew [lindex $numbers 0]
-        dict set path driver [lindex $numbers end-1]
-        continue
-      }
-      # In the clock's own part (capture for an input, launch for an output)
-      # the first line with an edge is the clock port. The last one of the
-      # capture part is the register's clock pin.
-      set clock_part [expr {$direction eq "input" ? "capture" : "launch"}]
-      if {$section eq $clock_part && ![dict exists $path clock_port]} {
-        if {![string match "* (in)" $description]} { error "calibration: the clock of $port starts at $description" }
-        dict set path clock_port [lindex $numbers end]
-        dict set path clock_slew [lindex $numbers 0]
-      } elseif {$section eq "capture"} {
-        dict set path clock_pin [lindex $numbers end]
-      }
+# Figures of the port paths: {PORT EDGE CHECK} -> {CLOCK {figure F clock_slew S slew S}},
+# with no clock where the port has no clocked path for that check and edge.
+proc read_figures {file} {
+  set f [open $file]
+  set figures {}
+  set n 0
+  foreach line [split [string trimright [read $f] \n] \n] {
+    incr n
+    set fields [split $line \t]
+    if {[llength $fields] != 7} { error "calibration: $file, line $n: $line" }
+    lassign $fields check port edge clock figure clock_slew slew
+    if {$check ni {setup hold} || $edge ni {rise fall}} { error "calibration: $file, line $n: $line" }
+    set key [list $port $edge $check]
+    if {![dict exists $figures $key]} { dict set figures $key {} }
+    if {$clock eq "-"} continue
+    foreach number [list $figure $clock_slew] {
+      if {![string is double -strict $number]} { error "calibration: $file, line $n: $line" }
     }
-    foreach key [expr {$direction eq "input" ? {arrival pin_time slew clock_port clock_slew clock_pin library_time}
-                                              : {pin_time clock_port clock_slew}}] {
-      if {![dict exists $path $key]} { error "calibration: a path of $port without $key" }
-    }
-    if {$direction eq "input"} {
-      set capture [expr {[dict get $path clock_pin] - [dict get $path clock_port]}]
-      set delay [expr {[dict get $path arrival] - [dict get $path pin_time]}]
-      # The report gives a setup time as a negative increment. The hold
-      # figure counts the delay from the pin short by the driver's own delay,
-      # because timers split a long port net between driver and wire
-      # differently and that split moves the pin's time.
-      if {$side eq "max"} {
-        set figure [expr {$delay - [dict get $path library_time] - $capture}]
-      } else {
-        set figure [expr {$capture + [dict get $path library_time] - $delay + [dict get $path driver]}]
-      }
-    } else {
-      set figure [expr {[dict get $path pin_time] - [dict get $path clock_port]}]
-    }
-    set worse [expr {$direction eq "output" && $side eq "min" ? "<" : ">"}]
-    if {![dict exists $found $clock] || [expr "$figure $worse [dict get $found $clock figure]"]} {
-      dict set found $clock [dict create figure $figure clock_slew [dict get $path clock_slew] slew [dict get $path slew]]
-    }
+    dict set figures $key $clock [dict create figure $figure clock_slew $clock_slew slew $slew]
   }
-  return $found
+  close $f
+  if {$n == 0} { error "calibration: $file holds no figure" }
+  return $figures
 }
 
 # Templates, and the lines of each port check and output table
-proc calibrate_model {lib_file derates loads} {
+proc calibrate_model {lib_file derates loads figures} {
   set lines [split [string trimright [read [set f [open $lib_file]]] \n] \n]
   close $f
   # The early times of a clock-to-output arc stand in a second timing group,
@@ -252,15 +198,13 @@ proc calibrate_model {lib_file derates loads} {
   set moved 0
   set largest 0.0
   set largest_at ""
-  set measured {}
   set edited $lines
   foreach table $tables {
     dict with table {
       if {![dict exists $templates $template]} { error "calibration: no template $template" }
-      set side [expr {$role in {setup late} ? "max" : "min"}]
-      set key [list $pin $edge $side]
-      if {![dict exists $measured $key]} { dict set measured $key [port_paths $pin $direction $edge $side] }
-      set paths [dict get $measured $key]
+      set key [list $pin $edge [expr {$role in {setup late} ? "setup" : "hold"}]]
+      if {![dict exists $figures $key]} { error "calibration: no figure of $key" }
+      set paths [dict get $figures $key]
       set scale 1.0
       if {$role eq "late"} { set scale [dict get $derates late] }
       if {$role eq "early"} { set scale [dict get $derates early] }
@@ -308,7 +252,7 @@ proc calibrate_model {lib_file derates loads} {
 if {"timing" in $views} {
   set lib_file $out_dir/${design}_$corner.lib
   write_timing_model -library_name ${design}_$corner $lib_file
-  calibrate_model $lib_file $sdc_derate $sdc_load
+  calibrate_model $lib_file $sdc_derate $sdc_load [read_figures $::env(HANDOFF_FIGURES)]
 }
 if {"sdc" in $views} {
   write_sdc -no_timestamp $out_dir/${design}_$mode.sdc

@@ -15,11 +15,15 @@ class ReadError(Exception):
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "stub_pair_filter"
 CORNERS = [("ss", "ss_100C_1v60", "slow"), ("tt", "tt_025C_1v80", "typical"), ("ff", "ff_n40C_1v95", "fast")]
-INPUTS = "stub_* bx_zero pair_ready s_axi_*"
-OUTPUTS = "pair_valid pair_data* s_axi_*"
+# Every port but the two clocks
+INPUTS = "stub_* bx_zero pair_ready s_axi_* scan_in* scan_en test_mode rst_n axi_rst_n"
+OUTPUTS = "pair_valid pair_data* s_axi_* scan_out*"
 GROUPS = [("stub_valid", "stub_valid*"), ("stub_data", "stub_data*"), ("stub_bx", "stub_bx*"),
           ("bx_zero", "bx_zero"), ("pair_ready", "pair_ready"), ("s_axi inputs", "s_axi_*:in"),
-          ("pair_valid", "pair_valid"), ("pair_data", "pair_data*"), ("s_axi outputs", "s_axi_*:out")]
+          ("scan_in", "scan_in*"), ("scan_en", "scan_en"), ("test_mode", "test_mode"),
+          ("rst_n", "rst_n"), ("axi_rst_n", "axi_rst_n"),
+          ("pair_valid", "pair_valid"), ("pair_data", "pair_data*"), ("s_axi outputs", "s_axi_*:out"),
+          ("scan_out", "scan_out*")]
 TOLERANCE = 0.001   # ns, own run against sign-off
 
 
@@ -391,9 +395,20 @@ def read_own(path):
         if body.strip() == "No paths found.":
             found[(check, port, edge)] = direction
             continue
-        paths = [read_block(path, *b) for b in split_paths(body, path)]
-        if not paths or None in paths:
+        blocks = split_paths(body, path)
+        paths = [read_block(path, *b) for b in blocks]
+        # A path that no clock launches, such as a reset's bound, is left out,
+        # and a request with only such paths counts as one without a path.
+        for b, p in zip(blocks, paths):
+            if p is None and not (direction == "in" and b[0] == f"{port} (input port)"
+                                  or direction == "out" and "clocked by" not in b[0]):
+                raise ReadError(f"{path}: request '{head}' answered by an unreadable path from {b[0]}")
+        paths = [p for p in paths if p]
+        if not blocks:
             raise ReadError(f"{path}: request '{head}' without a path of the port")
+        if not paths:
+            found[(check, port, edge)] = direction
+            continue
         for p in paths:
             if p["port"] != port or p["edge"] != edge or p["check"] != check or p["direction"] != direction:
                 raise ReadError(f"{path}: request '{head}' answered by a {p['check']} path of {p['port']} {p['edge']}")
@@ -404,66 +419,8 @@ def read_own(path):
 
 
 # OWN RUN
-# Sign-off's timing session (timing/func/CORNER/sta.tcl of its run folder)
-# without its audit.
-OWN_TCL = r"""
-set env_names {LEFS DEF SPEF LIBS SDC ROOT OUT CORNER ROLE INPUTS OUTPUTS}
-foreach name $env_names { set [string tolower $name] $::env(ARCS_$name) }
-suppress_message STA 1212
-foreach lib $libs { read_liberty $lib }
-foreach lef $lefs { read_lef $lef }
-read_def $def
-proc read_parasitics {spef} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef $spef
-  sta::set_path_divider /
-}
-read_parasitics $spef
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-# As sign-off: a latency on a pin is dropped, and no load goes on a supply port.
-rename ::sta::set_clock_latency_cmd ::sta::real_clock_latency_cmd
-proc ::sta::set_clock_latency_cmd {clock pin args} {
-  if {$pin eq "NULL"} { real_clock_latency_cmd $clock $pin {*}$args }
-}
-foreach command {port_ext_pin_cap port_ext_wire_cap} {
-  rename ::sta::set_$command ::sta::real_$command
-  proc ::sta::set_$command {port args} [format {if {[port_direction $port] ni {power ground}} { real_%s $port {*}$args }} $command]
-}
-foreach {name value} [list SIGNOFF_CORNER $corner SIGNOFF_ROLE $role SIGNOFF_MODE func] {
-  set ::$name $value
-  set ::env($name) $value
-}
-set here [pwd]
-cd $root
-foreach file $sdc { uplevel #0 [list source $file] }
-cd $here
-foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-read_parasitics $spef
-set_cmd_units -time ns -capacitance fF -resistance kohm
-sta::worst_slack_cmd max
-
-set fields {-format full_clock_expanded -fields {slew cap fanout} -digits 4 -group_path_count 1}
-set input_ports [lsort [lmap port [get_ports -filter "direction == input" $inputs] { get_full_name $port }]]
-set output_ports [lsort [lmap port [get_ports -filter "direction == output" $outputs] { get_full_name $port }]]
-foreach {side check} {max setup min hold} {
-  set file $out/$check.rpt.new
-  close [open $file w]
-  foreach {ports from direction} [list $input_ports from in $output_ports to out] {
-    foreach port $ports {
-      foreach edge {rise fall} {
-        set f [open $file a]; puts $f "Request: $check $direction $port $edge"; close $f
-        report_checks -path_delay $side -${edge}_$from [get_ports $port] {*}$fields >> $file
-      }
-    }
-  }
-  file rename -force $file $out/$check.rpt
-}
-puts "own run: [llength $input_ports] inputs, [llength $output_ports] outputs"
-"""
+# Sign-off's timing session, in scripts/port_timing.tcl
+PORT_TIMING = os.path.join(ROOT, "scripts", "port_timing.tcl")
 
 
 def digest(paths, extra):
@@ -496,7 +453,7 @@ def own_run(folder, work, corner, role):
             raise ReadError(f"own run: no {f}")
     out = os.path.join(work, corner)
     os.makedirs(out, exist_ok=True)
-    stamp = digest(lefs + libs + [def_file, spef] + sdc_files, OWN_TCL + INPUTS + OUTPUTS + corner + role)
+    stamp = digest(lefs + libs + [def_file, spef, PORT_TIMING] + sdc_files, INPUTS + OUTPUTS + corner + role)
     stamp_file = os.path.join(out, "inputs.sha256")
     reports = [os.path.join(out, f"{c}.rpt") for c in ("setup", "hold")]
     if os.path.exists(stamp_file) and open(stamp_file).read().strip() == stamp and all(map(os.path.exists, reports)):
@@ -504,9 +461,7 @@ def own_run(folder, work, corner, role):
     for f in reports + [stamp_file]:
         if os.path.exists(f):
             os.remove(f)
-    script = os.path.join(out, "ports.tcl")
-    with open(script, "w") as f:
-        f.write(OWN_TCL)
+    script = PORT_TIMING
     env = dict(os.environ, ARCS_LEFS=" ".join(lefs), ARCS_DEF=def_file, ARCS_SPEF=spef, ARCS_LIBS=" ".join(libs),
                ARCS_SDC=" ".join(sdc), ARCS_ROOT=ROOT, ARCS_OUT=out, ARCS_CORNER=corner, ARCS_ROLE=role,
                ARCS_INPUTS=INPUTS, ARCS_OUTPUTS=OUTPUTS)
@@ -635,8 +590,38 @@ def compare_folder(label, folder, work):
     return arcs, clocks, checked
 
 
+# FIGURES
+# The own run's figure of each port, check, edge and clock, from its worst
+# path, for the hand-off session to hold its models against: CORNER/figures.tsv
+# with the columns check, port, edge, clock, figure (ns), clock pin slew and
+# pin slew (ns, '-' for an output), and a clock of '-' where the port has no
+# clocked path for that check and edge.
+def write_figures(label, folder, work):
+    with concurrent.futures.ThreadPoolExecutor(3) as pool:
+        runs = dict(zip([c for _, c, _ in CORNERS],
+                        pool.map(lambda c: own_run(folder, os.path.join(work, label), c[1], c[2]), CORNERS)))
+    for short, corner, _ in CORNERS:
+        own = {}
+        for check in ("setup", "hold"):
+            own.update(read_own(os.path.join(runs[corner], f"{check}.rpt")))
+        lines = []
+        for (check, port, edge), paths in sorted(own.items()):
+            if isinstance(paths, str):
+                lines.append(f"{check}\t{port}\t{edge}\t-\t-\t-\t-")
+                continue
+            for clock in sorted({q["clock"] for q in paths}):
+                q = min((q for q in paths if q["clock"] == clock), key=lambda q: q["slack"])
+                slew = f"{q['slew']:.4f}" if q["direction"] == "in" else "-"
+                lines.append(f"{check}\t{port}\t{edge}\t{clock}\t{q['signoff']:.4f}\t{q['clock_slew']:.4f}\t{slew}")
+        target = os.path.join(runs[corner], "figures.tsv")
+        with open(target + ".new", "w") as f:
+            f.write("\n".join(lines) + "\n")
+        os.replace(target + ".new", target)
+        print(f"figures: {len(lines)} at {corner}, {runs[corner]}/figures.tsv")
+
+
 def main(argv):
-    work, detail, folders = os.path.join(ROOT, "build", "compare_arcs"), False, []
+    work, detail, figures, folders = os.path.join(ROOT, "build", "compare_arcs"), False, False, []
     args = list(argv)
     while args:
         option = args.pop(0)
@@ -646,6 +631,8 @@ def main(argv):
             work = os.path.abspath(args.pop(0))
         elif option == "--detail":
             detail = True
+        elif option == "--figures":
+            figures = True
         else:
             folders.append(option)
     if not folders:
@@ -655,6 +642,9 @@ def main(argv):
         label, _, folder = argument.rpartition("=")
         label = label or os.path.normpath(folder)
         slug = re.sub(r"[^\w.-]+", "_", label)
+        if figures:
+            write_figures(slug, os.path.abspath(folder), work)
+            continue
         results.append((label, *compare_folder(slug, os.path.abspath(folder), work)))
     failed = []
     for name, arcs, clocks, checked in results:
