@@ -25,25 +25,24 @@ adds the lane mask. Revision B adds the wide window and the same lane mask.
      - state
    * - base
      - P17
-     - R24
+     - R26
      - SIGNOFF PASS with the release bars
    * - A1
      - AP21
-     - AR19
+     - AR21
      - SIGNOFF PASS with the release bars; ``frozen`` against P17 (base layers, pins, pin order, outline, and via3 to met5 held) passes 8 of 8 items
    * - B
      - BP18
-     - BR20
+     - BR22
      - SIGNOFF PASS with the release bars; ``frozen`` against P17 (outline, pins and pin order) passes 3 of 3 items
 
 The three runs judged layouts that ``make signoff SIGNOFF_FLAGS=--release``
-built from one clean checkout of commit 0355cc0, and a release run of
-release 1.2, commit 0c27884, which adds only a row of open items, gave the
-same layouts and verdicts (README, Release 1.2; runs, Release 1.2). Commit 7102519 builds the same P17 and BP18 byte for
-byte, and revision A1's AP20, which failed sign-off (AR17) and is replaced by
-AP21. Release 1.1's layouts P12, AP13 and BP15 and release
-1.0's P6 and BP7 are replaced. Figures below name the layout and run they
-come from.
+built from one clean checkout of release 1.3, commit 525aa00, which also
+wrote the hand-off folders (README, Release 1.3; runs, Release 1.3). The
+layouts are release 1.2's, byte for byte. Release 1.2's hand-off is replaced,
+since its revision B models held five input hold arcs below sign-off's timing
+of BP18, and the layouts of releases 1.1 and 1.0 are replaced. Figures below
+name the layout and run they come from.
 
 Hand-off views
 --------------
@@ -80,7 +79,7 @@ for byte.
      - timing model in ``func`` for ``ss_100C_1v60``, ``tt_025C_1v80`` and
        ``ff_n40C_1v95``
    * - ``stub_pair_filter_<corner>.spef``
-     - parasitics of the same session, with the kit's maximum, nominal and
+     - the final layout's parasitics, with the kit's maximum, nominal and
        minimum RC rules, in that order of the corners, and every coupling
        counted to ground
    * - ``stub_pair_filter_func.sdc``, ``stub_pair_filter_shift.sdc``,
@@ -130,10 +129,15 @@ layout.
    * - ``REVB_HANDOFF_DIR``
      - ``build/revb/handoff``
      - revision B's hand-off folder
+   * - ``ARCS_DIR``
+     - ``build/compare_arcs``
+     - sign-off's timing of every port at each corner (``<name>/<corner>/``),
+       which the models are held against, and the comparison of the models
+       with it (``<name>.rst``)
 
-Each corner's timing model and parasitics are written in a session that loads
-that corner alone, because with several corners loaded the fast model takes
-the slow delays. The SRAM has a typical view only. The slow and typical
+Each corner's timing model is written in a session that loads that corner
+alone, because with several corners loaded the fast model takes the slow
+delays. The SRAM has a typical view only. The slow and typical
 corners read a copy of it with the slew limits of its other inputs on the
 address and mask pins, the fast corner the same copy under its own name.
 
@@ -345,64 +349,55 @@ functional budgets.
 Timing views against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We write the timing model of each corner in a session of ``flow/handoff.tcl``
-that times the block as sign-off does. It reads the mode's SDC whole, with a
-``sky130_fd_sc_hd__buf_4`` on every input including the clock ports, 10 fF
-loads and 5% derates, and reads the corner's parasitics again once the SDC
-has set the loads. The layout tool's model writer takes no driver into the
-model. A model written with the clock ports' drivers kept, left out, or with
-no driver at all is the same file byte for byte, and each arc is tabled by the
-slew at the pin.
+We write the timing model of each corner in a session of ``flow/handoff.tcl``.
+It reads the mode's SDC whole, with a ``sky130_fd_sc_hd__buf_4`` on every
+input including the clock ports, 10 fF loads and 5% derates, and reads the
+corner's parasitics again once the SDC has set the loads. The layout tool's
+model writer takes no driver into the model. A model written with the clock
+ports' drivers kept, left out, or with no driver at all is the same file byte
+for byte, and each arc is tabled by the slew at the pin.
 
-The written models fall short of sign-off in two ways, which the session
+As written, the models fall short of sign-off in two ways, which the session
 corrects after writing the file:
 
-* The clock-to-output arcs carry no derate, while the port checks do. At the
-  SDC's 5% they came out 0.21 to 0.27 ns short of sign-off's late arrival at
-  ss, and as much beyond its early one, so both setup and hold at a chip's
-  registers behind the block's outputs read better than sign-off's. We scale
-  their late tables by the SDC's late derate and their early ones (the
+* The clock-to-output arcs carry no derate, while the port checks do. We
+  scale their late tables by the SDC's late derate and their early ones (the
   groups with an ``sdf_cond``, as the file's head says) by its early derate.
-* Each arc is characterized with an ideal ramp at the pin. On an input with
-  a long wire inside the block, such as ``stub_data[24]`` (139 fF from the
-  pin to a delay cell), a timer puts part of the delay ahead of the pin or
-  behind it depending on how it models the driver. With the same arrival at
-  the register to 1 ps, sign-off's OpenROAD put 0.09 ns more of it ahead of
-  the pin than the layout tool, and the models' hold arcs of such inputs
-  were up to 0.10 ns short at ss.
+* Each arc is characterized with an ideal ramp at the pin, so the hold arcs
+  of an input with a long wire inside the block come out short of sign-off.
+  How much of such a port net's delay lies ahead of the pin depends on the
+  timer's model of the driver: on revision B's BP18 at tt, the layout tool's
+  timer put 0.103 ns of the 190 fF net of ``s_axi_wdata[24]`` ahead of the
+  pin and sign-off's 0.243 ns, with the same arrival at the register to 1 ps.
 
-We therefore hold every port check and clock-to-output table against the
-session's own worst path of that port, edge and clock, counted from the clock
-pin. The table is read at the slews that the path had at the clock and data
-pins, and at the pin's capacitance plus the SDC's load. A setup check or a
-late delay is raised to at least the session's figure plus a guard of 5 ps,
-and an early delay is lowered to at most the figure less 5 ps. The guard
-covers report rounding and the difference between the session's timer and
-sign-off's: on P12 the session read the clock-to-output of ``pair_data[12]``
-at ss 2.6 ps later than sign-off, 1.1 ps of it in the clock port's driver
-and the rest in the output buffer, and the guard of 2 ps used before
-release 1.1 left that hold arc 1 ps optimistic. A hold check is raised in
-the same way, with the delay from the pin counted short by the input driver's
-own delay, which covers any split of a port net between driver and wire. A
+We therefore hold every port check and clock-to-output table against
+sign-off's own timing of the port. ``scripts/port_timing.tcl`` is the session
+that sign-off times the block with, and make runs it in OpenROAD on the
+hand-off's DEF and parasitics at each corner (``scripts/compare_arcs.py
+--figures``, into ``ARCS_DIR``). For every port but the two clocks, every
+edge at the pin and setup and hold, it gives the worst path to each clock, and
+each path's figure counts from the clock pin (table below). The hand-off
+session reads the table at the slews that the path had at the clock and data
+pins, or for an output at the clock pin's slew and at the pin's capacitance
+plus the SDC's load. A setup or hold check or a late delay is raised to at
+least the figure plus a guard of 5 ps, and an early delay is lowered to at most
+the figure less 5 ps. The guard covers report rounding and the 1 ps within
+which that session must repeat sign-off's reported port paths (below). A
 table is moved as a whole, and one that already lies on the safe side stays.
-Each session's log ends with the number of tables moved and the largest move
-(0.56 ns, ``stub_data[21]`` hold, at ss in the base's P6). The clock tree
-paths and pin loads are left as written, so the clock-pin tables above hold
-for these models too.
-
-``scripts/compare_arcs.py`` compares each port of the stub lanes
-(``stub_*``, ``bx_zero``), of the pair output (``pair_valid``,
-``pair_data``, ``pair_ready``) and of the AXI slave, for setup and hold, for
-a rising and a falling edge at the pin, at each corner. Both sides count from
-the block's clock pin, because sign-off's driver on the clock port stands for
-the chip's, which the chip counts itself.
+A port, edge and check without a clocked path keeps its table as written:
+``rst_n`` and ``axi_rst_n``, whose only paths are the bounds of a reset,
+``scan_en``, ``test_mode`` and ``scan_out``, and seven AXI inputs without a
+path in ``func`` (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and
+``s_axi_wdata[31:29]``). Each session's log ends with the number of tables
+moved and the largest move. The clock tree paths and pin loads are left as
+the writer gave them.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 46 38
 
    * - arc
-     - sign-off's figure
+     - figure
      - model read at
    * - input setup
      - delay from the pin to the register plus the register's setup time,
@@ -418,527 +413,65 @@ the chip's, which the chip counts itself.
      - the clock pin's slew, and the pin's capacitance (the block's own wire)
        plus 10 fF
 
-The pin's capacitance is counted into the output load because OpenSTA counts
-it into the net. The margin is the model's pessimism, which is the model's
-figure less sign-off's, or sign-off's less the model's for output hold. A
-negative margin is optimistic.
+Both sides count from the block's clock pin, because sign-off's driver on the
+clock port stands for the chip's, which the chip counts itself. The pin's
+capacitance is counted into the output load because OpenSTA counts it into
+the net. The margin of an arc is the model's pessimism: the model's figure
+less sign-off's, or sign-off's less the model's for output hold. A negative
+margin is optimistic.
 
-Sign-off's ``setup.rpt`` and ``hold.rpt`` hold only the worst paths of each
-group, so the script repeats sign-off's timing session in OpenROAD and reports
-each port's worst path of each edge. The session reads sign-off's libraries,
-the hand-off's DEF and SPEF and the project's SDC with sign-off's variables,
-times with propagated clocks and on-chip variation, and reads the SPEF again
-after the SDC. Every path of sign-off's reports from or to a compared port
-must come out of that run the same to 1 ps, or be beaten there by a worse path
-of the same port, edge and clock, which the model then follows; otherwise the
-script stops. Each row names whether its figures come from sign-off's reports
-or from the script's own run. For the base (P6, R7) all 23 such paths came out
-the same to 0.1 ps, and for revision B (BP7, BR4) all 18. Outside the script,
-the same session gave every one of the 36,826 endpoint slacks of R7 at each of
-the three corners, setup and hold, with the same start, equal to the slack in
-sign-off's own records (``sta.tsv``) to 1e-6 ns.
+``make handoff`` ends with ``scripts/compare_arcs.py`` on the folder
+(``handoff-arcs``, its tables in ``ARCS_DIR/<name>.rst``), and fails on an
+optimistic arc, or on a report or path that the script can't read. Sign-off's
+``setup.rpt`` and ``hold.rpt`` hold only the worst paths of each group, so the
+script compares each model with the same session's paths of every port, and
+first checks that session against sign-off: every path of sign-off's reports
+from or to a port must come out of it the same to 1 ps, or be beaten there by
+a worse path of the same port, edge and clock; otherwise the script stops.
+Since the models are held against that session's figures, the comparison
+tests the moves of the tables and the session's agreement with sign-off's
+reports. It does not time the block a second way.
 
-Read in this way, the release models of P6 were optimistic on 1,854 of their
-4,008 arcs. The output arcs were optimistic by 0.21 to 0.27 ns at ss, 0.12 to
-0.14 ns at tt and 0.08 to 0.09 ns at ff, the inputs' hold arcs by up to
-0.10 ns (``stub_data[24]``) at ss, and setup arcs by up to 3 ps. The tables
-of release 1.0 (0.02 to 0.05 ns of hold below sign-off on AXI inputs) counted
-the capture clock from the ideal edge ahead of sign-off's ``buf_4`` on the
-clock port, and read the model at a zero clock slew. Counted from the pin,
-those AXI inputs were within 2 ps of sign-off, on the safe side. The rest was
-the driver's delay (0.03 ns on ``axi_clk`` at ss) and the slew it gives
-(0.05 ns), both of which the chip counts itself.
+On the hand-off folders of release 1.3's release run (pass 1 on commit
+525aa00: P17 with R26, AP21 with AR21, BP18 with BR22), every one of
+sign-off's reported port paths came out of the session the same to 1 ps (20
+in the base and in A1, 22 in revision B), and no arc of any revision's models
+is optimistic. Of each corner's 1,368 arcs, 76 have no clocked path.
 
-The tables below come from models that ``flow/handoff.tcl`` wrote from copies
-of the release layouts P6 and BP7 (the Makefile's command, one corner a
-session), compared with the reports of R7 and BR4 and with the script's own
-run. No arc is optimistic, and a least margin shown as -0.000 ns lies less
-than half a picosecond below zero. The greatest margins are all on inputs'
-hold arcs, and are mostly the driver's delay that those arcs count short.
-Seven AXI inputs have no path in ``func`` (``s_axi_awaddr[1:0]``,
-``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:29]``), which leaves 28 arcs at
-each corner without a figure.
-
-The same script on release 1.1's three hand-off folders, as the release run
-of pass 5 (runs, Release 1.1) wrote them from P12 (R12), AP13 (AR7) and BP13
-(BR11) with the guard of 2 ps, found three arcs optimistic by no more than
-1 ps: the falling output hold arc of ``pair_data[12]`` at ss in the
-base and in revision A1, and one more ``pair_data`` output hold arc at ss in
-the base. The cause is the 2.6 ps by which the session's timer read that
-clock-to-output later than sign-off (above), and the guard is 5 ps since.
-On the hand-off folders of the release run (pass 6), written from P12 (R13),
-AP13 (AR8) and BP15 (BR15) with the guard of 5 ps, the script found 0
-optimistic arcs in each of the three revisions (runs, Release 1.1, pass 6).
-A repeat of that run on another machine (pass 7: R14, AR9, BR16, with the
-same DEF and GDS digests) gave the same: 0 optimistic arcs, least margins
-of +0.002 ns at ss and +0.003 to +0.004 ns at tt and ff. There A1's 22 and
-B's 28 reported port paths came out the same, and of the base's 23 all but
-``s_axi_awaddr[3]`` setup, falling, at ff, where the own run found a worse
-path (1.5014 ns against 1.4742 ns). The record of pass 5 says that every
-reported path came out the same there; it read the same layout P12, and that
-statement was not checked again.
-
-On the hand-off folders of release 1.2's release run on commit 0355cc0,
-written from P17 (R24), AP21 (AR19) and BP18 (BR20) with the guard of 5 ps,
-all 21 of sign-off's reported port paths of each revision came out the same
-in the script's own run. The base's and A1's models have 0 optimistic arcs,
-with least margins of +0.002 ns at ss and +0.004 ns at tt and ff. Revision
-B's models have 5 optimistic arcs, all input hold arcs of a falling input
-whose figure comes from the own run (no path of sign-off's reports):
-
-.. list-table:: Optimistic arcs, revision B, BP18, BR20
+.. list-table:: Port arcs against sign-off, release 1.3
    :header-rows: 1
-   :widths: 10 22 16 18 18 16
+   :widths: 12 8 22 22 14 10
 
-   * - corner
-     - port
-     - arc
-     - own run
-     - model
-     - margin
-   * - tt
-     - ``s_axi_wdata[24]``
-     - hold, fall
-     - 1.378 ns
-     - 1.347 ns
-     - -0.031 ns
-   * - tt
-     - ``stub_data[58]``
-     - hold, fall
-     - 1.197 ns
-     - 1.192 ns
-     - -0.005 ns
-   * - ff
-     - ``s_axi_wdata[24]``
-     - hold, fall
-     - 0.964 ns
-     - 0.936 ns
-     - -0.028 ns
-   * - ff
-     - ``stub_data[40]``
-     - hold, fall
-     - 1.024 ns
-     - 1.016 ns
-     - -0.008 ns
-   * - ff
-     - ``stub_data[58]``
-     - hold, fall
-     - 0.775 ns
-     - 0.761 ns
-     - -0.014 ns
-
-The same ports' rising hold arcs are pessimistic by 0.129 ns
-(``s_axi_wdata[24]`` at tt) and 0.150 ns (``stub_data[58]`` at tt). The
-cause of the falling arcs' shortfall was not found. Until it is, the chip
-should take the hold requirement of revision B's inputs 0.035 ns above the
-models' figures at tt and ff.
-
-.. list-table:: Port arcs by group, base, P6, R7
-   :header-rows: 1
-   :widths: 7 12 13 25 25 10 8
-
-   * - corner
-     - ports
-     - arcs (own run)
+   * - revision
+     - corner
      - setup, least margin
      - hold, least margin
      - greatest margin
      - optimistic
-   * - ss
-     - stub_valid
-     - 32 (32)
-     - +0.001 ns, ``stub_valid[4]`` fall
-     - +0.019 ns, ``stub_valid[7]`` fall
-     - +0.298 ns
-     - 0
-   * - ss
-     - stub_data
-     - 512 (512)
-     - -0.000 ns, ``stub_data[34]`` fall
-     - +0.017 ns, ``stub_data[46]`` fall
-     - +0.507 ns
-     - 0
-   * - ss
-     - stub_bx
-     - 224 (224)
-     - +0.001 ns, ``stub_bx[16]`` fall
-     - +0.016 ns, ``stub_bx[53]`` fall
-     - +0.321 ns
-     - 0
-   * - ss
-     - bx_zero
-     - 4 (4)
-     - +0.002 ns, ``bx_zero`` fall
-     - +0.051 ns, ``bx_zero`` fall
-     - +0.063 ns
-     - 0
-   * - ss
-     - pair_ready
-     - 4 (4)
-     - +0.002 ns, ``pair_ready`` fall
-     - +0.067 ns, ``pair_ready`` fall
-     - +0.085 ns
-     - 0
-   * - ss
-     - s_axi inputs
-     - 200 (194), 28 without a path
-     - +0.001 ns, ``s_axi_wdata[14]`` fall
-     - +0.020 ns, ``s_axi_rready`` fall
-     - +0.272 ns
-     - 0
-   * - ss
-     - pair_valid
-     - 4 (4)
-     - +0.004 ns, ``pair_valid`` rise
-     - +0.001 ns, ``pair_valid`` fall
-     - +0.004 ns
-     - 0
-   * - ss
-     - pair_data
-     - 192 (192)
-     - +0.003 ns, ``pair_data[36]`` fall
-     - +0.000 ns, ``pair_data[33]`` fall
+   * - base, P17
+     - ss, tt, ff
      - +0.005 ns
+     - +0.005 ns
+     - +0.146, +0.097, +0.067 ns
      - 0
-   * - ss
-     - s_axi outputs
-     - 164 (164)
-     - +0.003 ns, ``s_axi_bvalid`` fall
-     - +0.000 ns, ``s_axi_rresp[1]`` rise
-     - +0.009 ns
+   * - A1, AP21
+     - ss, tt, ff
+     - +0.005 ns
+     - +0.005 ns
+     - +0.147, +0.097, +0.068 ns
      - 0
-   * - tt
-     - stub_valid
-     - 32 (32)
-     - +0.001 ns, ``stub_valid[7]`` fall
-     - +0.012 ns, ``stub_valid[7]`` fall
-     - +0.167 ns
-     - 0
-   * - tt
-     - stub_data
-     - 512 (512)
-     - +0.001 ns, ``stub_data[35]`` fall
-     - +0.010 ns, ``stub_data[46]`` fall
-     - +0.280 ns
-     - 0
-   * - tt
-     - stub_bx
-     - 224 (224)
-     - +0.001 ns, ``stub_bx[16]`` fall
-     - +0.010 ns, ``stub_bx[29]`` fall
-     - +0.189 ns
-     - 0
-   * - tt
-     - bx_zero
-     - 4 (4)
-     - +0.003 ns, ``bx_zero`` fall
-     - +0.029 ns, ``bx_zero`` fall
-     - +0.036 ns
-     - 0
-   * - tt
-     - pair_ready
-     - 4 (2)
-     - +0.002 ns, ``pair_ready`` fall
-     - +0.038 ns, ``pair_ready`` fall
-     - +0.048 ns
-     - 0
-   * - tt
-     - s_axi inputs
-     - 200 (193), 28 without a path
-     - +0.002 ns, ``s_axi_arvalid`` fall
-     - +0.012 ns, ``s_axi_rready`` fall
-     - +0.152 ns
-     - 0
-   * - tt
-     - pair_valid
-     - 4 (4)
-     - +0.002 ns, ``pair_valid`` rise
-     - +0.002 ns, ``pair_valid`` fall
-     - +0.002 ns
-     - 0
-   * - tt
-     - pair_data
-     - 192 (192)
-     - +0.002 ns, ``pair_data[41]`` rise
-     - +0.001 ns, ``pair_data[18]`` fall
-     - +0.003 ns
-     - 0
-   * - tt
-     - s_axi outputs
-     - 164 (164)
-     - +0.002 ns, ``s_axi_bresp[1]`` rise
-     - +0.001 ns, ``s_axi_rdata[23]`` fall
-     - +0.003 ns
-     - 0
-   * - ff
-     - stub_valid
-     - 32 (32)
-     - +0.002 ns, ``stub_valid[7]`` fall
-     - +0.008 ns, ``stub_valid[7]`` fall
-     - +0.108 ns
-     - 0
-   * - ff
-     - stub_data
-     - 512 (512)
-     - +0.001 ns, ``stub_data[122]`` rise
-     - +0.007 ns, ``stub_data[46]`` fall
-     - +0.181 ns
-     - 0
-   * - ff
-     - stub_bx
-     - 224 (224)
-     - +0.002 ns, ``stub_bx[43]`` rise
-     - +0.008 ns, ``stub_bx[29]`` fall
-     - +0.123 ns
-     - 0
-   * - ff
-     - bx_zero
-     - 4 (4)
-     - +0.003 ns, ``bx_zero`` rise
-     - +0.020 ns, ``bx_zero`` fall
-     - +0.024 ns
-     - 0
-   * - ff
-     - pair_ready
-     - 4 (2)
-     - +0.002 ns, ``pair_ready`` fall
-     - +0.027 ns, ``pair_ready`` fall
-     - +0.034 ns
-     - 0
-   * - ff
-     - s_axi inputs
-     - 200 (194), 28 without a path
-     - +0.002 ns, ``s_axi_arvalid`` fall
-     - +0.009 ns, ``s_axi_rready`` fall
-     - +0.098 ns
-     - 0
-   * - ff
-     - pair_valid
-     - 4 (4)
-     - +0.002 ns, ``pair_valid`` rise
-     - +0.002 ns, ``pair_valid`` fall
-     - +0.002 ns
-     - 0
-   * - ff
-     - pair_data
-     - 192 (192)
-     - +0.002 ns, ``pair_data[8]`` rise
-     - +0.001 ns, ``pair_data[17]`` fall
-     - +0.003 ns
-     - 0
-   * - ff
-     - s_axi outputs
-     - 164 (164)
-     - +0.002 ns, ``s_axi_rdata[11]`` rise
-     - +0.002 ns, ``s_axi_rdata[20]`` fall
-     - +0.003 ns
+   * - B, BP18
+     - ss, tt, ff
+     - +0.005 ns
+     - +0.005 ns
+     - +0.242, +0.145, +0.100 ns
      - 0
 
-.. list-table:: Port arcs by group, revision B, BP7, BR4
-   :header-rows: 1
-   :widths: 7 12 13 25 25 10 8
+A margin above the guard is one where the written table already lay beyond
+sign-off's figure. The script's tables of that run, by port group and with
+the clock pins, are in ``runs/arcs_release_1_3/``.
 
-   * - corner
-     - ports
-     - arcs (own run)
-     - setup, least margin
-     - hold, least margin
-     - greatest margin
-     - optimistic
-   * - ss
-     - stub_valid
-     - 32 (32)
-     - +0.000 ns, ``stub_valid[7]`` rise
-     - +0.017 ns, ``stub_valid[3]`` fall
-     - +0.134 ns
-     - 0
-   * - ss
-     - stub_data
-     - 512 (511)
-     - -0.000 ns, ``stub_data[80]`` fall
-     - +0.018 ns, ``stub_data[121]`` fall
-     - +0.426 ns
-     - 0
-   * - ss
-     - stub_bx
-     - 224 (224)
-     - +0.000 ns, ``stub_bx[53]`` fall
-     - +0.017 ns, ``stub_bx[22]`` fall
-     - +0.102 ns
-     - 0
-   * - ss
-     - bx_zero
-     - 4 (4)
-     - +0.001 ns, ``bx_zero`` fall
-     - +0.034 ns, ``bx_zero`` fall
-     - +0.039 ns
-     - 0
-   * - ss
-     - pair_ready
-     - 4 (3)
-     - +0.001 ns, ``pair_ready`` fall
-     - +0.028 ns, ``pair_ready`` fall
-     - +0.032 ns
-     - 0
-   * - ss
-     - s_axi inputs
-     - 200 (196), 28 without a path
-     - +0.000 ns, ``s_axi_araddr[3]`` fall
-     - +0.020 ns, ``s_axi_araddr[7]`` fall
-     - +0.148 ns
-     - 0
-   * - ss
-     - pair_valid
-     - 4 (4)
-     - +0.007 ns, ``pair_valid`` rise
-     - +0.001 ns, ``pair_valid`` fall
-     - +0.009 ns
-     - 0
-   * - ss
-     - pair_data
-     - 192 (192)
-     - +0.004 ns, ``pair_data[35]`` fall
-     - -0.000 ns, ``pair_data[33]`` rise
-     - +0.008 ns
-     - 0
-   * - ss
-     - s_axi outputs
-     - 164 (164)
-     - +0.005 ns, ``s_axi_rdata[19]`` fall
-     - +0.001 ns, ``s_axi_rdata[18]`` rise
-     - +0.009 ns
-     - 0
-   * - tt
-     - stub_valid
-     - 32 (32)
-     - +0.001 ns, ``stub_valid[7]`` fall
-     - +0.011 ns, ``stub_valid[3]`` fall
-     - +0.077 ns
-     - 0
-   * - tt
-     - stub_data
-     - 512 (512)
-     - +0.001 ns, ``stub_data[108]`` fall
-     - +0.011 ns, ``stub_data[0]`` fall
-     - +0.238 ns
-     - 0
-   * - tt
-     - stub_bx
-     - 224 (224)
-     - +0.001 ns, ``stub_bx[25]`` rise
-     - +0.011 ns, ``stub_bx[13]`` fall
-     - +0.058 ns
-     - 0
-   * - tt
-     - bx_zero
-     - 4 (4)
-     - +0.002 ns, ``bx_zero`` fall
-     - +0.019 ns, ``bx_zero`` fall
-     - +0.021 ns
-     - 0
-   * - tt
-     - pair_ready
-     - 4 (3)
-     - +0.002 ns, ``pair_ready`` fall
-     - +0.016 ns, ``pair_ready`` fall
-     - +0.018 ns
-     - 0
-   * - tt
-     - s_axi inputs
-     - 200 (195), 28 without a path
-     - +0.001 ns, ``s_axi_araddr[7]`` fall
-     - +0.013 ns, ``s_axi_wstrb[1]`` fall
-     - +0.082 ns
-     - 0
-   * - tt
-     - pair_valid
-     - 4 (4)
-     - +0.002 ns, ``pair_valid`` fall
-     - +0.002 ns, ``pair_valid`` rise
-     - +0.003 ns
-     - 0
-   * - tt
-     - pair_data
-     - 192 (192)
-     - +0.002 ns, ``pair_data[17]`` fall
-     - +0.001 ns, ``pair_data[35]`` fall
-     - +0.003 ns
-     - 0
-   * - tt
-     - s_axi outputs
-     - 164 (164)
-     - +0.002 ns, ``s_axi_rdata[21]`` rise
-     - +0.001 ns, ``s_axi_rdata[14]`` fall
-     - +0.003 ns
-     - 0
-   * - ff
-     - stub_valid
-     - 32 (32)
-     - +0.002 ns, ``stub_valid[2]`` fall
-     - +0.008 ns, ``stub_valid[3]`` fall
-     - +0.050 ns
-     - 0
-   * - ff
-     - stub_data
-     - 512 (512)
-     - +0.001 ns, ``stub_data[20]`` rise
-     - +0.008 ns, ``stub_data[108]`` fall
-     - +0.159 ns
-     - 0
-   * - ff
-     - stub_bx
-     - 224 (224)
-     - +0.002 ns, ``stub_bx[43]`` fall
-     - +0.008 ns, ``stub_bx[22]`` fall
-     - +0.039 ns
-     - 0
-   * - ff
-     - bx_zero
-     - 4 (4)
-     - +0.002 ns, ``bx_zero`` fall
-     - +0.013 ns, ``bx_zero`` fall
-     - +0.015 ns
-     - 0
-   * - ff
-     - pair_ready
-     - 4 (3)
-     - +0.002 ns, ``pair_ready`` fall
-     - +0.011 ns, ``pair_ready`` fall
-     - +0.013 ns
-     - 0
-   * - ff
-     - s_axi inputs
-     - 200 (195), 28 without a path
-     - +0.002 ns, ``s_axi_wdata[5]`` fall
-     - +0.009 ns, ``s_axi_araddr[7]`` fall
-     - +0.054 ns
-     - 0
-   * - ff
-     - pair_valid
-     - 4 (4)
-     - +0.002 ns, ``pair_valid`` rise
-     - +0.002 ns, ``pair_valid`` rise
-     - +0.002 ns
-     - 0
-   * - ff
-     - pair_data
-     - 192 (192)
-     - +0.002 ns, ``pair_data[38]`` rise
-     - +0.001 ns, ``pair_data[35]`` fall
-     - +0.003 ns
-     - 0
-   * - ff
-     - s_axi outputs
-     - 164 (164)
-     - +0.002 ns, ``s_axi_rdata[21]`` fall
-     - +0.002 ns, ``s_axi_rdata[14]`` fall
-     - +0.002 ns
-     - 0
-
-The models ask for 0 to 0.11 ns more setup time than sign-off, and for up to
-0.51 ns more hold time on inputs with long wires inside the block (about
-0.02 ns where a buffer sits at the pin). Their output delays lie 0 to 9 ps on
-the safe side. Two things are left to the chip:
+Two things are left to the chip:
 
 * The models keep the early times of each clock-to-output arc in a separate
   group marked by an ``sdf_cond``. OpenSTA 3.1.0 reads those groups the

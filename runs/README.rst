@@ -1155,6 +1155,16 @@ BR6 and BR7.
      - 0
      - 
      - `release 1.2`_, SIGNOFF PASS for all three, the same digests as R24, AR19, BR20
+   * - R26, AR21, BR22
+     - 525aa00
+     - release sign-off of P17, AP21 and BP18, hand-off models held against sign-off's port timing
+     - +0.302, +0.302, +0.087
+     - 0
+     - +0.089, +0.089, +0.107
+     - 
+     - 0
+     - 
+     - `release 1.3`_, SIGNOFF PASS for all three, the same digests as R24, AR19, BR20; 0 optimistic model arcs
 
 .. _sizing: sizing.rst
 .. _band crossings: band_crossings.rst
@@ -1173,3 +1183,4 @@ BR6 and BR7.
 .. _release 1.1: release_1_1.rst
 .. _clock trunk: clock_trunk.rst
 .. _release 1.2: release_1_2.rst
+.. _release 1.3: release_1_3.rst

@@ -8,11 +8,11 @@ The base revision's routed layout P17 (the eight SRAM banks in a north and a sou
 
 ## Status
 
-Release 1.2 is commit 0c27884. It passes sign-off with the release bars at all three levels, but is not signed off, because the first-pair latency after a `pair_ready` stall misses the required 14 cycles (15 cycles, `signoff/pending`). A clean checkout of that commit with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 61 min 3 s, exit 0: SIGNOFF PASS for the base in run R25 on layout P17, for revision A1 in AR20 on AP21 and for revision B in BR21 on BP18, with the DEF and GDS digests and sign-off figures of the release run R24, AR19 and BR20 on commit 0355cc0, which differs only by that row of `signoff/pending`. Release 1.2 mends two faults of the RTL that all three revisions shared: waiting records were dropped as stale when `RING_OFFSET`, the alignment or the register side's reset moved the crossing being read, and an outer stub presented with a misaligned `bx_zero` was lost. A record is now stale from cycle 128 of its own read (interface document, Pair output). The mend adds an 8-bit count to every waiting record, which no metal revision can make, so the base and revision B are laid out anew, and revision A1 is made by its metal stage on the new base (runs, Release 1.2). Release 1.1 (commit 5502854, layouts P12, AP13 and BP15) is replaced; that commit still builds its layouts.
+Release 1.3 is commit 525aa00. It passes sign-off with the release bars at all three levels, but is not signed off, because the first-pair latency after a `pair_ready` stall misses the required 14 cycles (15 cycles, `signoff/pending`). A clean checkout of that commit with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6` in 53 min 57 s, exit 0: SIGNOFF PASS for the base in run R26 on layout P17, for revision A1 in AR21 on AP21 and for revision B in BR22 on BP18, and wrote the three hand-off folders, whose timing models hold no port arc below sign-off's timing of the layout (`make handoff` fails on one). The layouts are release 1.2's, byte for byte. Release 1.3 writes their timing models again, held against the port paths of sign-off's own timing session, because release 1.2's revision B models held five input hold arcs up to 0.031 ns below sign-off's timing of BP18 (integration notes, Timing views against sign-off; runs, Release 1.3). Release 1.2 (commit 0c27884) is replaced.
 
 ## Targets and results
 
-| target | specification | base, R24 (P17) | revision A1, AR19 (AP21) | revision B, BR20 (BP18) |
+| target | specification | base, R26 (P17) | revision A1, AR21 (AP21) | revision B, BR22 (BP18) |
 |---|---|---|---|---|
 | core clock 80 MHz at ss | 12.5 ns, setup slack >= 0 | +0.302 ns | +0.302 ns | +0.087 ns |
 | hold at ff | slack >= 0 | +0.089 ns | +0.089 ns | +0.107 ns |
@@ -30,32 +30,31 @@ Release 1.2 is commit 0c27884. It passes sign-off with the release bars at all t
 | power, workload at tt | (no limit) | 129.1 mW (estimate) | 129.2 mW (estimate) | 134.8 mW (estimate) |
 | sign-off verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks |
 
-Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 0355cc0, which the run on 0c27884 repeated: the latency from sign-off's bench figures (`bench_max_latency_cycles`, `bench_max_latency_after_stall_cycles`), the read-register clocks from `make check-sram-hold` inside that run, and the clock gates' slew from `scripts/gate_clock_slew.tcl` on that run's three sign-off folders. `scripts/compare_arcs.py` ran on its three hand-off folders (integration notes, Timing views against sign-off). Runs and their records are listed in `runs/README.rst`.
+Setup is at ss 1.60 V 100 C with 5% OCV and 375 ps of uncertainty, hold at ff with 50 ps. Power is the workload's estimate at tt with the SRAMs' typical view. The locked limits state the specification's size, 38,000 cells, which sign-off allows up to 1.5 times, and hold the die to 2,637,500 um2. All three revisions are held to these. Every figure of both tables comes from the release run on commit 525aa00 (release 1.3, pass 1): the latency from sign-off's bench figures (`bench_max_latency_cycles`, `bench_max_latency_after_stall_cycles`), the read-register clocks from `make check-sram-hold` inside that run, and the clock gates' slew from `scripts/gate_clock_slew.tcl` on that run's three sign-off folders. `make handoff` compared the models of each hand-off folder with sign-off's timing (integration notes, Timing views against sign-off). Runs and their records are listed in `runs/README.rst`.
 
-Revision A1's own targets come from sign-off's `frozen` check of AR19 against the base's final layout P17:
+Revision A1's own targets come from sign-off's `frozen` check of AR21 against the base's final layout P17:
 
-| A1 target | result (AR19) |
+| A1 target | result (AR21) |
 |---|---|
 | spare cells used, no cell added, removed or moved (fill included) | 64 spare gates and the register-block group's 8 flops rewired (AP21's stage); sign-off counts 0 cells added, removed, resized or moved; `base_layers` 0 changes |
 | nets rerouted, on met1 to met3 and the vias below met4 | 130 nets changed and routed again; the router may also move other nets' wires on li1 to met3, and sign-off counts 519 nets whose wires differ from P17's; via3, met4, via4 and met5: 0 changes |
 | base layers, pins, pin order, outline | 0 changes each; `frozen` passes 8 of 8 items |
 
-## Release 1.2
+## Release 1.3
 
-- **Commit:** 0c27884 (0355cc0 with the pending row). Its layouts are P17 (base, DEF sha256 712ee652...), AP21 (revision A1, 960ef16e...) and BP18 (revision B, 6b5d53fa...), with the DEF and GDS digests in `runs/release_1_2.rst`. `eco/a1_base.sha256` holds P17's, and A1's stage stops on any other base.
-- **Holds:** everything of release 1.1, plus the two RTL mends (design plan, The ring; Pair output), the `schedule` testbench run, `check-sram-hold` and `check-sram-slew` on the layout that sign-off judges at every level, the base's clock-pin slew repair in its ECO stage, the ECO stage's delay buffer ahead of a bank's `clk1` where its read register lags `clk1` by more than 0.8 ns at ss (design plan, Timing budgets), its diodes on routed nets within 0.01% of an antenna limit, A1's mask flops' reset through a spare buffer near the reset driver (design plan, Revision A1), and the interface document's rules for the counters' clear, the handshake, enabling, responses and the stale rule.
-- **How each revision is mended:** the base by a new layout, P17, since the 8-bit record count adds 177 flops and 819 cells in synthesis where the spare groups hold 88 flops over the die; revision B by a new layout, BP18; revision A1 by its metal stage on P17, AP21, as in release 1.1 (runs, Release 1.2).
-- **Differences from 1.1:** the base's die and pins are unchanged. The base's logic cells rose from 38,806 to 39,591, and its setup slack at ss fell from +0.448 ns to +0.302 ns. Revision B's setup slack rose from +0.054 ns to +0.087 ns. The register-block group's four NOR gates are now `nor2_2` in the base; revision B keeps `nor2_1`. Revision B places at a target density of 0.70 in place of 0.66 (design plan, Revision B).
-- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 0c27884 in 17 min 31 s and of 0355cc0 in 18 min 16 s, each at the lowest priority beside a release run.
+- **Commit:** 525aa00. Its layouts are release 1.2's, byte for byte: P17 (base, DEF sha256 712ee652...), AP21 (revision A1, 960ef16e...) and BP18 (revision B, 6b5d53fa...), with the DEF and GDS digests in `runs/release_1_3.rst`. `eco/a1_base.sha256` holds P17's, and A1's stage stops on any other base.
+- **Holds:** everything of release 1.2 (runs, Release 1.2), with the hand-off's timing models held against the port paths of sign-off's own timing session on each layout, and `make handoff` failing on any model arc below sign-off's timing (integration notes, Timing views against sign-off).
+- **Differences from 1.2:** only the timing models of the three hand-off folders. Each port table now lies at least 5 ps on the safe side of sign-off's timing of its layout, revision B's falling hold arcs of `s_axi_wdata[24]`, `stub_data[58]` and `stub_data[40]` included, and `scan_in`, which the comparison had left out, is compared too. Input hold arcs that release 1.2's models raised up to 0.52 ns above sign-off's timing (revision B at ss) lie at most 0.12 ns above it. The layouts, netlists, GDS, abstracts and SDC are the same files, and the parasitics differ only in the date line of their extraction.
+- **How each revision is mended:** no layout changed. The hand-off views of each revision are written again from its release 1.2 layout (runs, Release 1.3).
+- **Landing check:** `.ci/run`, with revision A1's and revision B's testbench runs, passed on a clean clone of 525aa00 in 16 min 28 s, at the lowest priority beside the release run.
 - **Known limitations:**
-  - Revision B's hand-off models hold five input hold arcs below the layout's own timing (`scripts/compare_arcs.py` on BP18's folder of the release run): `s_axi_wdata[24]` falling by 0.031 ns at tt and 0.028 ns at ff, `stub_data[58]` falling by 0.005 ns at tt and 0.014 ns at ff, and `stub_data[40]` falling by 0.008 ns at ff. The cause was not found; the chip should take 0.035 ns more hold on revision B's inputs than the models give (integration notes, Timing views against sign-off). The base's and A1's models have no optimistic arc.
   - The first pair of a crossing read while the output buffer is still full after a `pair_ready` stall comes later than the required 14 cycles: 15 cycles in the testbench's runs, 16 when the first pick is in word 1, and two more for each queued record ahead when the slot is still taken (interface document, Pair output; verification notes, Known gaps).
   - Each bank's read register is clocked up to 0.664 ns after its `clk1` at ss in revision B and 0.663 ns in the base and A1 (0.8 ns at most by the ECO stage's bound), so the capture relies on the macro holding `dout1` that long after the rising edge. The kit's only stated figure is its model's `T_HOLD` of 1 ns, which the model calls arbitrary, and no characterized view confirms it (verification notes, SRAM read hold).
   - Revision B closes with little setup margin: +0.087 ns at ss. Its ECO stage repairs only failing setup, so a later metal revision of B has no margin; the base's stage keeps 0.10 ns.
   - Clock gates slew up to 388 ps at tt on their clock pins in the base and revision A1 (13 of 51 gates above 150 ps), and up to 189 ps in revision B (4 of 51), by `scripts/gate_clock_slew.tcl` on the release run's folders. The worst two, the selector's `u_record_gate` and `u_high_gate_1` in the base, hang on one leaf net of 0.39 pF whose driver is already the largest clock buffer, so the ECO stage cannot grow it. Sign-off's slew check counts register clock pins only and passes.
   - Revision B's port skew is 0.354 ns at ss against 0.5 ns.
   - Sign-off's DRC did not check density; the GDS has no metal fill. The SRAM has a typical timing view only, so paths into and out of the banks at ss and ff, the SRAM share of the power and the static drop are estimates.
-  - OpenSTA reads the hand-off models' output arcs with early and late swapped, and the models keep a guard of 5 ps against the layout tool's timer (integration notes, Timing views against sign-off).
+  - OpenSTA reads the hand-off models' output arcs with early and late swapped (integration notes, Timing views against sign-off). The models' port tables lie 5 ps beyond sign-off's timing, a guard for report rounding and the 1 ps within which the session that they are held against must repeat sign-off's reported paths.
   - The clock trees' insertion delay was not cut (runs, Clock trunk for clk).
   - Capture mode is timed; no test patterns were generated.
   - Revision B's inner edge for negative bend waits for approval outside the project (design review, DR-18).
@@ -76,7 +75,7 @@ Revision A1 is the base's first metal revision. It adds the lane mask (`CONTROL[
 | `model/`, `tb/`, `tests/` | reference model, self-checking testbench, scan and four-state reset benches, and the faulty inputs of the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`, `capture`) and the constraints the flow reads |
 | `flow/` | floorplan, power grid, placement, scan, spare cells, clock tree, routing, extraction, ECO and hand-off scripts with their settings |
-| `scripts/` | floorplan, placement, SRAM slew and clock checks, layout picture, GDS merge, timing-model comparison |
+| `scripts/` | floorplan, placement, SRAM slew and clock checks, layout picture, GDS merge, the ports' timing that the hand-off models are held against, timing-model comparison |
 | `signoff/` | sign-off configurations of the three revisions, locked limits and open items |
 | `eco/` | the patches of revisions B and A1 to the RTL, model, testbenches and flow, their lists of sources and testbench runs, A1's metal script and the released base's digest |
 | `doc/` | design plan, interface, integration notes, verification notes, design review |
@@ -85,7 +84,7 @@ Revision A1 is the base's first metal revision. It adds the lane mask (`CONTROL[
 
 ## Building
 
-The project needs the sky130A PDK with its SRAM macros under `$PDK_ROOT`, the tools named in `tools/README.rst`, `jq`, and the **`signoff` command**, which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
+The project needs the sky130A PDK with its SRAM macros under `$PDK_ROOT`, the tools named in `tools/README.rst`, `jq`, `python3`, and the **`signoff` command**, which is the project's sign-off. Only its SIGNOFF PASS signs the design off.
 
 | command | result |
 |---|---|
@@ -95,7 +94,7 @@ The project needs the sky130A PDK with its SRAM macros under `$PDK_ROOT`, the to
 | `make sim` | every testbench run in both simulators |
 | `make check` | the landing check that CI runs, the testbench runs of revisions B and A1 included |
 | `make revb-<target>`, `make a1-<target>` | the same target for revision B in `build/revb`, and for revision A1 in `build/a1` (its layout is the base's final database changed by `eco/a1_metal.tcl`) |
-| `make handoff` | the hand-off folder `build/handoff` (integration notes, Hand-off views); it needs the sign-off run of the same layout |
+| `make handoff` | the hand-off folder `build/handoff` (integration notes, Hand-off views); it needs the sign-off run of the same layout, and fails on a timing-model arc below sign-off's timing of the layout |
 | `make signoff` | every result of the three revisions from a clean checkout, the project's own checks and equivalence proofs, the full sign-off runs and the hand-off views, in two jobs side by side; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `make check` is the test command. It runs the testbench, coverage and mutants under sign-off, the flow through global placement, the floorplan and placement checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design. An equivalence miss lets it go on only while `signoff/pending` lists it.
