@@ -475,6 +475,26 @@ def own_run(folder, work, corner, role):
     return out
 
 
+# The own run's paths of every port at each corner: {corner: {(check, port,
+# edge): paths, or the direction where there is no clocked path}}
+def own_paths(label, folder, work):
+    with concurrent.futures.ThreadPoolExecutor(3) as pool:
+        runs = dict(zip([c for _, c, _ in CORNERS],
+                        pool.map(lambda c: own_run(folder, os.path.join(work, label), c[1], c[2]), CORNERS)))
+    paths = {}
+    for _, corner, _ in CORNERS:
+        paths[corner] = {}
+        for check in ("setup", "hold"):
+            paths[corner].update(read_own(os.path.join(runs[corner], f"{check}.rpt")))
+    return runs, paths
+
+
+# The worst path to each clock of one request's paths
+def worst_by_clock(paths):
+    for clock in sorted({q["clock"] for q in paths}):
+        yield clock, min((q for q in paths if q["clock"] == clock), key=lambda q: q["slack"])
+
+
 # COMPARISON
 def group_of(port, direction):
     for name, pattern in GROUPS:
@@ -548,9 +568,7 @@ def compare_folder(label, folder, work):
                 key = (p["check"], p["port"], p["edge"], p["clock"])
                 if key not in signoff_paths[corner] or p["slack"] < signoff_paths[corner][key]["slack"]:
                     signoff_paths[corner][key] = p
-    with concurrent.futures.ThreadPoolExecutor(3) as pool:
-        runs = dict(zip([c for _, c, _ in CORNERS],
-                        pool.map(lambda c: own_run(folder, os.path.join(work, label), c[1], c[2]), CORNERS)))
+    runs, own_all = own_paths(label, folder, work)
     arcs, clocks, checked = [], [], []
     for short, corner, _ in CORNERS:
         library = libraries[corner]
@@ -559,9 +577,7 @@ def compare_folder(label, folder, work):
             if clock not in pins:
                 raise ReadError(f"{folder}: no clock pin {clock}")
         clocks.append((short, clock_pin(library, pins["clk"]), clock_pin(library, pins["axi_clk"])))
-        own = {}
-        for check in ("setup", "hold"):
-            own.update(read_own(os.path.join(runs[corner], f"{check}.rpt")))
+        own = own_all[corner]
         reported = {key: p for key, p in signoff_paths[corner].items() if key[:3] in own}
         # Sign-off's paths found again, or beaten by a worse one
         for key, p in sorted(reported.items()):
@@ -579,8 +595,7 @@ def compare_folder(label, folder, work):
             if isinstance(paths, str):
                 arcs.append((short, check, port, edge, paths, None, None))
                 continue
-            for clock in sorted({q["clock"] for q in paths}):
-                q = min((q for q in paths if q["clock"] == clock), key=lambda q: q["slack"])
+            for clock, q in worst_by_clock(paths):
                 key = (check, port, edge, clock)
                 source = "own run"
                 if key in reported and abs(reported[key]["signoff"] - q["signoff"]) < TOLERANCE:
@@ -597,20 +612,14 @@ def compare_folder(label, folder, work):
 # pin slew (ns, '-' for an output), and a clock of '-' where the port has no
 # clocked path for that check and edge.
 def write_figures(label, folder, work):
-    with concurrent.futures.ThreadPoolExecutor(3) as pool:
-        runs = dict(zip([c for _, c, _ in CORNERS],
-                        pool.map(lambda c: own_run(folder, os.path.join(work, label), c[1], c[2]), CORNERS)))
-    for short, corner, _ in CORNERS:
-        own = {}
-        for check in ("setup", "hold"):
-            own.update(read_own(os.path.join(runs[corner], f"{check}.rpt")))
+    runs, own_all = own_paths(label, folder, work)
+    for _, corner, _ in CORNERS:
         lines = []
-        for (check, port, edge), paths in sorted(own.items()):
+        for (check, port, edge), paths in sorted(own_all[corner].items()):
             if isinstance(paths, str):
                 lines.append(f"{check}\t{port}\t{edge}\t-\t-\t-\t-")
                 continue
-            for clock in sorted({q["clock"] for q in paths}):
-                q = min((q for q in paths if q["clock"] == clock), key=lambda q: q["slack"])
+            for clock, q in worst_by_clock(paths):
                 slew = f"{q['slew']:.4f}" if q["direction"] == "in" else "-"
                 lines.append(f"{check}\t{port}\t{edge}\t{clock}\t{q['signoff']:.4f}\t{q['clock_slew']:.4f}\t{slew}")
         target = os.path.join(runs[corner], "figures.tsv")
